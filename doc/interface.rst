@@ -1,0 +1,505 @@
+Graupel-PBC interface
+=====================
+
+Graupel-PBC is seen by the system through one patch input, four AXI4 write
+ports, an APB register port, an IEEE 1149.1 TAP and the scan ports. This note
+gives every port and register of the top level ``graupel_pbc`` and of the
+hardened slice ``pbc_slice``, and the outcome wherever two requests meet on
+one address or resource. Times are in core clock cycles unless a unit is
+given.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Enters at the southwest corner.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to ``clk``. Both edges pass
+       through a two-stage synchronizer before any register or clock gate
+       sees them.
+   * - ``pclk``
+     - in
+     - APB clock, 200 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, synchronized into ``pclk`` on both edges.
+   * - ``tck``
+     - in
+     - TAP clock, 50 MHz, asynchronous to ``clk`` and ``pclk``.
+   * - ``trst_n``
+     - in
+     - TAP reset, active low, synchronized into ``tck`` on both edges.
+
+Every register is reset synchronously. A power-on reset asserts all three
+resets together. The reset of one domain alone is described in the
+specification, section "Resets".
+
+Patch input
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``patch_valid``
+     - in
+     - 1
+     - A patch record is offered.
+   * - ``patch_ready``
+     - out
+     - 1
+     - The record is taken on a rising ``clk`` edge with both high. Driven
+       from a register.
+   * - ``patch_data``
+     - in
+     - 128
+     - The patch record.
+
+The patch record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 17:0
+     - ``patch_index``
+     - Patch number within the frame. Strictly increasing within a frame.
+   * - 31:18
+     - reserved
+     - Zero. Not read.
+   * - 41:32
+     - ``domain_first``
+     - First tessellation domain index of the patch.
+   * - 51:42
+     - ``domain_count``
+     - Number of domain indices.
+   * - 63:52
+     - reserved
+     - Zero. Not read.
+   * - 69:64
+     - ``box_x0``
+     - Left tile column of the bounding box.
+   * - 75:70
+     - ``box_y0``
+     - Top tile row.
+   * - 81:76
+     - ``box_x1``
+     - Right tile column, inclusive, at least ``box_x0``.
+   * - 87:82
+     - ``box_y1``
+     - Bottom tile row, inclusive, at least ``box_y0``.
+   * - 127:88
+     - reserved
+     - Zero. Not read.
+
+A box must lie inside the programmed screen (``box_x1 < TILES.x``,
+``box_y1 < TILES.y``). ``patch_ready`` is low while the core is in reset,
+until the core's configuration copy is loaded, while no frame is open, while
+a patch still walks its box, and while any lane has no credit.
+
+AXI4 write ports
+----------------
+
+There are four ports, ``axi0_`` to ``axi3_``, one per L2 bank. Port *b*
+carries every write whose address bits 7:6 equal *b*. Every write is a single
+64-bit beat with all byte strobes set: the absent AXI4 signals take their
+default values (AWLEN 0, AWSIZE 3, AWBURST INCR, WSTRB all ones, WLAST 1,
+AWID 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``axiN_awvalid``
+     - out
+     - 1
+     - Write address valid. Registered.
+   * - ``axiN_awready``
+     - in
+     - 1
+     - Write address ready.
+   * - ``axiN_awaddr``
+     - out
+     - 32
+     - Byte address, 8-byte aligned. Bits 7:6 equal N.
+   * - ``axiN_wvalid``
+     - out
+     - 1
+     - Write data valid. Registered.
+   * - ``axiN_wready``
+     - in
+     - 1
+     - Write data ready.
+   * - ``axiN_wdata``
+     - out
+     - 64
+     - Write data.
+   * - ``axiN_bvalid``
+     - in
+     - 1
+     - Write response valid.
+   * - ``axiN_bready``
+     - out
+     - 1
+     - Held high: the port always accepts a response.
+   * - ``axiN_bresp``
+     - in
+     - 2
+     - OKAY (0) or EXOKAY (1) count as success. SLVERR (2) and DECERR (3)
+       set the port's sticky error bit in ``STATUS`` and raise the
+       interrupt.
+
+AW and W of one write are presented together and may be accepted in either
+order or in the same cycle. Once either of ``axiN_awvalid`` or
+``axiN_wvalid`` is high it stays high with its payload until accepted, also
+through ``rst_n``, and the port issues no new write until both halves of the
+current one are accepted. The port counts writes whose response has not
+returned. That count is cleared only by a power-on reset (``rst_n`` and
+``presetn`` both asserted). Through ``rst_n`` alone it keeps counting, so a
+response that returns after the release is matched to its own write.
+
+APB port
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``apb_psel``
+     - in
+     - 1
+     -
+   * - ``apb_penable``
+     - in
+     - 1
+     -
+   * - ``apb_pwrite``
+     - in
+     - 1
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address; bits 1:0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     -
+   * - ``apb_pready``
+     - out
+     - 1
+     - Low while ``presetn`` is asserted, so no transfer completes in reset.
+       Otherwise every access completes in its first access cycle.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - High for an access to an unmapped address.
+   * - ``apb_irq``
+     - out
+     - 1
+     - Interrupt, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+       Registered in ``pclk``.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50424301
+     - Block identity and version.
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - 0
+     - bit 0 ``START``: open a frame (clear walk). bit 1 ``FLUSH``: close
+       the frame (drain, flush walk, directory). bit 2 ``ABORT``: reset the
+       core datapath as ``rst_n`` alone does. Writing 1 issues the command;
+       reads return 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``FRAME_OPEN``, bit 1 ``BUSY`` (a command or walk is in
+       progress), bit 2 ``CONFIG_LOADED``, bits 11:8 ``AXI_ERROR`` (sticky,
+       one per port, cleared by writing ``IRQ_STATUS``).
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 ``FLUSH_DONE``, bit 1 ``OVERFLOW``, bit 2 ``AXI_ERROR``
+       (clears ``STATUS.AXI_ERROR`` too), bit 3 ``CMD_ERROR``.
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - One enable per ``IRQ_STATUS`` bit.
+   * - 0x014
+     - ``TILES``
+     - RW
+     - 0
+     - bits 6:0 ``X`` (1 to 64 columns), bits 14:8 ``Y`` (1 to 64 rows).
+       ``X * Y`` at most 2,048.
+   * - 0x018
+     - ``BUFFER_BASE``
+     - RW
+     - 0
+     - bits 31:6: byte address of block 0 of the buffer region.
+   * - 0x01C
+     - ``BUFFER_LIMIT``
+     - RW
+     - 0
+     - bits 17:0: number of blocks in the region (at most 262,143). May be
+       raised while a frame is open.
+   * - 0x020
+     - ``DIR_BASE``
+     - RW
+     - 0
+     - bits 31:14: byte address of the 16 KB directory.
+   * - 0x024
+     - ``BLOCKS_USED``
+     - RO
+     - 0
+     - bits 17:0: blocks handed out in the current frame.
+
+The core samples ``TILES``, ``BUFFER_BASE`` and ``DIR_BASE`` on ``START``
+and when ``rst_n`` is released, through a handshake from ``pclk``.
+``BUFFER_LIMIT`` is passed on every write. A write to these registers while a
+frame is open changes the register at once and the core's copy at the next
+``START`` (``BUFFER_LIMIT`` aside).
+
+TAP
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``tms``
+     - in
+     - Sampled on the rising edge of ``tck``.
+   * - ``tdi``
+     - in
+     - Sampled on the rising edge of ``tck``.
+   * - ``tdo``
+     - out
+     - Changes on the falling edge of ``tck``. Driven 0 outside Shift-DR and
+       Shift-IR (a block has no tri-state output).
+
+The instruction register is 4 bits. The instructions are listed in the TAP
+instruction table (doc/tap.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Instruction
+     - Data register
+     - Length
+   * - 0001
+     - ``IDCODE`` (after reset)
+     - identity
+     - 32
+   * - 1000
+     - ``MBIST_CTRL``
+     - bit 0 start
+     - 1
+   * - 1001
+     - ``MBIST_STATUS``
+     - bit 0 done, bits 40:1 fail, one per SRAM
+     - 41
+   * - 1111
+     - ``BYPASS`` (every other opcode too)
+     - bypass
+     - 1
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode: reset synchronizers are bypassed, SRAM writes are blocked.
+   * - ``scan_enable``
+     - in
+     - 1
+     - Shift enable of every scan flop and clock gate.
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs.
+
+Slice ports
+-----------
+
+``pbc_slice`` has one clock and a synchronous reset. Every input is captured
+in a register and every output leaves from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's synchronizer.
+   * - ``scan_mode``, ``scan_enable``
+     - in
+     - 1
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - The slice's two chain segments.
+   * - ``cfg_buffer_base``
+     - in
+     - 26
+     - Address bits 31:6 of block 0. Static while a frame is open.
+   * - ``cfg_dir_base``
+     - in
+     - 21
+     - Address bits 31:11 of this slice's 2 KB part of the directory.
+   * - ``entry_valid``
+     - in
+     - 1
+     - An entry arrives. At most as many entries as credits are in flight.
+   * - ``entry_tile``
+     - in
+     - 8
+     - Local tile index within the slice.
+   * - ``entry_patch``
+     - in
+     - 18
+     - Patch index.
+   * - ``entry_first``
+     - in
+     - 10
+     - Domain first index.
+   * - ``entry_count``
+     - in
+     - 10
+     - Domain count.
+   * - ``entry_credit``
+     - out
+     - 1
+     - One pulse for each entry that leaves the ingress queue. The queue
+       holds ``ENTRY_CREDITS`` (8) entries.
+   * - ``alloc_req``
+     - out
+     - 1
+     - One pulse for each block wanted.
+   * - ``alloc_grant``
+     - in
+     - 1
+     - One pulse for each block handed out, in request order.
+   * - ``alloc_block``
+     - in
+     - 18
+     - The granted block index, with ``alloc_grant``.
+   * - ``word_req``
+     - out
+     - 1
+     - One pulse for each word that enters the word buffer.
+   * - ``word_req_bank``
+     - out
+     - 2
+     - The bank of that word, with ``word_req``.
+   * - ``word_grant``
+     - in
+     - 1
+     - The crossbar has reserved space for one word of bank
+       ``word_grant_bank``.
+   * - ``word_grant_bank``
+     - in
+     - 2
+     - With ``word_grant``.
+   * - ``word_valid``
+     - out
+     - 1
+     - Two cycles after the grant reaches the slice's input register, the
+       oldest buffered word of the granted bank leaves.
+   * - ``word_addr``
+     - out
+     - 29
+     - Address bits 31:3 of the word.
+   * - ``word_data``
+     - out
+     - 64
+     - The word.
+   * - ``frame_clear``
+     - in
+     - 1
+     - Pulse: empty the spare queue and run the clear walk.
+   * - ``frame_flush``
+     - in
+     - 1
+     - Pulse: after the pipeline drains, run the flush walk.
+   * - ``frame_busy``
+     - out
+     - 1
+     - High from a ``frame_clear`` or ``frame_flush`` until its walk ends and
+       every word it caused has left the slice.
+   * - ``mbist_start``
+     - in
+     - 1
+     - Pulse: run March C- on the slice's five SRAMs.
+   * - ``mbist_done``
+     - out
+     - 1
+     - High from the end of a run until the next start or reset.
+   * - ``mbist_fail``
+     - out
+     - 5
+     - One per SRAM (bits 3:0 the context register files, bit 4 the head
+       memory), valid with ``mbist_done``.
