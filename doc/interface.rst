@@ -211,8 +211,10 @@ APB port
    * - ``apb_pready``
      - out
      - 1
-     - Low while ``presetn`` is asserted, so no transfer completes in reset.
-       Otherwise every access completes in its first access cycle.
+     - Low while the APB logic is in reset, from the second ``pclk`` edge
+       after ``presetn`` falls to the second edge after it rises, so no
+       transfer completes in reset. Otherwise every access completes in its
+       first access cycle.
    * - ``apb_pslverr``
      - out
      - 1
@@ -253,7 +255,7 @@ Registers
      - 0
      - bit 0 ``FRAME_OPEN``, bit 1 ``BUSY`` (a command or walk is in
        progress), bit 2 ``CONFIG_LOADED``, bits 11:8 ``AXI_ERROR`` (sticky,
-       one per port, cleared by writing ``IRQ_STATUS``).
+       one per port, cleared by writing 1 to ``IRQ_STATUS.AXI_ERROR``).
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -297,7 +299,9 @@ The core samples ``TILES``, ``BUFFER_BASE`` and ``DIR_BASE`` on ``START``
 and when ``rst_n`` is released, through a handshake from ``pclk``.
 ``BUFFER_LIMIT`` is passed on every write. A write to these registers while a
 frame is open changes the register at once and the core's copy at the next
-``START`` (``BUFFER_LIMIT`` aside).
+``START`` (``BUFFER_LIMIT`` aside). ``BLOCKS_USED`` counts every block granted,
+spares that were never linked included, so at the end of a frame it exceeds
+the blocks in the streams by at most 16 a slice.
 
 TAP
 ---
@@ -320,7 +324,7 @@ TAP
        Shift-IR (a block has no tri-state output).
 
 The instruction register is 4 bits. The instructions are listed in the TAP
-instruction table (doc/tap.rst).
+instruction table, which also gives the ``IDCODE`` value.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +507,233 @@ in a register and every output leaves from a register.
      - 5
      - One per SRAM (bits 3:0 the context register files, bit 4 the head
        memory), valid with ``mbist_done``.
+
+Where requests meet
+-------------------
+
+Every frame writes each L2 address at most once: each code word, each tail
+partial word and each directory entry has its own address. The order of writes
+in L2 is therefore free except where stated below, and a frame's result is its
+memory image after ``FLUSH_DONE``.
+
+Back-to-back entries to one tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A patch adds at most one entry to a tile. Entries to one tile are merged in
+  the order in which their patches were accepted, and each is coded against
+  the entry before it in that order, as if each entry were processed alone.
+  The decoded stream of a tile lists its entries in acceptance order.
+- Any sequence of tiles, the same tile in consecutive cycles included, takes
+  one entry a cycle per slice. Same-tile sequences never cause a stall, and
+  the merge bound (12 cycles from acceptance, for a patch that issues in one
+  walk cycle with no back-pressure) holds for every entry.
+- A word completed by one entry is written once, at the tile's tail address,
+  before the tile's next word. When an entry completes word 7, that word's
+  link names the block into which the stream's next word is written.
+- Stalls come only from a full word buffer, an empty spare queue, a full head
+  update queue or a lane without credit.
+
+A fill and a flush on one tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``patch_ready`` falls in the cycle in which the core takes ``FLUSH``. Every
+  patch accepted before that cycle is in the streams, and no later patch is
+  accepted until the next ``START``.
+- The flush walk starts only after every entry has been merged, so every word
+  and block fill caused by an accepted entry is written before the walk
+  reaches the tile. In L2 the order of a tile's last full word and its partial
+  word or directory entry is free.
+- A tile with a block and a fill above 0 gets its partial word written,
+  unused bits 0.
+  If that word is word 7, its link field is all ones.
+- A stream that ends exactly at a word boundary has no partial word. Its
+  directory entry points at the next word with 0 valid bits. If that word is
+  word 0 of a new block, the block is linked and counted.
+- If a drain needs a block while the allocator has stopped, ``FLUSH_DONE``
+  waits until ``BUFFER_LIMIT`` is raised or the frame is aborted.
+
+Allocator requests in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In one cycle every slice with a pending request gets one block. Lower
+  slice numbers get lower block indices, starting at the pointer, and the
+  pointer moves by the number of grants. A slice's grants come in the order of
+  its requests.
+- If the limit falls inside the cycle's grants, the lower slices up to the
+  limit are granted and the rest keep their requests. ``OVERFLOW`` is raised
+  once for each stop, and no block is granted until
+  ``BUFFER_LIMIT`` rises above the pointer or ``ABORT`` is written. Granting
+  then resumes in slice order.
+- A ``BUFFER_LIMIT`` below the pointer stops granting at the next request in
+  the same way.
+- After a frame, the blocks handed out are exactly 0 to ``BLOCKS_USED - 1``.
+  Every block index in a link or a directory entry is below the limit that was
+  in force and is used by one tile only.
+
+Two slices' words for one bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A bank port takes at most one word a cycle. Which of two slices' words
+  leaves first is free, and so is the order between banks.
+- Within one slice and one bank, words leave in the order in which they
+  entered the slice's word buffer.
+- No word is dropped or written twice, and a slice with a word for a bank
+  that keeps taking words is served within a bounded time.
+
+APB writes while the core is busy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``TILES``, ``BUFFER_BASE`` and ``DIR_BASE`` may be written at any time. A
+  read returns the new value at once. The core uses it from the next
+  ``START``.
+- A ``BUFFER_LIMIT`` write reaches the allocator within 40 ``clk`` cycles
+  after its APB transfer. A write that arrives while an earlier one is still
+  crossing is sent when that crossing ends, so the core may skip values
+  written in between but always ends with the last one.
+- ``STATUS.BUSY`` is set by the write that issues a command and stays high
+  until the command has finished: ``START`` when the clear walks are done and
+  the frame is open, ``FLUSH`` at ``FLUSH_DONE``, ``ABORT`` when
+  ``CONFIG_LOADED`` is set again. It is also high while a BIST run is in
+  progress.
+- A command is checked when it is written, against ``STATUS`` as a read
+  would return it then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Carried out when
+     - Otherwise
+   * - ``START``
+     - ``CONFIG_LOADED`` 1, ``FRAME_OPEN`` 0, ``BUSY`` 0
+     - ``CMD_ERROR``, nothing else happens
+   * - ``FLUSH``
+     - ``CONFIG_LOADED`` 1, ``FRAME_OPEN`` 1, ``BUSY`` 0
+     - ``CMD_ERROR``, nothing else happens
+   * - ``ABORT``
+     - ``CONFIG_LOADED`` 1
+     - ignored, without ``CMD_ERROR``
+
+- A ``CTRL`` write with ``ABORT`` set carries out ``ABORT`` alone. A write
+  with both ``START`` and ``FLUSH`` set and ``ABORT`` clear sets
+  ``CMD_ERROR``.
+- A ``START`` that reaches the core after a BIST run has started there is
+  refused by the core and sets ``CMD_ERROR`` too.
+- A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which the same event
+  sets it leaves the bit set.
+- Writes to ``ID``, ``STATUS`` and ``BLOCKS_USED`` are ignored without an
+  error. An access to an unmapped offset sets ``apb_pslverr``, a read returns
+  0 and a write is ignored.
+- ``BLOCKS_USED`` read while a frame is open may lag the allocator by up to
+  40 ``clk`` cycles. It is exact once ``BUSY`` and ``FRAME_OPEN`` read 0.
+
+TAP and APB access during BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An ``MBIST_CTRL`` update with 1 starts a run only if the core takes it
+  while no frame is open and no command is running. Otherwise it is dropped and
+  ``MBIST_STATUS`` is unchanged. An update with 1 during a run is dropped and
+  the run goes on.
+- From the start of a run until its end, ``MBIST_STATUS`` reads done 0 and
+  every fail bit 0. Done is the AND of the eight slices' done. From the end of
+  the run until the next start or a core reset it reads done 1 and the fail
+  bits.
+- Every TAP instruction works during a run. ``trst_n`` and ``presetn`` do not
+  stop it. ``rst_n`` and ``ABORT`` end it, after which ``MBIST_STATUS`` reads
+  done 0 and fail bits 0.
+- During a run ``FRAME_OPEN`` reads 0, ``BUSY`` reads 1 and ``patch_ready``
+  is low. ``START`` and ``FLUSH`` set ``CMD_ERROR``. Every register can be
+  read and written as usual.
+- After a run the SRAM contents are not defined. ``START`` clears every
+  context before the frame opens.
+
+Reset behaviour at the ports
+----------------------------
+
+Every reset enters and leaves its domain through two ``pbc_reset_sync``
+stages, so the logic behind a port is in reset from the second edge of its
+clock after the reset pin falls to the second edge after it rises. A transfer
+completed after the pin falls but before the logic enters reset is lost with
+the reset. The minimum
+lengths (``rst_n`` 16 ``clk`` cycles, ``presetn`` 8 ``pclk`` cycles,
+``trst_n`` 4 ``tck`` cycles, clocks running) are derived in the
+specification. A power-on reset is ``rst_n`` and ``presetn`` asserted together
+for at least 16 ``clk`` cycles.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Behaviour
+   * - patch input
+     - ``patch_ready`` is low in reset, and stays low after the release until
+       the configuration is reloaded and a ``START`` opens a frame. Patches
+       accepted but not yet merged are dropped.
+   * - AXI write ports
+     - An ``awvalid`` or ``wvalid`` already high stays high with its payload
+       until accepted, and the other half of that write is presented until it
+       is accepted too, in either order or together. No new write starts.
+       ``bready`` stays high, responses keep being counted, and an error
+       response still sets the port's ``AXI_ERROR`` bit and the interrupt.
+   * - APB
+     - Works as usual. ``CONFIG_LOADED`` and ``FRAME_OPEN`` read 0 within 4
+       ``pclk`` cycles of the core entering reset. After the release the core
+       reloads ``TILES``, ``BUFFER_BASE``, ``DIR_BASE`` and ``BUFFER_LIMIT``
+       and ``CONFIG_LOADED`` returns to 1. No register changes. A command
+       being passed to the core when it enters reset is dropped.
+   * - TAP
+     - Works as usual. A BIST run ends as described above.
+   * - slice ports
+     - Inside the core. Every output pulse and valid is low from the edge on
+       which the slice sees its reset. Credits return to 8, spare queues and
+       word buffers are empty.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Behaviour
+   * - APB
+     - ``apb_pready`` and ``apb_irq`` are low in reset and every register
+       returns to its reset value. An access started in the first cycle after
+       the release waits with ``apb_pready`` low until the logic leaves reset,
+       then completes. ``FRAME_OPEN``, ``BUSY`` and ``CONFIG_LOADED`` show the
+       core's state again within 3 ``pclk`` cycles after that.
+   * - patch input, AXI write ports
+     - Unaffected. The core keeps its configuration copy and a running frame.
+       Events raised while the APB logic is in reset (``FLUSH_DONE``,
+       ``OVERFLOW``, ``AXI_ERROR``) are lost. A command being passed to the
+       core when the reset arrives is either carried out or dropped.
+   * - TAP
+     - Unaffected.
+
+``trst_n`` alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Behaviour
+   * - TAP
+     - The controller goes to Test-Logic-Reset with ``IDCODE`` selected and
+       ``tdo`` at 0. ``tms`` is ignored until the second ``tck`` edge after
+       the release, so holding it high there keeps the controller in
+       Test-Logic-Reset. A BIST start still crossing into ``clk`` is either
+       taken or dropped.
+   * - all other ports
+     - Unaffected. A BIST run goes on, and its result is read after the
+       release.
+
+Power-on reset
+~~~~~~~~~~~~~~
+
+Everything above is reset, and each AXI port also clears its pending halves
+and its count of responses due. ``awvalid`` and ``wvalid`` are low, so L2 must
+have no write of this block outstanding at power-on. ``bready`` stays high.
