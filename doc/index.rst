@@ -1,0 +1,15 @@
+Graupel-PBC
+===========
+
+Graupel-PBC compresses the parameter buffer of a tile-based GPU. It writes,
+for every screen tile, a coded list of patch references into L2. These notes
+hold its specification, its ports and registers, its test access and the
+result of the design review.
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   tap
+   design_review
