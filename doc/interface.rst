@@ -654,11 +654,9 @@ Every reset enters and leaves its domain through two ``pbc_reset_sync``
 stages, so the logic behind a port is in reset from the second edge of its
 clock after the reset pin falls to the second edge after it rises. A transfer
 completed after the pin falls but before the logic enters reset is lost with
-the reset. The minimum
-lengths (``rst_n`` 16 ``clk`` cycles, ``presetn`` 8 ``pclk`` cycles,
-``trst_n`` 4 ``tck`` cycles, clocks running) are derived in the
-specification. A power-on reset is ``rst_n`` and ``presetn`` asserted together
-for at least 16 ``clk`` cycles.
+the reset. Each reset's minimum length, and the overlap of ``rst_n`` and
+``presetn`` that makes a power-on reset, are given in the specification,
+section "Resets".
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
