@@ -1,0 +1,11 @@
+// Bench controls read by the memory models.
+package pbc_tb_pkg;
+
+    // STUCK-AT FAULT
+    bit    fault_enable = 1'b0;
+    string fault_path = "";             // part of the instance path (%m)
+    int    fault_row = 0;
+    int    fault_bit = 0;
+    bit    fault_value = 1'b0;
+
+endpackage

@@ -1,0 +1,401 @@
+// Tile context pipeline: read, forward, encode, pack and write back one entry a cycle.
+module pbc_ctx_pipe
+    import pbc_slice_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_enable,
+
+    // INGRESS HEAD
+    input  logic         head_valid,
+    input  logic [7:0]   head_tile,
+    input  logic [17:0]  head_patch,
+    input  logic [9:0]   head_first,
+    input  logic [9:0]   head_count,
+    output logic         head_pop,
+
+    // CONTEXT MEMORIES, PAIR BY TILE PARITY
+    output logic [1:0]   ctx_read_enable,
+    output logic [6:0]   ctx_read_row,
+    input  logic [127:0] ctx_read_data0,
+    input  logic [127:0] ctx_read_data1,
+    output logic [1:0]   ctx_write_enable,
+    output logic [6:0]   ctx_write_row,
+    output logic [127:0] ctx_write_data,
+
+    // LINK STAGE TO BLOCK LINK
+    output logic         link_advance,
+    output logic [7:0]   link_tile,
+    output logic         link_take,      // a spare block is taken
+    output logic         link_started,
+    output logic [17:0]  link_block,
+    output logic         link_emit,
+    output logic         link_emit_last,
+    output logic [2:0]   link_word,
+    output logic [63:0]  link_data,
+    input  logic [17:0]  link_tail_block,
+    input  logic         spare_empty,
+    input  logic         update_full,
+    input  logic         buffer_full,
+
+    output logic         stall,
+    output logic         pipe_idle
+);
+
+    logic         advance;
+
+    // LOOKUP STAGE: context read in flight
+    logic         lookup_valid;
+    logic [7:0]   lookup_tile;
+    logic [17:0]  lookup_patch;
+    logic [9:0]   lookup_first;
+    logic [9:0]   lookup_count;
+    logic [4:1]   lookup_match;         // same tile as the entry n ahead
+    logic         lookup_clk;
+    logic [7:0]   read_tile;
+    logic         read_request;
+    context_t     read_context;
+    logic [17:0]  forward_patch;
+    logic [9:0]   forward_first;
+    logic [9:0]   forward_count;
+    context_t     encode_context_next;
+
+    // ENCODE STAGE
+    logic         encode_valid;
+    logic [7:0]   encode_tile;
+    logic [17:0]  encode_patch;
+    logic [9:0]   encode_first;
+    logic [9:0]   encode_count;
+    logic [4:1]   encode_match;
+    context_t     encode_context;
+    logic         encode_clk;
+    logic         encode_started;
+    logic [39:0]  encode_code;
+    logic [5:0]   encode_length;
+
+    // PACK STAGE
+    logic         pack_valid;
+    logic [7:0]   pack_tile;
+    logic [17:0]  pack_patch;
+    logic [9:0]   pack_first;
+    logic [9:0]   pack_count;
+    logic [2:1]   pack_match;
+    logic         pack_started;
+    logic [39:0]  pack_code;
+    logic [5:0]   pack_length;
+    logic [62:0]  pack_partial;
+    logic [5:0]   pack_fill;
+    logic [2:0]   pack_word;
+    logic [17:0]  pack_block;
+    logic         pack_clk;
+    logic [62:0]  source_partial;
+    logic [5:0]   source_fill;
+    logic [2:0]   source_word;
+    logic [17:0]  source_block;
+    logic         packed_emit;
+    logic         packed_emit_last;
+    logic [63:0]  packed_data;
+    logic [62:0]  packed_partial;
+    logic [5:0]   packed_fill;
+    logic [2:0]   packed_word;
+
+    // LINK STAGE
+    logic         link_valid;
+    logic [17:0]  link_patch;
+    logic [9:0]   link_first;
+    logic [9:0]   link_count;
+    logic         link_match;
+    logic [62:0]  link_partial;
+    logic [5:0]   link_fill;
+    logic [2:0]   link_next_word;
+    logic [17:0]  link_own_block;
+    logic         link_clk;
+    context_t     write_context;
+
+    // WRITTEN STAGE: the row written last, which a read on the same edge missed
+    logic         written_valid;
+    logic [7:0]   written_tile;
+    context_t     written_context;
+    logic         written_clk;
+
+    // STALL
+    // Built from registered flags only, because it holds every stage and the read address.
+    assign stall = link_valid & ((link_take & (spare_empty | update_full)) | (link_emit & buffer_full));
+    assign advance = ~stall;
+    assign head_pop = head_valid & advance;
+    assign pipe_idle = ~lookup_valid & ~encode_valid & ~pack_valid & ~link_valid;
+
+    // CONTEXT READ
+    // A stalled lookup entry reads its row again, so the data is current when it moves on.
+    assign read_tile = stall ? lookup_tile : head_tile;
+    assign read_request = stall ? lookup_valid : head_valid;
+    assign ctx_read_row = read_tile[7:1];
+    assign ctx_read_enable[0] = read_request & ~read_tile[0];
+    assign ctx_read_enable[1] = read_request & read_tile[0];
+
+    pbc_clock_gate u_lookup_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (head_pop),
+        .test_enable (scan_enable),
+        .gated_clk   (lookup_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_valid <= 1'b0;
+        end else if (advance) begin
+            lookup_valid <= head_valid;
+        end
+    end
+
+    always_ff @(posedge lookup_clk) begin
+        lookup_tile <= head_tile;
+        lookup_patch <= head_patch;
+        lookup_first <= head_first;
+        lookup_count <= head_count;
+    end
+
+    // MATCHES AGAINST OLDER ENTRIES
+    assign lookup_match[1] = encode_valid & (encode_tile == lookup_tile);
+    assign lookup_match[2] = pack_valid & (pack_tile == lookup_tile);
+    assign lookup_match[3] = link_valid & (link_tile == lookup_tile);
+    assign lookup_match[4] = written_valid & (written_tile == lookup_tile);
+
+    // DELTA BASES FROM THE YOUNGEST OLDER ENTRY
+    always_comb begin
+        forward_patch = written_context.prev_patch;
+        forward_first = written_context.prev_first;
+        forward_count = written_context.prev_count;
+        if (lookup_match[3]) begin
+            forward_patch = link_patch;
+            forward_first = link_first;
+            forward_count = link_count;
+        end
+        if (lookup_match[2]) begin
+            forward_patch = pack_patch;
+            forward_first = pack_first;
+            forward_count = pack_count;
+        end
+        if (lookup_match[1]) begin
+            forward_patch = encode_patch;
+            forward_first = encode_first;
+            forward_count = encode_count;
+        end
+    end
+
+    // READ DATA AND FORWARD
+    // Only a two-way select follows the memory, since its read takes a quarter of the cycle.
+    assign read_context = lookup_tile[0] ? context_t'(ctx_read_data1) : context_t'(ctx_read_data0);
+
+    always_comb begin
+        encode_context_next = lookup_match[4] ? written_context : read_context;
+        if (|lookup_match) begin
+            encode_context_next.prev_patch = forward_patch;
+            encode_context_next.prev_first = forward_first;
+            encode_context_next.prev_count = forward_count;
+        end
+    end
+
+    pbc_clock_gate u_encode_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & lookup_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (encode_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            encode_valid <= 1'b0;
+        end else if (advance) begin
+            encode_valid <= lookup_valid;
+        end
+    end
+
+    always_ff @(posedge encode_clk) begin
+        encode_tile <= lookup_tile;
+        encode_patch <= lookup_patch;
+        encode_first <= lookup_first;
+        encode_count <= lookup_count;
+        encode_match <= lookup_match;
+        encode_context <= encode_context_next;
+    end
+
+    // ENCODE
+    assign encode_started = (|encode_match) | (encode_context.block != NO_BLOCK);
+
+    pbc_vlc_encode u_encode (
+        .patch       (encode_patch),
+        .first       (encode_first),
+        .count       (encode_count),
+        .prev_patch  (encode_context.prev_patch),
+        .prev_first  (encode_context.prev_first),
+        .prev_count  (encode_context.prev_count),
+        .started     (encode_started),
+        .code        (encode_code),
+        .code_length (encode_length)
+    );
+
+    pbc_clock_gate u_pack_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & encode_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (pack_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pack_valid <= 1'b0;
+        end else if (advance) begin
+            pack_valid <= encode_valid;
+        end
+    end
+
+    always_ff @(posedge pack_clk) begin
+        pack_tile <= encode_tile;
+        pack_patch <= encode_patch;
+        pack_first <= encode_first;
+        pack_count <= encode_count;
+        pack_match <= encode_match[2:1];
+        pack_started <= encode_started;
+        pack_code <= encode_code;
+        pack_length <= encode_length;
+        // Tail state written this cycle by the entry three ahead
+        if (encode_match[3]) begin
+            pack_partial <= written_context.partial;
+            pack_fill <= written_context.fill;
+            pack_word <= written_context.word;
+            pack_block <= written_context.block;
+        end else begin
+            pack_partial <= encode_context.partial;
+            pack_fill <= encode_context.fill;
+            pack_word <= encode_context.word;
+            pack_block <= encode_context.block;
+        end
+    end
+
+    // PACK SOURCE
+    // The entry directly ahead gives its packed fill and word in this cycle; the one
+    // two ahead gives what it has just written.
+    always_comb begin
+        source_partial = pack_partial;
+        source_fill = pack_fill;
+        source_word = pack_word;
+        source_block = pack_block;
+        if (pack_match[2]) begin
+            source_partial = written_context.partial;
+            source_fill = written_context.fill;
+            source_word = written_context.word;
+            source_block = written_context.block;
+        end
+        if (pack_match[1]) begin
+            source_partial = link_partial;
+            source_fill = link_fill;
+            source_word = link_next_word;
+            source_block = link_own_block;
+        end
+    end
+
+    pbc_word_pack u_pack (
+        .partial      (source_partial),
+        .fill         (source_fill),
+        .word         (source_word),
+        .code         (pack_code),
+        .code_length  (pack_length),
+        .emit         (packed_emit),
+        .emit_last    (packed_emit_last),
+        .emit_data    (packed_data),
+        .next_partial (packed_partial),
+        .next_fill    (packed_fill),
+        .next_word    (packed_word)
+    );
+
+    pbc_clock_gate u_link_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (advance & pack_valid),
+        .test_enable (scan_enable),
+        .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_valid <= 1'b0;
+        end else if (advance) begin
+            link_valid <= pack_valid;
+        end
+    end
+
+    always_ff @(posedge link_clk) begin
+        link_tile <= pack_tile;
+        link_patch <= pack_patch;
+        link_first <= pack_first;
+        link_count <= pack_count;
+        link_match <= pack_match[1];
+        link_started <= pack_started;
+        link_take <= ~pack_started | packed_emit_last;
+        link_emit <= packed_emit;
+        link_emit_last <= packed_emit_last;
+        link_data <= packed_data;
+        link_word <= source_word;
+        link_partial <= packed_partial;
+        link_fill <= packed_fill;
+        link_next_word <= packed_word;
+        link_own_block <= source_block;
+    end
+
+    // LINK STAGE BLOCK
+    // The entry directly ahead may have taken a block in the cycle it was written.
+    assign link_block = link_match ? written_context.block : link_own_block;
+    assign link_advance = link_valid & advance;
+
+    // WRITE-BACK
+    always_comb begin
+        write_context.prev_count = link_count;
+        write_context.prev_first = link_first;
+        write_context.prev_patch = link_patch;
+        write_context.block = link_tail_block;
+        write_context.word = link_next_word;
+        write_context.fill = link_fill;
+        write_context.partial = link_partial;
+    end
+
+    assign ctx_write_enable[0] = link_advance & ~link_tile[0];
+    assign ctx_write_enable[1] = link_advance & link_tile[0];
+    assign ctx_write_row = link_tile[7:1];
+    assign ctx_write_data = write_context;
+
+    pbc_clock_gate u_written_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (link_advance),
+        .test_enable (scan_enable),
+        .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            written_valid <= 1'b0;
+        end else if (advance) begin
+            written_valid <= link_valid;
+        end
+    end
+
+    always_ff @(posedge written_clk) begin
+        written_tile <= link_tile;
+        written_context <= write_context;
+    end
+
+    // ASSERTIONS
+    a_pack_fill: assert property (@(posedge clk) disable iff (!rst_n)
+        pack_valid |-> (source_word == 3'd7 ? source_fill < 6'd46 : 1'b1));
+    a_link_block: assert property (@(posedge clk) disable iff (!rst_n)
+        link_valid |-> (link_started == (link_block != NO_BLOCK)));
+    a_write_block: assert property (@(posedge clk) disable iff (!rst_n)
+        link_advance |-> (link_tail_block != NO_BLOCK));
+    a_stall_hold: assert property (@(posedge clk) disable iff (!rst_n)
+        stall |=> (link_valid && link_tile == $past(link_tile)));
+
+endmodule

@@ -1,0 +1,116 @@
+// Entry input register and credit queue of the slice.
+module pbc_slice_ingress #(
+    parameter int ENTRY_CREDITS = 8
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_enable,
+
+    // SLICE PINS
+    input  logic        entry_valid,
+    input  logic [7:0]  entry_tile,
+    input  logic [17:0] entry_patch,
+    input  logic [9:0]  entry_first,
+    input  logic [9:0]  entry_count,
+    output logic        entry_credit,
+
+    // QUEUE HEAD
+    output logic        head_valid,
+    output logic [7:0]  head_tile,
+    output logic [17:0] head_patch,
+    output logic [9:0]  head_first,
+    output logic [9:0]  head_count,
+    input  logic        head_pop,
+    output logic        head_direct,     // head is the entry taken on the last edge
+    output logic        queue_empty
+);
+
+    localparam int ENTRY_BITS = 46;
+    localparam int POINTER_BITS = $clog2(ENTRY_CREDITS);
+    localparam int COUNT_BITS = $clog2(ENTRY_CREDITS + 1);
+
+    logic                    input_valid;
+    logic [ENTRY_BITS-1:0]   input_entry;
+    logic [ENTRY_CREDITS-1:0][ENTRY_BITS-1:0] store;
+    logic [ENTRY_CREDITS-1:0] store_clk;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [COUNT_BITS-1:0]   stored;
+    logic                    store_empty;
+    logic                    push;
+    logic                    pop_stored;
+    logic [ENTRY_BITS-1:0]   head_entry;
+
+    // INPUT REGISTER
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= entry_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        input_entry <= {entry_tile, entry_patch, entry_first, entry_count};
+    end
+
+    // QUEUE
+    // The input register bypasses an empty queue, so an entry reads its context on the
+    // edge after it arrives.
+    assign store_empty = stored == '0;
+    assign head_direct = store_empty & input_valid;
+    assign head_valid = ~store_empty | input_valid;
+    assign head_entry = store_empty ? input_entry : store[read_pointer];
+    assign {head_tile, head_patch, head_first, head_count} = head_entry;
+    assign pop_stored = head_pop & ~store_empty;
+    assign push = input_valid & ~(head_pop & store_empty);
+    assign queue_empty = store_empty & ~input_valid;
+
+    for (genvar i = 0; i < ENTRY_CREDITS; i++) begin : g_store
+        pbc_clock_gate u_gate (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (push & (write_pointer == POINTER_BITS'(i))),
+            .test_enable (scan_enable),
+            .gated_clk   (store_clk[i])
+        );
+
+        logic [ENTRY_BITS-1:0] entry;
+
+        always_ff @(posedge store_clk[i]) begin
+            entry <= input_entry;
+        end
+
+        assign store[i] = entry;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer <= '0;
+            stored <= '0;
+        end else begin
+            if (push) begin
+                write_pointer <= (write_pointer == POINTER_BITS'(ENTRY_CREDITS - 1)) ? '0 : write_pointer + 1'b1;
+            end
+            if (pop_stored) begin
+                read_pointer <= (read_pointer == POINTER_BITS'(ENTRY_CREDITS - 1)) ? '0 : read_pointer + 1'b1;
+            end
+            stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop_stored);
+        end
+    end
+
+    // CREDIT RETURN
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_credit <= 1'b0;
+        end else begin
+            entry_credit <= head_pop;
+        end
+    end
+
+    // ASSERTIONS
+    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+        push |-> (stored != COUNT_BITS'(ENTRY_CREDITS)));
+
+endmodule
