@@ -228,7 +228,11 @@ def random_boxes(case, number, max_width, max_height, region=None):
         height = case.rng.randint(1, min(max_height, y_high - y_low + 1))
         x0 = case.rng.randint(x_low, x_high - width + 1)
         y0 = case.rng.randint(y_low, y_high - height + 1)
-        case.box(x0, y0, x0 + width - 1, y0 + height - 1, step=case.rng.choice([1, 1, 1, 3, 80]))
+        first = count = None
+        if case.patches and case.rng.random() < 0.5:
+            first = min(max(case.patches[-1].first + case.rng.randint(-8, 7), 0), 1023)
+            count = min(max(case.patches[-1].count + case.rng.randint(-8, 7), 0), 1023)
+        case.box(x0, y0, x0 + width - 1, y0 + height - 1, first, count, step=80 if case.rng.random() < 0.03 else case.rng.choice([1, 1, 3]))
 
 
 def shape10x7():

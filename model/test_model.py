@@ -1,9 +1,12 @@
 import random
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import check_image
 import decode
 import gen_cases
 import hexfile
@@ -356,6 +359,27 @@ def test_hazards_case_reaches_its_corners():
     ends = [tile.directory_entry() for tile in case.model.streams.values()]
     assert any(entry.count >= 2 and (entry.tail_word, entry.tail_bits) == (0, 0) for entry in ends)
     assert any(entry.tail_word > 0 and entry.tail_bits == 0 for entry in ends)
+
+
+def test_check_image_command():
+    case = gen_cases.CASES_DIR / "shape10x7.hex"
+    header, patches = hexfile.read_patch_file(case)
+    model = run_frame(header.tiles_x, header.tiles_y, patches, allocate=ShuffledAllocator(random.Random(4)),
+                      buffer_base=0x200000, dir_base=0x8000)
+    lines = [f"{address << 3:08x} {data:016x}" for address, data in model.memory.items()]
+    command = [sys.executable, str(Path(check_image.__file__)), str(case), "", "--buffer-base", "0x200000",
+               "--dir-base", "0x8000"]
+    with tempfile.TemporaryDirectory() as folder:
+        good = Path(folder) / "good.txt"
+        good.write_text("\n".join(lines) + "\n")
+        bad = Path(folder) / "bad.txt"
+        bad.write_text("\n".join(lines[1:]) + "\n")
+        command[3] = str(good)
+        passing = subprocess.run(command, capture_output=True, text=True)
+        command[3] = str(bad)
+        failing = subprocess.run(command, capture_output=True, text=True)
+    assert passing.returncode == 0 and "70 tiles" in passing.stdout and "all match" in passing.stdout
+    assert failing.returncode == 1
 
 
 def test_workload_mean_code_in_range():
