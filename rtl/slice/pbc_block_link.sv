@@ -14,6 +14,7 @@ module pbc_block_link
     input  logic        alloc_grant,
     input  logic [17:0] alloc_block,
     input  logic        spare_clear,
+    input  logic [25:0] buffer_base,
 
     // LINK STAGE
     input  logic        link_advance,
@@ -21,18 +22,19 @@ module pbc_block_link
     input  logic        link_take,
     input  logic        link_started,
     input  logic [17:0] link_block,
+    input  logic [25:0] link_address,   // buffer base plus link block
     input  logic        link_emit,
     input  logic        link_emit_last,
     input  logic [2:0]  link_word,
     input  logic [63:0] link_data,
     output logic [17:0] link_tail_block,
-    output logic        spare_empty,
+    output logic [25:0] link_tail_address,
+    output logic        spare_empty,       // no block in the head register
     output logic        update_full,
 
     // WORD BUFFER
     output logic        push_valid,
-    output logic [17:0] push_block,
-    output logic [2:0]  push_word,
+    output logic [28:0] push_address,
     output logic [63:0] push_data,
 
     // HEAD MEMORY
@@ -45,7 +47,8 @@ module pbc_block_link
     output logic        link_idle
 );
 
-    localparam int SPARE_POINTER_BITS = $clog2(SPARE_DEPTH);
+    localparam int STORE_DEPTH = SPARE_DEPTH - 2;
+    localparam int SPARE_POINTER_BITS = $clog2(STORE_DEPTH);
     localparam int SPARE_COUNT_BITS = $clog2(SPARE_DEPTH + 1);
     localparam int UPDATE_POINTER_BITS = $clog2(UPDATE_DEPTH);
     localparam int UPDATE_COUNT_BITS = $clog2(UPDATE_DEPTH + 1);
@@ -61,18 +64,25 @@ module pbc_block_link
     logic                          grant_valid;
     logic [17:0]                   grant_block;
     logic                          allocation_enabled;
-    logic [SPARE_DEPTH-1:0][17:0]  spare_store;
-    logic [SPARE_DEPTH-1:0]        spare_clk;
+    logic [STORE_DEPTH-1:0][17:0]  spare_store;
+    logic [STORE_DEPTH-1:0]        spare_clk;
     logic [SPARE_POINTER_BITS-1:0] spare_write_pointer;
     logic [SPARE_POINTER_BITS-1:0] spare_read_pointer;
-    logic [SPARE_COUNT_BITS-1:0]   spare_count;
+    logic [SPARE_COUNT_BITS-1:0]   stored;         // blocks behind the head register
     logic [SPARE_COUNT_BITS-1:0]   requested;      // asked for and not yet granted
     logic [SPARE_COUNT_BITS:0]     spare_total;
     logic                          request;
     logic                          spare_push;
     logic                          spare_pop;
+    logic                          next_valid;
+    logic [17:0]                   next_block;
+    logic                          next_load;
+    logic                          spare_valid;
     logic [17:0]                   spare_head;
-    logic [SPARE_COUNT_BITS-1:0]   spare_count_next;
+    logic [25:0]                   spare_address;
+    logic                          head_load;
+    logic                          store_push;
+    logic                          store_pop;
 
     // UPDATE QUEUE
     logic [UPDATE_DEPTH-1:0][UPDATE_BITS-1:0] update_store;
@@ -108,16 +118,22 @@ module pbc_block_link
     // and is dropped, but it still settles its request.
     assign spare_push = grant_valid & ~spare_clear;
     assign spare_pop = link_advance & link_take;
-    assign spare_head = spare_store[spare_read_pointer];
-    assign spare_total = {1'b0, spare_count} + {1'b0, requested};
+    assign spare_total = {1'b0, stored} + {1'b0, requested} + (SPARE_COUNT_BITS + 1)'(next_valid)
+                       + (SPARE_COUNT_BITS + 1)'(spare_valid);
     assign request = allocation_enabled & (spare_total < (SPARE_COUNT_BITS + 1)'(SPARE_DEPTH));
-    assign spare_count_next = spare_count + SPARE_COUNT_BITS'(spare_push) - SPARE_COUNT_BITS'(spare_pop);
 
-    for (genvar i = 0; i < SPARE_DEPTH; i++) begin : g_spare
+    // Two registers sit in front of the queue: the next block, then the head block with
+    // its address. The link stage sees neither the queue read nor the address adder.
+    assign head_load = (~spare_valid | spare_pop) & next_valid;
+    assign next_load = (~next_valid | head_load) & ((stored != '0) | spare_push);
+    assign store_pop = next_load & (stored != '0);
+    assign store_push = spare_push & ~(next_load & (stored == '0));
+
+    for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_spare
         pbc_clock_gate u_gate (
             .clk         (clk),
             .rst_n       (rst_n),
-            .enable      (spare_push & (spare_write_pointer == SPARE_POINTER_BITS'(i))),
+            .enable      (store_push & (spare_write_pointer == SPARE_POINTER_BITS'(i))),
             .test_enable (scan_enable),
             .gated_clk   (spare_clk[i])
         );
@@ -136,8 +152,9 @@ module pbc_block_link
             allocation_enabled <= 1'b0;
             spare_write_pointer <= '0;
             spare_read_pointer <= '0;
-            spare_count <= '0;
-            spare_empty <= 1'b1;
+            stored <= '0;
+            next_valid <= 1'b0;
+            spare_valid <= 1'b0;
             requested <= '0;
             alloc_req <= 1'b0;
         end else begin
@@ -147,27 +164,41 @@ module pbc_block_link
                 allocation_enabled <= 1'b1;
                 spare_write_pointer <= '0;
                 spare_read_pointer <= '0;
-                spare_count <= '0;
-                spare_empty <= 1'b1;
+                stored <= '0;
+                next_valid <= 1'b0;
+                spare_valid <= 1'b0;
             end else begin
-                if (spare_push) begin
-                    spare_write_pointer <= spare_write_pointer + 1'b1;
+                if (store_push) begin
+                    spare_write_pointer <= (spare_write_pointer == SPARE_POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : spare_write_pointer + 1'b1;
                 end
-                if (spare_pop) begin
-                    spare_read_pointer <= spare_read_pointer + 1'b1;
+                if (store_pop) begin
+                    spare_read_pointer <= (spare_read_pointer == SPARE_POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : spare_read_pointer + 1'b1;
                 end
-                spare_count <= spare_count_next;
-                spare_empty <= spare_count_next == '0;
+                stored <= stored + SPARE_COUNT_BITS'(store_push) - SPARE_COUNT_BITS'(store_pop);
+                next_valid <= next_load | (next_valid & ~head_load);
+                spare_valid <= head_load | (spare_valid & ~spare_pop);
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (next_load) begin
+            next_block <= (stored != '0) ? spare_store[spare_read_pointer] : grant_block;
+        end
+        if (head_load) begin
+            spare_head <= next_block;
+            spare_address <= buffer_base + {8'd0, next_block};
+        end
+    end
+
+    assign spare_empty = ~spare_valid;
+
     // TAIL ADVANCE AND LINK FIELD
     // A first entry takes its head block, and a full word 7 links to a new block.
     assign link_tail_block = link_take ? spare_head : link_block;
+    assign link_tail_address = link_take ? spare_address : link_address;
     assign push_valid = link_advance & link_emit;
-    assign push_block = link_started ? link_block : spare_head;
-    assign push_word = link_word;
+    assign push_address = {link_started ? link_address : spare_address, link_word};
     assign push_data = link_emit_last ? {spare_head, link_data[45:0]} : link_data;
 
     // UPDATE QUEUE
@@ -272,7 +303,9 @@ module pbc_block_link
     a_spare_available: assert property (@(posedge clk) disable iff (!rst_n)
         spare_pop |-> !spare_empty);
     a_spare_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        spare_push |-> (spare_count != SPARE_COUNT_BITS'(SPARE_DEPTH) || spare_pop));
+        store_push |-> (stored != SPARE_COUNT_BITS'(STORE_DEPTH)));
+    a_spare_address: assert property (@(posedge clk) disable iff (!rst_n)
+        spare_valid |-> (spare_address == buffer_base + {8'd0, spare_head}));
     a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n)
         grant_valid |-> (requested != '0));
     a_update_overflow: assert property (@(posedge clk) disable iff (!rst_n)

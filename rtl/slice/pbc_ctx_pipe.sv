@@ -5,6 +5,7 @@ module pbc_ctx_pipe
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_enable,
+    input  logic [25:0]  buffer_base,
 
     // INGRESS HEAD
     input  logic         head_valid,
@@ -29,11 +30,13 @@ module pbc_ctx_pipe
     output logic         link_take,      // a spare block is taken
     output logic         link_started,
     output logic [17:0]  link_block,
+    output logic [25:0]  link_address,
     output logic         link_emit,
     output logic         link_emit_last,
     output logic [2:0]   link_word,
     output logic [63:0]  link_data,
     input  logic [17:0]  link_tail_block,
+    input  logic [25:0]  link_tail_address,
     input  logic         spare_empty,
     input  logic         update_full,
     input  logic         buffer_full,
@@ -70,6 +73,7 @@ module pbc_ctx_pipe
     context_t     encode_context;
     logic         encode_clk;
     logic         encode_started;
+    logic [25:0]  encode_address;
     logic [39:0]  encode_code;
     logic [5:0]   encode_length;
 
@@ -79,7 +83,7 @@ module pbc_ctx_pipe
     logic [17:0]  pack_patch;
     logic [9:0]   pack_first;
     logic [9:0]   pack_count;
-    logic [2:1]   pack_match;
+    logic         pack_match;
     logic         pack_started;
     logic [39:0]  pack_code;
     logic [5:0]   pack_length;
@@ -87,13 +91,13 @@ module pbc_ctx_pipe
     logic [5:0]   pack_fill;
     logic [2:0]   pack_word;
     logic [17:0]  pack_block;
+    logic [25:0]  pack_address;
     logic         pack_clk;
-    logic [62:0]  source_partial;
-    logic [5:0]   source_fill;
-    logic [2:0]   source_word;
     logic [17:0]  source_block;
+    logic [25:0]  source_address;
     logic         packed_emit;
     logic         packed_emit_last;
+    logic [2:0]   packed_emit_word;
     logic [63:0]  packed_data;
     logic [62:0]  packed_partial;
     logic [5:0]   packed_fill;
@@ -109,6 +113,7 @@ module pbc_ctx_pipe
     logic [5:0]   link_fill;
     logic [2:0]   link_next_word;
     logic [17:0]  link_own_block;
+    logic [25:0]  link_own_address;
     logic         link_clk;
     context_t     write_context;
 
@@ -116,6 +121,7 @@ module pbc_ctx_pipe
     logic         written_valid;
     logic [7:0]   written_tile;
     context_t     written_context;
+    logic [25:0]  written_address;      // buffer base plus tail block
     logic         written_clk;
 
     // STALL
@@ -223,6 +229,7 @@ module pbc_ctx_pipe
     end
 
     // ENCODE
+    assign encode_address = buffer_base + {8'd0, encode_context.block};
     assign encode_started = (|encode_match) | (encode_context.block != NO_BLOCK);
 
     pbc_vlc_encode u_encode (
@@ -258,58 +265,54 @@ module pbc_ctx_pipe
         pack_patch <= encode_patch;
         pack_first <= encode_first;
         pack_count <= encode_count;
-        pack_match <= encode_match[2:1];
+        pack_match <= encode_match[1];
         pack_started <= encode_started;
         pack_code <= encode_code;
         pack_length <= encode_length;
-        // Tail state written this cycle by the entry three ahead
-        if (encode_match[3]) begin
+        // Tail state being written by the entry two ahead, or written by the one three ahead
+        if (encode_match[2]) begin
+            pack_partial <= link_partial;
+            pack_fill <= link_fill;
+            pack_word <= link_next_word;
+            pack_block <= link_tail_block;
+            pack_address <= link_tail_address;
+        end else if (encode_match[3]) begin
             pack_partial <= written_context.partial;
             pack_fill <= written_context.fill;
             pack_word <= written_context.word;
             pack_block <= written_context.block;
+            pack_address <= written_address;
         end else begin
             pack_partial <= encode_context.partial;
             pack_fill <= encode_context.fill;
             pack_word <= encode_context.word;
             pack_block <= encode_context.block;
+            pack_address <= encode_address;
         end
     end
 
-    // PACK SOURCE
-    // The entry directly ahead gives its packed fill and word in this cycle; the one
-    // two ahead gives what it has just written.
-    always_comb begin
-        source_partial = pack_partial;
-        source_fill = pack_fill;
-        source_word = pack_word;
-        source_block = pack_block;
-        if (pack_match[2]) begin
-            source_partial = written_context.partial;
-            source_fill = written_context.fill;
-            source_word = written_context.word;
-            source_block = written_context.block;
-        end
-        if (pack_match[1]) begin
-            source_partial = link_partial;
-            source_fill = link_fill;
-            source_word = link_next_word;
-            source_block = link_own_block;
-        end
-    end
+    // PACK
+    // The entry directly ahead gives its packed fill and word in this cycle.
+    assign source_block = pack_match ? link_own_block : pack_block;
+    assign source_address = pack_match ? link_own_address : pack_address;
 
     pbc_word_pack u_pack (
-        .partial      (source_partial),
-        .fill         (source_fill),
-        .word         (source_word),
-        .code         (pack_code),
-        .code_length  (pack_length),
-        .emit         (packed_emit),
-        .emit_last    (packed_emit_last),
-        .emit_data    (packed_data),
-        .next_partial (packed_partial),
-        .next_fill    (packed_fill),
-        .next_word    (packed_word)
+        .code          (pack_code),
+        .code_length   (pack_length),
+        .own_partial   (pack_partial),
+        .own_fill      (pack_fill),
+        .own_word      (pack_word),
+        .ahead_partial (link_partial),
+        .ahead_fill    (link_fill),
+        .ahead_word    (link_next_word),
+        .use_ahead     (pack_match),
+        .emit          (packed_emit),
+        .emit_last     (packed_emit_last),
+        .emit_word     (packed_emit_word),
+        .emit_data     (packed_data),
+        .next_partial  (packed_partial),
+        .next_fill     (packed_fill),
+        .next_word     (packed_word)
     );
 
     pbc_clock_gate u_link_gate (
@@ -333,22 +336,24 @@ module pbc_ctx_pipe
         link_patch <= pack_patch;
         link_first <= pack_first;
         link_count <= pack_count;
-        link_match <= pack_match[1];
+        link_match <= pack_match;
         link_started <= pack_started;
         link_take <= ~pack_started | packed_emit_last;
         link_emit <= packed_emit;
         link_emit_last <= packed_emit_last;
         link_data <= packed_data;
-        link_word <= source_word;
+        link_word <= packed_emit_word;
         link_partial <= packed_partial;
         link_fill <= packed_fill;
         link_next_word <= packed_word;
         link_own_block <= source_block;
+        link_own_address <= source_address;
     end
 
     // LINK STAGE BLOCK
     // The entry directly ahead may have taken a block in the cycle it was written.
     assign link_block = link_match ? written_context.block : link_own_block;
+    assign link_address = link_match ? written_address : link_own_address;
     assign link_advance = link_valid & advance;
 
     // WRITE-BACK
@@ -386,11 +391,12 @@ module pbc_ctx_pipe
     always_ff @(posedge written_clk) begin
         written_tile <= link_tile;
         written_context <= write_context;
+        written_address <= link_tail_address;
     end
 
     // ASSERTIONS
     a_pack_fill: assert property (@(posedge clk) disable iff (!rst_n)
-        pack_valid |-> (source_word == 3'd7 ? source_fill < 6'd46 : 1'b1));
+        pack_valid |-> (pack_match ? (link_next_word != 3'd7 || link_fill < 6'd46) : (pack_word != 3'd7 || pack_fill < 6'd46)));
     a_link_block: assert property (@(posedge clk) disable iff (!rst_n)
         link_valid |-> (link_started == (link_block != NO_BLOCK)));
     a_write_block: assert property (@(posedge clk) disable iff (!rst_n)

@@ -10,6 +10,8 @@ module pbc_frame_ctl
     input  logic         frame_clear,
     input  logic         frame_flush,
     output logic         frame_busy,
+    input  logic [25:0]  buffer_base,
+    input  logic [20:0]  dir_base,
 
     input  logic         drained,        // ingress, pipeline and head updates idle
     input  logic         buffer_full,
@@ -36,9 +38,7 @@ module pbc_frame_ctl
 
     // WORD BUFFER
     output logic         walk_push_valid,
-    output logic         walk_push_directory,
-    output logic [17:0]  walk_push_index,
-    output logic [2:0]   walk_push_word,
+    output logic [28:0]  walk_push_address,
     output logic [63:0]  walk_push_data
 );
 
@@ -199,9 +199,7 @@ module pbc_frame_ctl
     assign held_partial = held_started & (held_fill != 6'd0);
     assign walk_push_valid = ((state == FLUSH_WORD) & held_partial & ~buffer_full)
                            | ((state == FLUSH_DIRECTORY) & ~buffer_full);
-    assign walk_push_directory = state == FLUSH_DIRECTORY;
-    assign walk_push_index = (state == FLUSH_DIRECTORY) ? {10'd0, tile} : held_block;
-    assign walk_push_word = held_word;
+    assign walk_push_address = (state == FLUSH_DIRECTORY) ? {dir_base, tile} : {buffer_base + {8'd0, held_block}, held_word};
 
     always_comb begin
         if (state == FLUSH_DIRECTORY) begin

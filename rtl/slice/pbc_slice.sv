@@ -53,6 +53,8 @@ module pbc_slice #(
     localparam int UPDATE_DEPTH = 8;
 
     logic             reset_n;
+    logic [25:0]      buffer_base;
+    logic [20:0]      dir_base;
 
     // INGRESS
     logic             head_valid;
@@ -82,6 +84,8 @@ module pbc_slice #(
     logic [2:0]       link_word;
     logic [63:0]      link_data;
     logic [17:0]      link_tail_block;
+    logic [25:0]      link_address;
+    logic [25:0]      link_tail_address;
 
     // BLOCK LINK
     logic             spare_empty;
@@ -89,8 +93,7 @@ module pbc_slice #(
     logic             spare_clear;
     logic             link_idle;
     logic             link_push_valid;
-    logic [17:0]      link_push_block;
-    logic [2:0]       link_push_word;
+    logic [28:0]      link_push_address;
     logic [63:0]      link_push_data;
     logic             link_head_enable;
     logic             link_head_write;
@@ -101,9 +104,7 @@ module pbc_slice #(
     logic             buffer_full;
     logic             buffer_empty;
     logic             push_valid;
-    logic             push_directory;
-    logic [17:0]      push_index;
-    logic [2:0]       push_word;
+    logic [28:0]      push_address;
     logic [63:0]      push_data;
 
     // FRAME WALKS
@@ -119,9 +120,7 @@ module pbc_slice #(
     logic [7:0]       walk_head_row;
     logic [63:0]      walk_head_write_data;
     logic             walk_push_valid;
-    logic             walk_push_directory;
-    logic [17:0]      walk_push_index;
-    logic [2:0]       walk_push_word;
+    logic [28:0]      walk_push_address;
     logic [63:0]      walk_push_data;
 
     // MEMORY PORTS
@@ -152,9 +151,11 @@ module pbc_slice #(
     logic [7:0]       bist_head_row;
     logic [63:0]      bist_head_write_data;
 
-    // RESET REGISTER
+    // INPUT REGISTERS
     always_ff @(posedge clk) begin
         reset_n <= rst_n;
+        buffer_base <= cfg_buffer_base;
+        dir_base <= cfg_dir_base;
     end
 
     // Chains are stitched after placement
@@ -187,6 +188,7 @@ module pbc_slice #(
         .clk              (clk),
         .rst_n            (reset_n),
         .scan_enable      (scan_enable),
+        .buffer_base      (buffer_base),
         .head_valid       (head_valid),
         .head_tile        (head_tile),
         .head_patch       (head_patch),
@@ -205,11 +207,13 @@ module pbc_slice #(
         .link_take        (link_take),
         .link_started     (link_started),
         .link_block       (link_block),
+        .link_address     (link_address),
         .link_emit        (link_emit),
         .link_emit_last   (link_emit_last),
         .link_word        (link_word),
         .link_data        (link_data),
         .link_tail_block  (link_tail_block),
+        .link_tail_address (link_tail_address),
         .spare_empty      (spare_empty),
         .update_full      (update_full),
         .buffer_full      (buffer_full),
@@ -228,21 +232,23 @@ module pbc_slice #(
         .alloc_grant     (alloc_grant),
         .alloc_block     (alloc_block),
         .spare_clear     (spare_clear),
+        .buffer_base     (buffer_base),
         .link_advance    (link_advance),
         .link_tile       (link_tile),
         .link_take       (link_take),
         .link_started    (link_started),
         .link_block      (link_block),
+        .link_address    (link_address),
         .link_emit       (link_emit),
         .link_emit_last  (link_emit_last),
         .link_word       (link_word),
         .link_data       (link_data),
         .link_tail_block (link_tail_block),
+        .link_tail_address (link_tail_address),
         .spare_empty     (spare_empty),
         .update_full     (update_full),
         .push_valid      (link_push_valid),
-        .push_block      (link_push_block),
-        .push_word       (link_push_word),
+        .push_address    (link_push_address),
         .push_data       (link_push_data),
         .head_enable     (link_head_enable),
         .head_write      (link_head_write),
@@ -259,6 +265,8 @@ module pbc_slice #(
         .frame_clear          (frame_clear),
         .frame_flush          (frame_flush),
         .frame_busy           (frame_busy),
+        .buffer_base          (buffer_base),
+        .dir_base             (dir_base),
         .drained              (queue_empty & pipe_idle & link_idle),
         .buffer_full          (buffer_full),
         .buffer_empty         (buffer_empty),
@@ -278,17 +286,13 @@ module pbc_slice #(
         .walk_head_write_data (walk_head_write_data),
         .head_read_data       (head_read_data[35:0]),
         .walk_push_valid      (walk_push_valid),
-        .walk_push_directory  (walk_push_directory),
-        .walk_push_index      (walk_push_index),
-        .walk_push_word       (walk_push_word),
+        .walk_push_address    (walk_push_address),
         .walk_push_data       (walk_push_data)
     );
 
     // WORD BUFFER
     assign push_valid = walk_select ? walk_push_valid : link_push_valid;
-    assign push_directory = walk_select & walk_push_directory;
-    assign push_index = walk_select ? walk_push_index : link_push_block;
-    assign push_word = walk_select ? walk_push_word : link_push_word;
+    assign push_address = walk_select ? walk_push_address : link_push_address;
     assign push_data = walk_select ? walk_push_data : link_push_data;
 
     pbc_word_buffer #(
@@ -297,12 +301,8 @@ module pbc_slice #(
         .clk             (clk),
         .rst_n           (reset_n),
         .scan_enable     (scan_enable),
-        .cfg_buffer_base (cfg_buffer_base),
-        .cfg_dir_base    (cfg_dir_base),
         .push_valid      (push_valid),
-        .push_directory  (push_directory),
-        .push_index      (push_index),
-        .push_word       (push_word),
+        .push_address    (push_address),
         .push_data       (push_data),
         .full            (buffer_full),
         .empty           (buffer_empty),

@@ -6,15 +6,9 @@ module pbc_word_buffer #(
     input  logic        rst_n,
     input  logic        scan_enable,
 
-    // CONFIGURATION PINS
-    input  logic [25:0] cfg_buffer_base,
-    input  logic [20:0] cfg_dir_base,
-
     // PUSH
     input  logic        push_valid,
-    input  logic        push_directory,  // index is a local tile, not a block
-    input  logic [17:0] push_index,
-    input  logic [2:0]  push_word,
+    input  logic [28:0] push_address,
     input  logic [63:0] push_data,
     output logic        full,
     output logic        empty,
@@ -31,10 +25,8 @@ module pbc_word_buffer #(
 
     localparam int SLOT_BITS = $clog2(DEPTH);
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
-    localparam int SLOT_WIDTH = 86;
+    localparam int SLOT_WIDTH = 93;
 
-    logic [25:0]            buffer_base;
-    logic [20:0]            dir_base;
     logic                   grant_valid;
     logic [1:0]             grant_bank;
 
@@ -56,15 +48,9 @@ module pbc_word_buffer #(
     // SEND STAGE
     logic                   send_valid;
     logic [SLOT_BITS-1:0]   send_slot;
-    logic                   send_directory;
-    logic [17:0]            send_index;
-    logic [2:0]             send_word;
-    logic [63:0]            send_data;
 
     // INPUT REGISTERS
     always_ff @(posedge clk) begin
-        buffer_base <= cfg_buffer_base;
-        dir_base <= cfg_dir_base;
         grant_bank <= word_grant_bank;
     end
 
@@ -77,9 +63,7 @@ module pbc_word_buffer #(
     end
 
     // PUSH
-    // Bank is address bits 7:6: block bits plus the base for a stream word, tile bits 4:3
-    // for a directory entry.
-    assign push_bank = push_directory ? push_index[4:3] : (buffer_base[1:0] + push_index[1:0]);
+    assign push_bank = push_address[4:3];
 
     always_comb begin
         free_slot = '0;
@@ -102,7 +86,7 @@ module pbc_word_buffer #(
         logic [SLOT_WIDTH-1:0] slot;
 
         always_ff @(posedge slot_clk[i]) begin
-            slot <= {push_directory, push_index, push_word, push_data};
+            slot <= {push_address, push_data};
         end
 
         assign slot_store[i] = slot;
@@ -169,8 +153,6 @@ module pbc_word_buffer #(
         end
     end
 
-    assign {send_directory, send_index, send_word, send_data} = slot_store[send_slot];
-
     // OUTPUT REGISTER
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -182,8 +164,7 @@ module pbc_word_buffer #(
 
     always_ff @(posedge clk) begin
         if (send_valid) begin
-            word_data <= send_data;
-            word_addr <= send_directory ? {dir_base, send_index[7:0]} : {buffer_base + {8'd0, send_index}, send_word};
+            {word_addr, word_data} <= slot_store[send_slot];
         end
     end
 
