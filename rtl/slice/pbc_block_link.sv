@@ -300,17 +300,46 @@ module pbc_block_link
     assign link_idle = (update_count == '0) & (head_state == HEAD_IDLE);
 
     // ASSERTIONS
-    a_spare_available: assert property (@(posedge clk) disable iff (!rst_n)
-        spare_pop |-> !spare_empty);
-    a_spare_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        store_push |-> (stored != SPARE_COUNT_BITS'(STORE_DEPTH)));
-    a_spare_address: assert property (@(posedge clk) disable iff (!rst_n)
-        spare_valid |-> (spare_address == buffer_base + {8'd0, spare_head}));
-    a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n)
-        grant_valid |-> (requested != '0));
-    a_update_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        update_push |-> !update_full);
-    a_head_new_block: assert property (@(posedge clk) disable iff (!rst_n)
-        spare_pop |-> (spare_head != NO_BLOCK));
+    always_ff @(posedge clk) begin
+        if (rst_n && spare_pop) begin
+            a_spare_available: assert (!spare_empty);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && store_push) begin
+            a_spare_overflow: assert (stored != SPARE_COUNT_BITS'(STORE_DEPTH));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && head_state == HEAD_HOLD) begin
+            a_head_read_requested: assert ($past(head_enable) && !$past(head_write) && $past(head_row) == front_tile);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && spare_valid) begin
+            a_spare_address: assert (spare_address == buffer_base + {8'd0, spare_head});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && grant_valid) begin
+            a_grant_requested: assert (requested != '0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && update_push) begin
+            a_update_overflow: assert (!update_full);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && spare_pop) begin
+            a_head_new_block: assert (spare_head != NO_BLOCK);
+        end
+    end
 
 endmodule

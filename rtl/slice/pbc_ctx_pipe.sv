@@ -395,13 +395,35 @@ module pbc_ctx_pipe
     end
 
     // ASSERTIONS
-    a_pack_fill: assert property (@(posedge clk) disable iff (!rst_n)
-        pack_valid |-> (pack_match ? (link_next_word != 3'd7 || link_fill < 6'd46) : (pack_word != 3'd7 || pack_fill < 6'd46)));
-    a_link_block: assert property (@(posedge clk) disable iff (!rst_n)
-        link_valid |-> (link_started == (link_block != NO_BLOCK)));
-    a_write_block: assert property (@(posedge clk) disable iff (!rst_n)
-        link_advance |-> (link_tail_block != NO_BLOCK));
-    a_stall_hold: assert property (@(posedge clk) disable iff (!rst_n)
-        stall |=> (link_valid && link_tile == $past(link_tile)));
+    always_ff @(posedge clk) begin
+        if (rst_n && pack_valid) begin
+            a_pack_fill: assert (pack_match ? (link_next_word != 3'd7 || link_fill < 6'd46) : (pack_word != 3'd7 || pack_fill < 6'd46));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && link_valid) begin
+            a_link_block: assert (link_started == (link_block != NO_BLOCK));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && link_advance) begin
+            a_write_block: assert (link_tail_block != NO_BLOCK);
+        end
+    end
+    // Context data is used only in the cycle after its own read
+    always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n) && lookup_valid && advance) begin
+            a_read_requested: assert ((($past(ctx_read_enable) & {lookup_tile[0], ~lookup_tile[0]}) != 2'b00)
+                                     && $past(ctx_read_row) == lookup_tile[7:1]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n) && $past(stall)) begin
+            a_stall_hold: assert (link_valid && link_tile == $past(link_tile));
+        end
+    end
 
 endmodule

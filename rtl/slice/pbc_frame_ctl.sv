@@ -213,7 +213,10 @@ module pbc_frame_ctl
     end
 
     // ASSERTIONS
-    a_command_idle: assert property (@(posedge clk) disable iff (!rst_n)
-        (clear_request || flush_request) |-> (state == IDLE));
+    always_ff @(posedge clk) begin
+        if (rst_n && (clear_request || flush_request)) begin
+            a_command_idle: assert (state == IDLE);
+        end
+    end
 
 endmodule

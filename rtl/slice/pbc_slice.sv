@@ -393,13 +393,23 @@ module pbc_slice #(
     // ASSERTIONS
     // An entry that bypasses the empty queue and meets no stall writes its context on
     // the fifth edge after it was taken in: slice ingress at edge 5, write at edge 10.
-    a_latency: assert property (@(posedge clk) disable iff (!reset_n)
-        ($past(head_pop & head_direct, 4) && !$past(stall, 3) && !$past(stall, 2) && !$past(stall, 1) && !stall)
-        |-> (ctx_write_enable[$past(head_tile[0], 4)] && ctx_write_row == $past(head_tile[7:1], 4)
-             && ctx_write_data0[107:90] == $past(head_patch, 4)));
-    a_walk_quiet: assert property (@(posedge clk) disable iff (!reset_n)
-        walk_select |-> (queue_empty && pipe_idle));
-    a_bist_quiet: assert property (@(posedge clk) disable iff (!reset_n)
-        bist_select |-> (queue_empty && pipe_idle && !walk_select));
+    always_ff @(posedge clk) begin
+        if (reset_n && $past(reset_n, 4) && $past(head_pop & head_direct, 4)
+                && !$past(stall, 3) && !$past(stall, 2) && !$past(stall, 1) && !stall) begin
+            a_latency: assert (ctx_write_enable[$past(head_tile[0], 4)] && ctx_write_row == $past(head_tile[7:1], 4)
+                               && ctx_write_data0[107:90] == $past(head_patch, 4));
+        end
+    end
+    always_ff @(posedge clk) begin
+        if (reset_n && walk_select) begin
+            a_walk_quiet: assert (queue_empty && pipe_idle);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_n && bist_select) begin
+            a_bist_quiet: assert (queue_empty && pipe_idle && !walk_select);
+        end
+    end
 
 endmodule

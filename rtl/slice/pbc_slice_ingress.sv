@@ -110,7 +110,10 @@ module pbc_slice_ingress #(
     end
 
     // ASSERTIONS
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        push |-> (stored != COUNT_BITS'(ENTRY_CREDITS)));
+    always_ff @(posedge clk) begin
+        if (rst_n && push) begin
+            a_no_overflow: assert (stored != COUNT_BITS'(ENTRY_CREDITS));
+        end
+    end
 
 endmodule

@@ -134,8 +134,15 @@ module pbc_word_buffer #(
             end
         end
 
-        a_grant_has_word: assert property (@(posedge clk) disable iff (!rst_n)
-            bank_pop |-> (bank_count[b] != '0));
+        always_ff @(posedge clk) begin
+
+            if (rst_n && bank_pop) begin
+
+                a_grant_has_word: assert (bank_count[b] != '0);
+
+            end
+
+        end
     end
 
     // GRANT TO SEND
@@ -192,9 +199,16 @@ module pbc_word_buffer #(
     end
 
     // ASSERTIONS
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        push_valid |-> !full);
-    a_send_slot_used: assert property (@(posedge clk) disable iff (!rst_n)
-        send_valid |-> slot_used[send_slot]);
+    always_ff @(posedge clk) begin
+        if (rst_n && push_valid) begin
+            a_no_overflow: assert (!full);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && send_valid) begin
+            a_send_slot_used: assert (slot_used[send_slot]);
+        end
+    end
 
 endmodule
