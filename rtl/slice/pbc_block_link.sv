@@ -100,6 +100,10 @@ module pbc_block_link
     logic [17:0]                    held_head;
     logic [17:0]                    held_count;
 
+    // CHECKS
+    logic                           checked_head_read;
+    logic [7:0]                     checked_head_row;
+
     // ALLOCATOR INPUT REGISTER
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -312,9 +316,15 @@ module pbc_block_link
         end
     end
 
+    // Last cycle's head memory access, for the check below only
+    always_ff @(posedge clk) begin
+        checked_head_read <= head_enable & ~head_write;
+        checked_head_row <= head_row;
+    end
+
     always_ff @(posedge clk) begin
         if (rst_n && head_state == HEAD_HOLD) begin
-            a_head_read_requested: assert ($past(head_enable) && !$past(head_write) && $past(head_row) == front_tile);
+            a_head_read_requested: assert (checked_head_read && checked_head_row == front_tile);
         end
     end
 

@@ -124,6 +124,12 @@ module pbc_ctx_pipe
     logic [25:0]  written_address;      // buffer base plus tail block
     logic         written_clk;
 
+    // CHECKS
+    logic [1:0]   checked_read_enable;
+    logic [6:0]   checked_read_row;
+    logic         checked_stall;
+    logic [7:0]   checked_link_tile;
+
     // STALL
     // Built from registered flags only, because it holds every stage and the read address.
     assign stall = link_valid & ((link_take & (spare_empty | update_full)) | (link_emit & buffer_full));
@@ -412,17 +418,25 @@ module pbc_ctx_pipe
             a_write_block: assert (link_tail_block != NO_BLOCK);
         end
     end
+    // Last cycle's read and stall, for the checks below only
+    always_ff @(posedge clk) begin
+        checked_read_enable <= rst_n ? ctx_read_enable : 2'b00;
+        checked_read_row <= ctx_read_row;
+        checked_stall <= rst_n & stall;
+        checked_link_tile <= link_tile;
+    end
+
     // Context data is used only in the cycle after its own read
     always_ff @(posedge clk) begin
-        if (rst_n && $past(rst_n) && lookup_valid && advance) begin
-            a_read_requested: assert ((($past(ctx_read_enable) & {lookup_tile[0], ~lookup_tile[0]}) != 2'b00)
-                                     && $past(ctx_read_row) == lookup_tile[7:1]);
+        if (rst_n && lookup_valid && advance) begin
+            a_read_requested: assert (((checked_read_enable & {lookup_tile[0], ~lookup_tile[0]}) != 2'b00)
+                                      && checked_read_row == lookup_tile[7:1]);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && $past(rst_n) && $past(stall)) begin
-            a_stall_hold: assert (link_valid && link_tile == $past(link_tile));
+        if (rst_n && checked_stall) begin
+            a_stall_hold: assert (link_valid && link_tile == checked_link_tile);
         end
     end
 

@@ -118,8 +118,10 @@ module pbc_frame_ctl
                 end
             end
             FLUSH_DIRECTORY: begin
-                if (!buffer_full) begin
-                    state_next = tile_last ? FINISH : FLUSH_READ;
+                if (!buffer_full && tile_last) begin
+                    state_next = FINISH;
+                end else if (!buffer_full) begin
+                    state_next = FLUSH_READ;
                 end
             end
             default: begin

@@ -151,6 +151,11 @@ module pbc_slice #(
     logic [7:0]       bist_head_row;
     logic [63:0]      bist_head_write_data;
 
+    // CHECKS
+    logic [3:0]       checked_direct;
+    logic [2:0]       checked_stall;
+    logic [3:0][25:0] checked_entry;       // tile and patch
+
     // INPUT REGISTERS
     always_ff @(posedge clk) begin
         reset_n <= rst_n;
@@ -393,11 +398,17 @@ module pbc_slice #(
     // ASSERTIONS
     // An entry that bypasses the empty queue and meets no stall writes its context on
     // the fifth edge after it was taken in: slice ingress at edge 5, write at edge 10.
+    // Four cycles of history, for the latency check only
     always_ff @(posedge clk) begin
-        if (reset_n && $past(reset_n, 4) && $past(head_pop & head_direct, 4)
-                && !$past(stall, 3) && !$past(stall, 2) && !$past(stall, 1) && !stall) begin
-            a_latency: assert (ctx_write_enable[$past(head_tile[0], 4)] && ctx_write_row == $past(head_tile[7:1], 4)
-                               && ctx_write_data0[107:90] == $past(head_patch, 4));
+        checked_direct <= reset_n ? {checked_direct[2:0], head_pop & head_direct} : 4'd0;
+        checked_stall <= {checked_stall[1:0], stall};
+        checked_entry <= {checked_entry[2:0], {head_tile, head_patch}};
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_n && checked_direct[3] && checked_stall[2:0] == 3'd0 && !stall) begin
+            a_latency: assert (ctx_write_enable[checked_entry[3][18]] && ctx_write_row == checked_entry[3][25:19]
+                               && ctx_write_data0[107:90] == checked_entry[3][17:0]);
         end
     end
     always_ff @(posedge clk) begin
