@@ -396,21 +396,22 @@ module pbc_slice #(
     );
 
     // ASSERTIONS
-    // An entry that bypasses the empty queue and meets no stall writes its context on
-    // the fifth edge after it was taken in: slice ingress at edge 5, write at edge 10.
-    // Four cycles of history, for the latency check only
+    // Four cycles of history, kept for the latency check only
     always_ff @(posedge clk) begin
         checked_direct <= reset_n ? {checked_direct[2:0], head_pop & head_direct} : 4'd0;
         checked_stall <= {checked_stall[1:0], stall};
         checked_entry <= {checked_entry[2:0], {head_tile, head_patch}};
     end
 
+    // An entry that bypasses the empty queue and meets no stall writes its context on
+    // the fifth edge after it was taken in: slice ingress at edge 5, write at edge 10.
     always_ff @(posedge clk) begin
         if (reset_n && checked_direct[3] && checked_stall[2:0] == 3'd0 && !stall) begin
             a_latency: assert (ctx_write_enable[checked_entry[3][18]] && ctx_write_row == checked_entry[3][25:19]
                                && ctx_write_data0[107:90] == checked_entry[3][17:0]);
         end
     end
+
     always_ff @(posedge clk) begin
         if (reset_n && walk_select) begin
             a_walk_quiet: assert (queue_empty && pipe_idle);
