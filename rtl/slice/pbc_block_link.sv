@@ -54,9 +54,8 @@ module pbc_block_link
     localparam int UPDATE_COUNT_BITS = $clog2(UPDATE_DEPTH + 1);
     localparam int UPDATE_BITS = 27;
 
-    typedef enum logic [1:0] {
+    typedef enum logic {
         HEAD_IDLE,
-        HEAD_HOLD,
         HEAD_WRITE
     } head_state_t;
 
@@ -97,8 +96,6 @@ module pbc_block_link
     logic                           front_first;
     logic [17:0]                    front_block;
     head_state_t                    head_state;
-    logic [17:0]                    held_head;
-    logic [17:0]                    held_count;
 
     // CHECKS
     logic                           checked_head_read;
@@ -247,8 +244,9 @@ module pbc_block_link
     end
 
     // HEAD MEMORY PORT
-    // A first head is written without a read; a count increment reads the row, holds it
-    // one cycle in a register and writes it back.
+    // A first head is written without a read. A count increment reads the row and writes
+    // it back in the next cycle, straight from the memory output through the incrementer,
+    // which leaves more than half the cycle for the write setup.
     always_comb begin
         head_enable = 1'b0;
         head_write = 1'b0;
@@ -266,7 +264,7 @@ module pbc_block_link
             HEAD_WRITE: begin
                 head_enable = 1'b1;
                 head_write = 1'b1;
-                head_write_data = {28'd0, held_count + 18'd1, held_head};
+                head_write_data = {28'd0, head_read_data[35:18] + 18'd1, head_read_data[17:0]};
                 update_pop = 1'b1;
             end
             default: begin
@@ -281,23 +279,13 @@ module pbc_block_link
             case (head_state)
                 HEAD_IDLE: begin
                     if (update_count != '0 && !front_first) begin
-                        head_state <= HEAD_HOLD;
+                        head_state <= HEAD_WRITE;
                     end
-                end
-                HEAD_HOLD: begin
-                    head_state <= HEAD_WRITE;
                 end
                 default: begin
                     head_state <= HEAD_IDLE;
                 end
             endcase
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (head_state == HEAD_HOLD) begin
-            held_head <= head_read_data[17:0];
-            held_count <= head_read_data[35:18];
         end
     end
 
@@ -323,7 +311,7 @@ module pbc_block_link
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && head_state == HEAD_HOLD) begin
+        if (rst_n && head_state == HEAD_WRITE) begin
             a_head_read_requested: assert (checked_head_read && checked_head_row == front_tile);
         end
     end

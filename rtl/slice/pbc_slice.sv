@@ -414,7 +414,7 @@ module pbc_slice #(
 
     always_ff @(posedge clk) begin
         if (reset_n && walk_select) begin
-            a_walk_quiet: assert (queue_empty && pipe_idle);
+            a_walk_quiet: assert (queue_empty && pipe_idle && link_idle);
         end
     end
 
