@@ -74,8 +74,11 @@ module pbc_ctx_pipe
     logic         encode_clk;
     logic         encode_started;
     logic [25:0]  encode_address;
-    logic [39:0]  encode_code;
+    logic [1:0]   encode_class;
     logic [5:0]   encode_length;
+    logic [5:0]   encode_step;
+    logic [3:0]   encode_first_step;
+    logic [3:0]   encode_count_step;
 
     // PACK STAGE
     logic         pack_valid;
@@ -85,8 +88,12 @@ module pbc_ctx_pipe
     logic [9:0]   pack_count;
     logic         pack_match;
     logic         pack_started;
-    logic [39:0]  pack_code;
+    logic [1:0]   pack_class;
     logic [5:0]   pack_length;
+    logic [5:0]   pack_step;
+    logic [3:0]   pack_first_step;
+    logic [3:0]   pack_count_step;
+    logic [39:0]  pack_code;
     logic [62:0]  pack_partial;
     logic [5:0]   pack_fill;
     logic [2:0]   pack_word;
@@ -239,15 +246,26 @@ module pbc_ctx_pipe
     assign encode_started = (|encode_match) | (encode_context.block != NO_BLOCK);
 
     pbc_vlc_encode u_encode (
-        .patch       (encode_patch),
-        .first       (encode_first),
-        .count       (encode_count),
-        .prev_patch  (encode_context.prev_patch),
-        .prev_first  (encode_context.prev_first),
-        .prev_count  (encode_context.prev_count),
-        .started     (encode_started),
-        .code        (encode_code),
-        .code_length (encode_length)
+        .patch             (encode_patch),
+        .first             (encode_first),
+        .count             (encode_count),
+        .prev_patch        (encode_context.prev_patch),
+        .prev_first        (encode_context.prev_first),
+        .prev_count        (encode_context.prev_count),
+        .started           (encode_started),
+        .code_class        (encode_class),
+        .code_length       (encode_length),
+        .step              (encode_step),
+        .first_step        (encode_first_step),
+        .count_step        (encode_count_step),
+        .layout_class      (pack_class),
+        .layout_step       (pack_step),
+        .layout_first_step (pack_first_step),
+        .layout_count_step (pack_count_step),
+        .layout_patch      (pack_patch),
+        .layout_first      (pack_first),
+        .layout_count      (pack_count),
+        .code              (pack_code)
     );
 
     pbc_clock_gate u_pack_gate (
@@ -273,8 +291,11 @@ module pbc_ctx_pipe
         pack_count <= encode_count;
         pack_match <= encode_match[1];
         pack_started <= encode_started;
-        pack_code <= encode_code;
+        pack_class <= encode_class;
         pack_length <= encode_length;
+        pack_step <= encode_step;
+        pack_first_step <= encode_first_step;
+        pack_count_step <= encode_count_step;
         // Tail state being written by the entry two ahead, or written by the one three ahead
         if (encode_match[2]) begin
             pack_partial <= link_partial;
