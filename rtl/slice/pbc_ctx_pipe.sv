@@ -69,7 +69,8 @@ module pbc_ctx_pipe
     logic [17:0]  encode_patch;
     logic [9:0]   encode_first;
     logic [9:0]   encode_count;
-    logic [4:1]   encode_match;
+    logic [3:1]   encode_match;
+    logic         encode_forwarded;     // an older entry of the tile is in flight
     context_t     encode_context;
     logic         encode_clk;
     logic         encode_started;
@@ -237,13 +238,14 @@ module pbc_ctx_pipe
         encode_patch <= lookup_patch;
         encode_first <= lookup_first;
         encode_count <= lookup_count;
-        encode_match <= lookup_match;
+        encode_match <= lookup_match[3:1];
+        encode_forwarded <= |lookup_match;
         encode_context <= encode_context_next;
     end
 
     // ENCODE
     assign encode_address = buffer_base + {8'd0, encode_context.block};
-    assign encode_started = (|encode_match) | (encode_context.block != NO_BLOCK);
+    assign encode_started = encode_forwarded | (encode_context.block != NO_BLOCK);
 
     pbc_vlc_encode u_encode (
         .patch             (encode_patch),
