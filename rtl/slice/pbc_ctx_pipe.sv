@@ -101,11 +101,8 @@ module pbc_ctx_pipe
     logic [17:0]  pack_block;
     logic [25:0]  pack_address;
     logic         pack_clk;
-    logic [17:0]  source_block;
-    logic [25:0]  source_address;
     logic         packed_emit;
     logic         packed_emit_last;
-    logic [2:0]   packed_emit_word;
     logic [63:0]  packed_data;
     logic [62:0]  packed_partial;
     logic [5:0]   packed_fill;
@@ -298,46 +295,52 @@ module pbc_ctx_pipe
         pack_step <= encode_step;
         pack_first_step <= encode_first_step;
         pack_count_step <= encode_count_step;
-        // Tail state being written by the entry two ahead, or written by the one three ahead
-        if (encode_match[2]) begin
-            pack_partial <= link_partial;
+        // Fill and word come from the entry directly ahead as it packs, so the pack
+        // stage shifts by a registered fill.
+        if (encode_match[1]) begin
+            pack_fill <= packed_fill;
+            pack_word <= packed_word;
+        end else if (encode_match[2]) begin
             pack_fill <= link_fill;
             pack_word <= link_next_word;
+        end else if (encode_match[3]) begin
+            pack_fill <= written_context.fill;
+            pack_word <= written_context.word;
+        end else begin
+            pack_fill <= encode_context.fill;
+            pack_word <= encode_context.word;
+        end
+
+        // Partial word and block being written by the entry two ahead, or written by the
+        // one three ahead; those of the entry directly ahead join in the pack stage.
+        if (encode_match[2]) begin
+            pack_partial <= link_partial;
             pack_block <= link_tail_block;
             pack_address <= link_tail_address;
         end else if (encode_match[3]) begin
             pack_partial <= written_context.partial;
-            pack_fill <= written_context.fill;
-            pack_word <= written_context.word;
             pack_block <= written_context.block;
             pack_address <= written_address;
         end else begin
             pack_partial <= encode_context.partial;
-            pack_fill <= encode_context.fill;
-            pack_word <= encode_context.word;
             pack_block <= encode_context.block;
             pack_address <= encode_address;
         end
     end
 
     // PACK
-    // The entry directly ahead gives its packed fill and word in this cycle.
-    assign source_block = pack_match ? link_own_block : pack_block;
-    assign source_address = pack_match ? link_own_address : pack_address;
-
+    // The entry directly ahead gives its packed partial word in this cycle. Its block is
+    // taken one stage later, from the written stage, so the block needs no select here.
     pbc_word_pack u_pack (
         .code          (pack_code),
         .code_length   (pack_length),
+        .fill          (pack_fill),
+        .word          (pack_word),
         .own_partial   (pack_partial),
-        .own_fill      (pack_fill),
-        .own_word      (pack_word),
         .ahead_partial (link_partial),
-        .ahead_fill    (link_fill),
-        .ahead_word    (link_next_word),
         .use_ahead     (pack_match),
         .emit          (packed_emit),
         .emit_last     (packed_emit_last),
-        .emit_word     (packed_emit_word),
         .emit_data     (packed_data),
         .next_partial  (packed_partial),
         .next_fill     (packed_fill),
@@ -371,12 +374,12 @@ module pbc_ctx_pipe
         link_emit <= packed_emit;
         link_emit_last <= packed_emit_last;
         link_data <= packed_data;
-        link_word <= packed_emit_word;
+        link_word <= pack_word;
         link_partial <= packed_partial;
         link_fill <= packed_fill;
         link_next_word <= packed_word;
-        link_own_block <= source_block;
-        link_own_address <= source_address;
+        link_own_block <= pack_block;
+        link_own_address <= pack_address;
     end
 
     // LINK STAGE BLOCK
@@ -426,7 +429,14 @@ module pbc_ctx_pipe
     // ASSERTIONS
     always_ff @(posedge clk) begin
         if (rst_n && pack_valid) begin
-            a_pack_fill: assert (pack_match ? (link_next_word != 3'd7 || link_fill < 6'd46) : (pack_word != 3'd7 || pack_fill < 6'd46));
+            a_pack_fill: assert (pack_word != 3'd7 || pack_fill < 6'd46);
+        end
+    end
+
+    // The fill taken early from the entry directly ahead is the one it has packed
+    always_ff @(posedge clk) begin
+        if (rst_n && pack_valid && pack_match) begin
+            a_pack_ahead: assert (pack_fill == link_fill && pack_word == link_next_word);
         end
     end
 

@@ -48,8 +48,8 @@ module pbc_frame_ctl
         FLUSH_WAIT,
         FLUSH_READ,
         FLUSH_HOLD,
-        FLUSH_WORD,
         FLUSH_DIRECTORY,
+        FLUSH_WORD,
         FINISH
     } state_t;
 
@@ -65,6 +65,7 @@ module pbc_frame_ctl
     logic [5:0]   held_fill;
     logic [2:0]   held_word;
     logic [17:0]  held_block;
+    logic [25:0]  held_address;         // buffer base plus tail block
     logic [35:0]  held_head;
     logic         held_started;
     logic         held_partial;
@@ -110,17 +111,17 @@ module pbc_frame_ctl
                 state_next = FLUSH_HOLD;
             end
             FLUSH_HOLD: begin
-                state_next = FLUSH_WORD;
-            end
-            FLUSH_WORD: begin
-                if (!held_partial || !buffer_full) begin
-                    state_next = FLUSH_DIRECTORY;
-                end
+                state_next = FLUSH_DIRECTORY;
             end
             FLUSH_DIRECTORY: begin
-                if (!buffer_full && tile_last) begin
+                if (!buffer_full) begin
+                    state_next = FLUSH_WORD;
+                end
+            end
+            FLUSH_WORD: begin
+                if ((!held_partial || !buffer_full) && tile_last) begin
                     state_next = FINISH;
-                end else if (!buffer_full) begin
+                end else if (!held_partial || !buffer_full) begin
                     state_next = FLUSH_READ;
                 end
             end
@@ -145,7 +146,7 @@ module pbc_frame_ctl
                          | (state_next == FLUSH_WORD) | (state_next == FLUSH_DIRECTORY);
             if (state == IDLE || state == FLUSH_WAIT) begin
                 tile <= '0;
-            end else if (state == CLEAR || (state == FLUSH_DIRECTORY && !buffer_full)) begin
+            end else if (state == CLEAR || (state == FLUSH_WORD && (!held_partial || !buffer_full))) begin
                 tile <= tile + 1'b1;
             end
         end
@@ -196,12 +197,20 @@ module pbc_frame_ctl
     end
 
     // FLUSH PUSHES
+    // The directory entry goes first, which leaves a cycle to form the address of the
+    // partial word.
+    always_ff @(posedge clk) begin
+        if (state == FLUSH_DIRECTORY) begin
+            held_address <= buffer_base + {8'd0, held_block};
+        end
+    end
+
     // Word 7 leaves with the link field all ones, so a reader sees no next block.
     assign held_started = held_block != NO_BLOCK;
     assign held_partial = held_started & (held_fill != 6'd0);
     assign walk_push_valid = ((state == FLUSH_WORD) & held_partial & ~buffer_full)
                            | ((state == FLUSH_DIRECTORY) & ~buffer_full);
-    assign walk_push_address = (state == FLUSH_DIRECTORY) ? {dir_base, tile} : {buffer_base + {8'd0, held_block}, held_word};
+    assign walk_push_address = (state == FLUSH_DIRECTORY) ? {dir_base, tile} : {held_address, held_word};
 
     always_comb begin
         if (state == FLUSH_DIRECTORY) begin
