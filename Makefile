@@ -1,0 +1,32 @@
+SIGNOFF := signoff
+PYTHON := python3
+OUT := build/signoff
+
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check signoff clean
+
+# CONTINUOUS INTEGRATION
+ci: bench test-model floorplan-check early
+
+bench:
+	$(SIGNOFF) run signoff/graupel_pbc.toml --only lock,design,bench --out $(OUT)/ci_top
+	$(SIGNOFF) run signoff/pbc_slice.toml --only lock,design --out $(OUT)/ci_slice
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# FLOW
+slice-place:
+	$(MAKE) -C flow slice-place
+
+floorplan-check:
+	$(MAKE) -C flow slice-check
+
+top-synth:
+	$(MAKE) -C flow top-synth
+
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/pbc_slice.toml --early build/flow/pbc_slice/6_place.odb --out $(OUT)/early_slice
+	$(SIGNOFF) run signoff/graupel_pbc.toml --early build/flow/graupel_pbc/1_synth.v --out $(OUT)/early_top
+
+clean:
+	rm -rf build/flow build/signoff

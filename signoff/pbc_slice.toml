@@ -1,0 +1,35 @@
+include = "signoff/pbc_slice.limits.toml"
+design = "designs/pbc_slice.json"
+
+[files]
+synth = "build/flow/pbc_slice/1_synth.v"
+odb = "build/flow/pbc_slice/6_final.odb"
+gds = "build/flow/pbc_slice/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pbc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbc_slice.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pbc_slice.bist.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/pbc_tb_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis"
