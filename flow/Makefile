@@ -1,0 +1,90 @@
+ROOT := $(abspath ..)
+BUILD := $(ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 6
+PYTHON := python3
+
+# Yosys's ABC hangs where TMPDIR is long
+export TMPDIR := /tmp
+export FLOW_HOME ROOT THREADS
+export FLOW_DIR := $(ROOT)/flow
+export BLOCK_DIR := $(BUILD)/pbc_slice
+
+slice_design := pbc_slice
+top_design := graupel_pbc
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -no_init -threads $(THREADS) -python -exit
+COMMON := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/stage.py
+
+# $(call stage,LEVEL,NAME,INPUTS,OUTPUTS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/$($(1)_design)
+	@cd $(ROOT) && DESIGN=$($(1)_design) OUT=$(BUILD)/$($(1)_design) \
+	    $(PYTHON) $(FLOW_DIR)/stage.py --stamp $(BUILD)/$($(1)_design)/$(2).stamp \
+	    --log $(BUILD)/$($(1)_design)/$(2).log --env FLOW_HOME THREADS \
+	    --inputs $(3) $(COMMON) $(FLOW_DIR)/$($(1)_design).tcl \
+	    --outputs $(addprefix $(BUILD)/$($(1)_design)/,$(4)) -- $(5)
+endef
+
+sdc_files = $(wildcard $(ROOT)/constraints/$(1).*.sdc)
+rtl_files = $(or $(RTL_FILES),$(addprefix $(ROOT)/,$(shell $(PYTHON) $(FLOW_DIR)/rtl_files.py $(1))))
+
+# LEVEL TEMPLATE
+define level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-check
+
+$(1)-synth: $(2)
+	$$(call stage,$(1),synth,$$(call rtl_files,$$($(1)_design)) $$(FLOW_DIR)/synth.tcl \
+	    $$(FLOW_DIR)/sdffe_gate.v $$(FLOW_DIR)/link.tcl $(3),1_synth.v 1_synth.odb,\
+	    env RTL_FILES="$$(call rtl_files,$$($(1)_design))" sh -c "yosys -q -l $$(BUILD)/$$($(1)_design)/1_yosys.log -c $$(FLOW_DIR)/synth.tcl \
+	    && $$(OPENROAD) $$(FLOW_DIR)/link.tcl")
+
+$(1)-floorplan: $(1)-synth
+	$$(call stage,$(1),floorplan,$$(BUILD)/$$($(1)_design)/synth.stamp $$(call sdc_files,$$($(1)_design)) \
+	    $$(FLOW_DIR)/floorplan.tcl $$(FLOW_DIR)/$$($(1)_macros) $$(FLOW_DIR)/$$($(1)_pins),2_floorplan.odb,\
+	    $$(OPENROAD) $$(FLOW_DIR)/floorplan.tcl)
+
+$(1)-scan: $(1)-floorplan
+	$$(call stage,$(1),scan,$$(BUILD)/$$($(1)_design)/floorplan.stamp $$(FLOW_DIR)/scan_swap.py,3_scan.odb,\
+	    $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py)
+
+$(1)-power: $(1)-scan
+	$$(call stage,$(1),power,$$(BUILD)/$$($(1)_design)/scan.stamp $$(FLOW_DIR)/power.tcl \
+	    $$(FLOW_DIR)/$$($(1)_grid),4_power.odb,$$(OPENROAD) $$(FLOW_DIR)/power.tcl)
+
+$(1)-place: $(1)-power
+	$$(call stage,$(1),place,$$(BUILD)/$$($(1)_design)/power.stamp $$(call sdc_files,$$($(1)_design)) \
+	    $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/paths_by_unit.tcl,5_global.odb 6_place.odb,$$(OPENROAD) $$(FLOW_DIR)/place.tcl)
+
+$(1)-check: $(1)-place
+	$$(call stage,$(1),check,$$(BUILD)/$$($(1)_design)/place.stamp $$(call sdc_files,$$($(1)_design)) \
+	    $$(FLOW_DIR)/check_floorplan.py $$(FLOW_DIR)/check_constraints.tcl,,\
+	    sh -c "$$(OPENROAD_PYTHON) $$(FLOW_DIR)/check_floorplan.py \
+	    && for mode in $$($(1)_modes); do MODE=\$$$$mode $$(OPENROAD) $$(FLOW_DIR)/check_constraints.tcl || exit 1; done")
+endef
+
+slice_modes := func shift bist
+top_modes := func shift bist tap
+slice_macros := sram_placement.tcl
+slice_pins := slice_pins.tcl
+slice_grid := slice_grid.tcl
+top_macros := slice_placement.tcl
+top_pins := top_pins.tcl
+top_grid := top_grid.tcl
+
+$(eval $(call level,slice,,))
+$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp))
+
+# SLICE ABSTRACT
+.PHONY: slice-abstract
+slice-abstract: slice-place
+	$(call stage,slice,abstract,$(BUILD)/pbc_slice/place.stamp $(ROOT)/constraints/pbc_slice.func.sdc \
+	    $(FLOW_DIR)/abstract.tcl,pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib,\
+	    sh -c "for corner in slow fast typ; do CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
+
+.PHONY: clean-slice clean-top
+clean-slice:
+	rm -rf $(BUILD)/pbc_slice
+clean-top:
+	rm -rf $(BUILD)/graupel_pbc

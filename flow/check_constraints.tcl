@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage 6_place
+set mode $::env(MODE)
+set failures {}
+
+# NAMES
+# Every object that the SDC names must exist.
+sta::redirect_string_begin
+read_sdc $root/constraints/$::env(DESIGN).$mode.sdc
+set read_messages [sta::redirect_string_end]
+foreach line [split $read_messages \n] {
+    if {[regexp {not found|no valid objects} $line]} {
+        lappend failures "$line"
+    }
+}
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, and so
+# leaves every gated register untimed in shift. Here the scan flops' SE pins
+# are held instead and the gates' SE is left free, as sign-off times them.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_enable]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set_case_analysis 1 [get_pins [string map {\\ {}} [$inst getName]]/SE]
+        }
+    }
+}
+
+# COVERAGE
+# No endpoint, register or port may be left unconstrained. Scan inputs of
+# flops whose chain is not stitched yet have no net and are counted apart.
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+        dict set floating "[string map {\\ {}} [$inst getName]]/SI" 1
+    }
+}
+sta::redirect_string_begin
+check_setup -verbose
+set setup_messages [sta::redirect_string_end]
+set section ""
+set unstitched 0
+foreach line [split $setup_messages \n] {
+    if {[regexp {^Warning: (.*)$} $line -> section]} {
+        continue
+    }
+    set object [string trim $line]
+    if {$object eq ""} {
+        continue
+    }
+    if {[string match *unconstrained* $section] && [dict exists $floating [string map {\\ {}} $object]]} {
+        incr unstitched
+        continue
+    }
+    lappend failures "$section $object"
+}
+
+puts "CHECK constraints $mode: [llength [all_registers]] registers, $unstitched unstitched scan inputs left out"
+foreach failure [lrange $failures 0 40] {
+    puts "CHECK FAIL $mode: $failure"
+}
+if {[llength $failures]} {
+    puts "CHECK constraints $mode FAILED: [llength $failures] problems"
+    exit 1
+}
+puts "CHECK constraints $mode passed"

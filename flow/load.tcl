@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN).tcl
+set out $::env(OUT)
+set root $::env(ROOT)
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# Views of the hardened blocks that this level instantiates
+proc block_views {corner} {
+    global hard_blocks
+    set views {}
+    foreach block $hard_blocks {
+        lappend views $::env(BLOCK_DIR)/$block.lef $::env(BLOCK_DIR)/${block}_$corner.lib
+    }
+    return $views
+}
+
+proc read_views {{corner slow}} {
+    global tech_lef cell_lefs sram_lefs sram_libs hard_blocks
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] {
+        read_lef $lef
+    }
+    foreach {lef lib} [block_views $corner] {
+        read_lef $lef
+    }
+    read_libs $corner
+}
+
+proc read_libs {corner} {
+    global sram_libs
+    foreach lib [concat [corner_libs $corner] $sram_libs] {
+        read_liberty $lib
+    }
+    foreach {lef lib} [block_views $corner] {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name {corner slow}} {
+    global out
+    read_libs $corner
+    read_db $out/$name.odb
+}
+
+proc read_mode {mode} {
+    global root
+    read_sdc $root/constraints/$::env(DESIGN).$mode.sdc
+}
+
+proc save_stage {name} {
+    global out
+    write_db $out/$name.odb
+}
+
+# Wire parasitics for placement estimates, from the kit's correlation
+proc set_wire_rc_estimates {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,32 @@
+# SYNTHESIS
+set top_module pbc_slice
+set hard_blocks {}
+set clock_gating 1
+set clock_gate_min_flops 8
+
+# FLOORPLAN
+# Core sized for 53% at first synthesis, scan flops counted, with the long
+# side facing the spine.
+set utilization 0.53
+set aspect_ratio 1.2
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel 10.8
+set macro_script sram_placement.tcl
+set pin_script slice_pins.tcl
+set pin_layer M5
+set pin_sides {clk:north:0.49:0.51 *:north:0:1}
+set grid_script slice_grid.tcl
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+set supply_pin_layer M6
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+# Flops that stay without a scan mux: the slice has no synchronizer.
+set plain_flops {}

@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/paths_by_unit.tcl
+load_stage 4_power
+read_mode func
+set_wire_rc_estimates
+set_dont_use $dont_use_cells
+
+proc report_stage {name} {
+    global out
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew capacitance fanout input_pin} -digits 1 > $out/${name}_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $out/${name}_hold.rpt
+    set failing [report_paths_by_unit $out/${name}_units.rpt]
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL $master]} {
+            incr slvt
+        }
+    }
+    puts [format "PLACE %s worst setup slack %.1f ps TNS %.1f ps worst hold slack %.1f ps failing endpoints %d" $name \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] $failing]
+    puts [format "PLACE %s cells %d SLVT %.1f%%" $name $cells [expr {100.0 * $slvt / $cells}]]
+    report_design_area
+}
+
+# PORT BUFFERS
+# Synthesis buffers go first, so that timing-driven placement sizes its own.
+# buffer_ports leaves out inputs held by case analysis, so the scan controls
+# get theirs by name.
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port {scan_mode scan_enable} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+report_stage 5_placed
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+report_stage 5_repaired
+global_connect
+save_stage 5_global
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_stage 6_place
+global_connect
+save_stage 6_place
