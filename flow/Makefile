@@ -81,7 +81,7 @@ $(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp))
 slice-abstract: slice-place
 	$(call stage,slice,abstract,$(BUILD)/pbc_slice/place.stamp $(ROOT)/constraints/pbc_slice.func.sdc \
 	    $(FLOW_DIR)/abstract.tcl,pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib,\
-	    sh -c "for corner in slow fast typ; do CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
+	    sh -c "for corner in slow fast typ; do CORNER=\$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
 
 .PHONY: clean-slice clean-top
 clean-slice:
