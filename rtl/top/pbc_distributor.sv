@@ -140,7 +140,7 @@ module pbc_distributor (
     logic [2:0]  wide_partial;
     logic [2:0]  full_rows;
     logic [2:0]  partial;
-    logic [7:0]  mask [8];
+    logic [7:0][7:0] mask;
     logic        more;
 
     assign remaining_ge8 = |cur_remaining[6:3];
@@ -245,7 +245,7 @@ module pbc_distributor (
     logic [5:0]  plan_x0;
     logic [2:0]  plan_slice;
     logic [2:0]  plan_skew;         // (offset - slice) mod 8
-    logic [7:0]  plan_mask [8];
+    logic [7:0][7:0] plan_mask;
     logic [37:0] plan_fields;
 
     always_ff @(posedge clk) begin
@@ -284,14 +284,17 @@ module pbc_distributor (
             logic [5:0] base;
             logic [2:0] offset;
             logic       carry;
+            logic [7:0] row_mask;
             first_slot = 3'(s) - plan_slice;
-            first_hit = plan_mask[0][first_slot];
+            row_mask = plan_mask[0];
+            first_hit = row_mask[first_slot];
             row_hit = 1'b0;
             row_select = 3'd0;
             column_select = 3'd0;
             for (int i = 1; i < 8; i++) begin
                 position = 3'(s) - 3'(5 * i) + plan_skew;
-                if (plan_mask[i][position]) begin
+                row_mask = plan_mask[i];
+                if (row_mask[position]) begin
                     row_hit = 1'b1;
                     row_select = row_select | 3'(i);
                     column_select = column_select | position;
@@ -345,12 +348,16 @@ module pbc_distributor (
         box_tiles <= 13'(cur_width) * 13'(cur_rows + 6'd1);
     end
 
-    // A one-cycle walk issues every tile of its box at once
-    one_cycle_box: assert property (@(posedge clk) disable iff (!rst_n)
-        !(plan_valid && single_walk) || (13'($countones(hit_any)) == box_tiles));
-
-    for (genvar s = 0; s < 8; s++) begin : g_credit_check
-        credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit[s] <= 4'd8);
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            // A one-cycle walk issues every tile of its box at once
+            if (plan_valid && single_walk) begin
+                a_one_cycle_box: assert (13'($countones(hit_any)) == box_tiles);
+            end
+            for (int s = 0; s < 8; s++) begin
+                a_credit_range: assert (credit[s] <= 4'd8);
+            end
+        end
     end
 
 endmodule
