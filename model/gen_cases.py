@@ -115,11 +115,12 @@ def next_position(case, x, y, in_block, margin=80):
     in_block = 2 mod 4 (the end of a block among them) is reachable only in
     odd blocks, and in_block = 0 mod 4 only in even ones.
     """
-    block = 0
-    while (block_position(block, in_block) < case.position(x, y) + margin
-           or block_position(block, in_block) % 4):
-        block += 1
-    return block_position(block, in_block)
+    start = (case.position(x, y) + margin) // stream.BLOCK_CODE_BITS
+    for block in range(start, start + 4):
+        position = block_position(block, in_block)
+        if position >= case.position(x, y) + margin and position % 4 == 0:
+            return position
+    raise ValueError(f"bit {in_block} of a block is never reached on tile ({x}, {y})")
 
 
 # HAZARDS
