@@ -191,7 +191,7 @@ def rowsweep():
         for x0 in range(0, 64, 8):
             case.box(x0, 0, x0 + 7, 0)
 
-    # whole row 1 per patch, 40-bit codes, all tiles fill blocks on the same passes
+    # whole row 1 per patch, 40-bit codes, every tile fills a block within two passes of the others
     for _ in range(26):
         case.box(0, 1, 63, 1, step=65)
 
