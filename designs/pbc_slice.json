@@ -33,7 +33,7 @@
   },
   "bench": null,
   "spec": "doc/spec.rst",
-  "model": "model/pbc_model.py",
+  "model": "model/frame.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64"

@@ -1,6 +1,6 @@
 // Hardened compressor slice: 256 tile streams behind one entry lane and one word lane.
 module pbc_slice #(
-    parameter int WORD_FIFO_DEPTH = 8
+    parameter int WORD_FIFO_DEPTH = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,
