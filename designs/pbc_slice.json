@@ -31,7 +31,56 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "graupel_pbc_tb",
+    "files": [
+      "rtl/common/pbc_clock_gate.sv",
+      "rtl/common/pbc_reset_sync.sv",
+      "rtl/common/pbc_sync.sv",
+      "rtl/top/graupel_pbc.sv",
+      "rtl/top/pbc_allocator.sv",
+      "rtl/top/pbc_apb_regs.sv",
+      "rtl/top/pbc_axi_wr.sv",
+      "rtl/top/pbc_bank_fifo.sv",
+      "rtl/top/pbc_core_ctl.sv",
+      "rtl/top/pbc_distributor.sv",
+      "rtl/top/pbc_event_receiver.sv",
+      "rtl/top/pbc_event_sender.sv",
+      "rtl/top/pbc_lane_stage.sv",
+      "rtl/top/pbc_mbist_ctl.sv",
+      "rtl/top/pbc_patch_in.sv",
+      "rtl/top/pbc_slice_port.sv",
+      "rtl/top/pbc_tap.sv",
+      "rtl/top/pbc_word_xbar.sv",
+      "rtl/models/pbc_tb_pkg.sv",
+      "tb/pbc_bench_pkg.sv",
+      "tb/graupel_pbc_tb.sv",
+      "tb/pbc_apb_master.sv",
+      "tb/pbc_axi_slave.sv",
+      "tb/pbc_patch_source.sv",
+      "tb/pbc_tap_driver.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=rowsweep",
+      "+test=allocator",
+      "+test=backpressure",
+      "+test=frame",
+      "+test=reset_core",
+      "+test=reset_apb_tap",
+      "+test=reset_min",
+      "+test=tap_bist",
+      "+test=bist_fault",
+      "+test=random +seed=7"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/frame.py",
   "macros": [
