@@ -28,7 +28,8 @@ if {$mode eq "shift"} {
 
 # COVERAGE
 # No endpoint, register or port may be left unconstrained. Scan inputs of
-# flops whose chain is not stitched yet have no net and are counted apart.
+# flops whose chain is not stitched yet have no net and are counted apart,
+# and so are the scan outputs until then.
 set floating {}
 foreach inst [[ord::get_db_block] getInsts] {
     set scan_input [$inst findITerm SI]
@@ -49,7 +50,8 @@ foreach line [split $setup_messages \n] {
     if {$object eq ""} {
         continue
     }
-    if {[string match *unconstrained* $section] && [dict exists $floating [string map {\\ {}} $object]]} {
+    set unstitched_output [expr {[dict size $floating] && [string match scan_out* $object]}]
+    if {[string match *unconstrained* $section] && ([dict exists $floating [string map {\\ {}} $object]] || $unstitched_output)} {
         incr unstitched
         continue
     }

@@ -67,6 +67,14 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use
     -constr $out/abc.constr -D 1000
 
 # CLEAN UP
+# Hardened blocks are instantiated without parameters, which the front end
+# copies onto the black box and the netlist reader refuses.
+foreach module $hard_blocks {
+    set cells [tee -q -s result.string dump t:$module]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+        setparam -unset $name t:$module
+    }
+}
 setundef -zero
 splitnets
 opt_clean -purge

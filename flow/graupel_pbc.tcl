@@ -1,0 +1,39 @@
+# SYNTHESIS
+set top_module graupel_pbc
+set hard_blocks {pbc_slice}
+set clock_gating 1
+set clock_gate_min_flops 8
+
+# FLOORPLAN
+# The outline follows from the slice: two rows of four slices, channels of
+# at most 12 um between them, and the spine between the rows.
+set slice_channel 10.8
+set spine_height 45.0
+set edge_gap 8.64
+set core_margin 1.08
+set macro_halo 1.0
+set macro_script slice_placement.tcl
+set pin_script top_pins.tcl
+set grid_script top_grid.tcl
+set pin_sides {
+    clk:south:0:0.03
+    patch_*:west:0.3:0.7
+    axi*:east:0.2:0.8
+    apb_*:south:0:0.4 tms:south:0:0.4 tdi:south:0:0.4 tdo:south:0:0.4 tck:south:0:0.4
+    trst_n:south:0:0.4 pclk:south:0:0.4 presetn:south:0:0.4 rst_n:south:0:0.4 scan_*:south:0:0.4
+}
+
+# ROUTING
+# M8 and M9 carry power only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+# Flops that stay without a scan mux: the reset synchronizers, whose output
+# the tester bypasses, and the TAP controller's state and instruction.
+set plain_flops {*reset*stage* u_tap/state* u_tap/instruction*}
