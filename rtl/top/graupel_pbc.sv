@@ -84,21 +84,21 @@ module graupel_pbc (
     logic presetn_clk;
     logic power_on_reset;
 
-    pbc_reset_sync u_rst_core (
+    pbc_reset_sync u_reset_core (
         .clk       (clk),
         .scan_mode (scan_mode),
         .rst_n_in  (rst_n),
         .rst_n_out (rst_sync_n)
     );
 
-    pbc_reset_sync u_rst_apb (
+    pbc_reset_sync u_reset_apb (
         .clk       (pclk),
         .scan_mode (scan_mode),
         .rst_n_in  (presetn),
         .rst_n_out (apb_rst_n)
     );
 
-    pbc_reset_sync u_rst_tap (
+    pbc_reset_sync u_reset_tap (
         .clk       (tck),
         .scan_mode (scan_mode),
         .rst_n_in  (trst_n),
@@ -289,6 +289,21 @@ module graupel_pbc (
         .idle            (xbar_idle)
     );
 
+    // SHARED FIRST LANE STAGE
+    // Patch fields and frame pulses are the same for every lane, so one
+    // register in the middle of the spine serves all eight.
+    logic [37:0] stage_fields;
+    logic [2:0]  stage_control;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            stage_control <= 3'b000;
+        end else begin
+            stage_control <= lane_control;
+        end
+        stage_fields <= lane_fields;
+    end
+
     // SLICES
     logic [7:0] slice_entry_valid;
     logic [17:0] slice_entry_patch [8];
@@ -327,8 +342,8 @@ module graupel_pbc (
             .in_valid      (lane_valid[s]),
             .in_row        (lane_row[6 * s +: 6]),
             .in_column     (lane_column[3 * s +: 3]),
-            .in_fields     (lane_fields),
-            .in_control    (lane_control),
+            .stage_fields  (stage_fields),
+            .stage_control (stage_control),
             .table_step    (table_step),
             .table_index   (table_index),
             .tiles_x       (tiles_x),

@@ -73,7 +73,11 @@ module pbc_axi_wr #(
         end else begin
             response_valid <= bvalid & bready;
             response_error <= bresp[1];
-            outstanding <= outstanding + COUNT_BITS'(finished) - COUNT_BITS'(response_valid);
+            if (finished) begin
+                outstanding <= response_valid ? outstanding : outstanding + 1'b1;
+            end else begin
+                outstanding <= response_valid ? outstanding - 1'b1 : outstanding;
+            end
         end
     end
 

@@ -45,6 +45,19 @@ module pbc_bank_fifo #(
     end
 
     // POINTERS
+    // pop follows awready and wready from the ports, so it selects last
+    logic [POINTER_BITS-1:0] write_next;
+    logic [POINTER_BITS-1:0] read_next;
+    logic [COUNT_BITS-1:0]   stored_push;
+    logic [COUNT_BITS-1:0]   stored_pop;
+    logic                    valid_pop;
+
+    assign write_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+    assign read_next = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    assign stored_push = push ? stored + 1'b1 : stored;
+    assign stored_pop = push ? stored : stored - 1'b1;
+    assign valid_pop = push | (stored >= COUNT_BITS'(2));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= '0;
@@ -53,16 +66,15 @@ module pbc_bank_fifo #(
             head_valid <= 1'b0;
         end else begin
             if (push) begin
-                write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+                write_pointer <= write_next;
             end
             if (pop) begin
-                read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-            end
-            stored <= stored + COUNT_BITS'(push) - COUNT_BITS'(pop);
-            if (push) begin
-                head_valid <= 1'b1;
-            end else if (pop) begin
-                head_valid <= stored >= COUNT_BITS'(2);
+                read_pointer <= read_next;
+                stored <= stored_pop;
+                head_valid <= valid_pop;
+            end else begin
+                stored <= stored_push;
+                head_valid <= head_valid | push;
             end
         end
     end

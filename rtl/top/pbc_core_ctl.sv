@@ -154,7 +154,7 @@ module pbc_core_ctl (
                 end
             end
             DRAINING: begin
-                if (distributor_idle) begin
+                if (guard == 4'd0 && distributor_idle) begin
                     state_next = FLUSHING;
                 end
             end
@@ -198,6 +198,11 @@ module pbc_core_ctl (
                 lane_control <= 3'b001;
                 alloc_start <= 1'b1;
                 guard <= 4'd15;
+            end
+            // The distributor's idle is a cycle old, and a patch may be
+            // taken on the edge that enters DRAINING.
+            if (state == OPEN && state_next == DRAINING) begin
+                guard <= 4'd2;
             end
             if (state == DRAINING && state_next == FLUSHING) begin
                 lane_control <= 3'b010;

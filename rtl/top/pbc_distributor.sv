@@ -337,7 +337,14 @@ module pbc_distributor (
         end
     end
 
-    assign idle = ~head_valid & ~walk_busy & ~plan_valid & ~|lane_valid;
+    // Registered, so it reaches the frame control a cycle late
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            idle <= 1'b1;
+        end else begin
+            idle <= ~head_valid & ~walk_busy & ~plan_valid & ~|lane_valid;
+        end
+    end
 
     // ASSERTIONS
     logic        single_walk;

@@ -9,8 +9,8 @@ module pbc_lane_stage #(
     input  logic        in_valid,
     input  logic [5:0]  in_row,
     input  logic [2:0]  in_column,      // x >> 3
-    input  logic [37:0] in_fields,      // count, first, patch
-    input  logic [2:0]  in_control,     // mbist_start, frame_flush, frame_clear
+    input  logic [37:0] stage_fields,   // count, first, patch, after the shared first stage
+    input  logic [2:0]  stage_control,  // mbist_start, frame_flush, frame_clear, likewise
 
     input  logic        table_step,
     input  logic [2:0]  table_index,
@@ -74,19 +74,14 @@ module pbc_lane_stage #(
 
     logic        stage_valid;
     logic [7:0]  stage_tile;
-    logic [37:0] stage_fields;
-    logic [2:0]  stage_control;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
-            stage_control <= 3'b000;
         end else begin
             stage_valid <= in_valid;
-            stage_control <= in_control;
         end
         stage_tile <= local_tile;
-        stage_fields <= in_fields;
     end
 
     // STAGE 2: SLICE BOUNDARY

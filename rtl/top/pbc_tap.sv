@@ -62,7 +62,7 @@ module pbc_tap (
         endcase
     end
 
-    logic [3:0] instruction_shift;
+    logic [3:0] shift_instruction;
 
     always_ff @(posedge tck) begin
         if (!rst_n) begin
@@ -73,7 +73,7 @@ module pbc_tap (
             if (state == TEST_LOGIC_RESET) begin
                 instruction <= IR_IDCODE;
             end else if (state == UPDATE_IR) begin
-                instruction <= instruction_shift;
+                instruction <= shift_instruction;
             end
         end
     end
@@ -81,11 +81,11 @@ module pbc_tap (
     // INSTRUCTION SHIFT
     always_ff @(posedge tck) begin
         if (!rst_n) begin
-            instruction_shift <= IR_IDCODE;
+            shift_instruction <= IR_IDCODE;
         end else if (state == CAPTURE_IR) begin
-            instruction_shift <= 4'b0001;
+            shift_instruction <= 4'b0001;
         end else if (state == SHIFT_IR) begin
-            instruction_shift <= {tdi, instruction_shift[3:1]};
+            shift_instruction <= {tdi, shift_instruction[3:1]};
         end
     end
 
@@ -145,7 +145,7 @@ module pbc_tap (
         if (state == SHIFT_DR) begin
             tdo <= data_shift[0];
         end else if (state == SHIFT_IR) begin
-            tdo <= instruction_shift[0];
+            tdo <= shift_instruction[0];
         end else begin
             tdo <= 1'b0;
         end

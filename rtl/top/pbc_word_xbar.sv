@@ -1,7 +1,5 @@
 // Word crossbar: request counts, per-bank grants into reserved slots, bank buffers.
-module pbc_word_xbar #(
-    parameter int BANK_DEPTH = 10
-) (
+module pbc_word_xbar (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_enable,
@@ -23,7 +21,19 @@ module pbc_word_xbar #(
     output logic         idle
 );
 
-    localparam int FREE_BITS = $clog2(BANK_DEPTH + 1);
+    // BANK BUFFER DEPTH
+    // A slot is reserved when its bank picks (edge P, banks 0 and 1 one edge
+    // earlier), then the grant register (P), the slice port (P + 1), the
+    // slice input register (P + 2), the word leaves the slice (P + 4), the
+    // slice port (P + 5), the crossbar input (P + 6), the buffer (P + 7), the
+    // AXI payload register frees it (P + 8), and the next pick can use it on
+    // P + 9. A bank takes a word every cycle with 9 slots, 10 for banks 0
+    // and 1. Only AXI back-pressure fills them, and reservations stop there.
+    localparam int FREE_BITS = 4;
+
+    function automatic logic [FREE_BITS-1:0] bank_depth(input int bank);
+        return (bank < 2) ? FREE_BITS'(10) : FREE_BITS'(9);
+    endfunction
 
     // Lowest requesting slot at or after the round-robin pointer
     function automatic logic [7:0] pick(input logic [7:0] request, input logic [7:0] from_pointer);
@@ -64,18 +74,18 @@ module pbc_word_xbar #(
     logic [3:0]           free_any;
     logic [3:0]           reserve;
 
+    // pop follows the port readies, so it selects last
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
             if (!rst_n) begin
-                free[b] <= FREE_BITS'(BANK_DEPTH);
+                free[b] <= bank_depth(b);
+                free_any[b] <= 1'b1;
+            end else if (pop[b]) begin
+                free[b] <= reserve[b] ? free[b] : free[b] + 1'b1;
                 free_any[b] <= 1'b1;
             end else begin
-                free[b] <= free[b] + FREE_BITS'(pop[b]) - FREE_BITS'(reserve[b]);
-                if (pop[b]) begin
-                    free_any[b] <= 1'b1;
-                end else if (reserve[b]) begin
-                    free_any[b] <= free[b] >= FREE_BITS'(2);
-                end
+                free[b] <= reserve[b] ? free[b] - 1'b1 : free[b];
+                free_any[b] <= reserve[b] ? free[b] >= FREE_BITS'(2) : free_any[b];
             end
         end
     end
@@ -202,7 +212,7 @@ module pbc_word_xbar #(
         end
 
         pbc_bank_fifo #(
-            .DEPTH (BANK_DEPTH),
+            .DEPTH ((b < 2) ? 10 : 9),
             .WIDTH (91)
         ) u_fifo (
             .clk         (clk),
@@ -225,7 +235,7 @@ module pbc_word_xbar #(
     always_comb begin
         idle = ~|arrived & ~|early0 & ~|early1;
         for (int b = 0; b < 4; b++) begin
-            idle = idle & (free[b] == FREE_BITS'(BANK_DEPTH));
+            idle = idle & (free[b] == bank_depth(b));
             for (int s = 0; s < 8; s++) begin
                 idle = idle & ~waiting_any[s][b];
             end
@@ -241,7 +251,7 @@ module pbc_word_xbar #(
             for (int b = 0; b < 4; b++) begin
                 a_one_word_per_bank: assert ($countones(bank_select[b]) <= 1);
                 a_reserved_slot: assert (!((|bank_select[b]) && bank_full[b]));
-                a_free_range: assert (free[b] <= FREE_BITS'(BANK_DEPTH));
+                a_free_range: assert (free[b] <= bank_depth(b));
             end
             a_one_grant_per_bank: assert ($countones(pick0) <= 1 && $countones(pick1) <= 1
                                           && $countones(pick2) <= 1 && $countones(pick3) <= 1);
