@@ -42,7 +42,7 @@ $(1)-synth: $(2)
 
 $(1)-floorplan: $(1)-synth
 	$$(call stage,$(1),floorplan,$$(BUILD)/$$($(1)_design)/synth.stamp $$(call sdc_files,$$($(1)_design)) \
-	    $$(FLOW_DIR)/floorplan.tcl $$(FLOW_DIR)/$$($(1)_macros) $$(FLOW_DIR)/$$($(1)_pins),2_floorplan.odb,\
+	    $$(FLOW_DIR)/floorplan.tcl $$(FLOW_DIR)/pin_rows.tcl $$(FLOW_DIR)/$$($(1)_macros) $$(FLOW_DIR)/$$($(1)_pins),2_floorplan.odb,\
 	    $$(OPENROAD) $$(FLOW_DIR)/floorplan.tcl)
 
 $(1)-scan: $(1)-floorplan

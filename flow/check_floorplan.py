@@ -40,8 +40,10 @@ halo = float(setting("macro_halo")) * dbu
 hard_blocks = setting("hard_blocks").split()
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it. The core was
-# sized for 53% at synthesis, and placement repair may add a few points.
+# A slice counts cells, taps and macros over the core, as sign-off does. Its
+# core was sized for 53% at synthesis, and placement repair may add a few
+# points. The top's cells must fit the area that the slices and their
+# keep-outs leave, at no more than the placement density.
 def area(inst):
     box = inst.getBBox()
     return microns(box.getDX()) * microns(box.getDY())
@@ -52,7 +54,11 @@ utilization = sum(map(area, insts)) / core_area
 if not hard_blocks:
     check("utilization", 0.50 <= utilization <= 0.60, f"{100 * utilization:.1f}% of {core_area:.0f} um2, 50 to 60% allowed")
 else:
-    check("utilization", utilization <= 0.70, f"{100 * utilization:.1f}% of {core_area:.0f} um2, at most 70%")
+    kept_out = sum((microns(m.getBBox().getDX()) + 2 * microns(halo)) * (microns(m.getBBox().getDY()) + 2 * microns(halo)) for m in macros)
+    density = sum(map(area, cells)) / (core_area - kept_out)
+    limit = float(setting("place_density"))
+    check("utilization", density <= limit, f"cells fill {100 * density:.1f}% of the {core_area - kept_out:.0f} um2 outside the slices, "
+          f"at most {100 * limit:.0f}%, {100 * utilization:.1f}% of the core with the slices")
 
 # MACROS
 # Every macro is placed and fixed, inside the core, on the manufacturing

@@ -36,4 +36,4 @@ set place_density 0.55
 # SCAN
 # Flops that stay without a scan mux: the reset synchronizers, whose output
 # the tester bypasses, and the TAP controller's state and instruction.
-set plain_flops {*reset*stage* u_tap/state* u_tap/instruction*}
+set plain_flops {u_reset_core/stage* u_reset_apb/stage* u_reset_tap/stage* u_tap/state* u_tap/instruction*}
