@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+synth_first_counts,pbc_slice,synthesis,,,,,,4248.2
+synth_first_counts,graupel_pbc,synthesis,,,,,,4480.0
+place_slice,pbc_slice,global placement,150.0,0.0,27.8,0.192,,4539
+place_slice,pbc_slice,detailed placement,148.5,0.0,27.7,0.192,,4539
+place_top,graupel_pbc,global placement,-211.8,-1954.9,28.3,0.193,,
+place_top,graupel_pbc,repair,0.3,0.0,28.3,0.193,,
+place_top,graupel_pbc,detailed placement,1.1,0.0,28.4,0.193,,78006
