@@ -283,8 +283,8 @@ module pbc_apb_regs (
     end
 
     // READ DATA
-    // Loaded in every cycle of a transfer until it completes, so an access
-    // that waits out a reset still returns its data.
+    // Loaded on every edge with psel high, the completing one included, so
+    // an access that waits out a reset still returns its own data.
     logic [31:0] read_value;
 
     always_comb begin
@@ -309,7 +309,7 @@ module pbc_apb_regs (
             apb_pslverr <= 1'b0;
         end else begin
             apb_pready <= 1'b1;
-            if (apb_psel && !(apb_penable && apb_pready)) begin
+            if (apb_psel) begin
                 apb_prdata <= apb_pwrite ? 32'd0 : read_value;
                 apb_pslverr <= ~mapped;
             end

@@ -49,13 +49,14 @@ module pbc_axi_wr #(
         if (power_on_reset) begin
             awvalid <= 1'b0;
             wvalid <= 1'b0;
-            bready <= 1'b0;
         end else begin
             awvalid <= pop | (awvalid & ~awready);
             wvalid <= pop | (wvalid & ~wready);
-            bready <= 1'b1;
         end
     end
+
+    // Responses are always taken, also during a power-on reset
+    assign bready = 1'b1;
 
     always_ff @(posedge clk) begin
         if (pop) begin
@@ -71,7 +72,7 @@ module pbc_axi_wr #(
             response_error <= 1'b0;
             outstanding <= '0;
         end else begin
-            response_valid <= bvalid & bready;
+            response_valid <= bvalid;
             response_error <= bresp[1];
             if (finished) begin
                 outstanding <= response_valid ? outstanding : outstanding + 1'b1;
