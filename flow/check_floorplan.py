@@ -204,5 +204,10 @@ unscanned = [inst.getName() for inst in cells if inst.getMaster().getName().star
 scan_flops = sum(inst.getMaster().getName().startswith("SDF") for inst in cells)
 check("scan flops", not unscanned, ", ".join(unscanned[:4]) or f"{scan_flops} scan flops, {len(plain)} plain patterns")
 
+# THRESHOLD FLAVOURS
+logic = [inst for inst in cells if not inst.getMaster().getName().startswith("TAPCELL")]
+slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in logic)
+check("SLVT share", slvt <= 0.28 * len(logic), f"{slvt} of {len(logic)} cells, {100 * slvt / len(logic):.1f}%, at most 28%")
+
 print(f"CHECK floorplan {'FAILED: ' + ', '.join(failures) if failures else 'passed'}")
 sys.exit(1 if failures else 0)

@@ -53,8 +53,12 @@ proc save_stage {name} {
     write_db $out/$name.odb
 }
 
-# Wire parasitics for placement estimates, from the kit's correlation
+# Wire parasitics for placement estimates, from the kit's correlation. The
+# kit gives M8 and M9 no resistance, which stops power-grid analysis, so they
+# take the extraction rules' values.
 proc set_wire_rc_estimates {} {
     global platform_dir
     source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }

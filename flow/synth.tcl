@@ -15,9 +15,7 @@ foreach pattern $dont_use_cells {
 
 # Only the flavours before SLVT are offered to the mapper. SLVT enters at
 # placement through the repair of critical paths, to keep it under its share.
-foreach pattern {*_ASAP7_75t_SL} {
-    lappend dont_use_args -dont_use $pattern
-}
+lappend dont_use_args -dont_use *_ASAP7_75t_SL
 
 # READ
 set slang_args [list -D SYNTHESIS --top $top_module --keep-hierarchy --ignore-assertions]

@@ -6,3 +6,4 @@ place_slice,pbc_slice,detailed placement,148.5,0.0,27.7,0.192,,4539
 place_top,graupel_pbc,global placement,-211.8,-1954.9,28.3,0.193,,
 place_top,graupel_pbc,repair,0.3,0.0,28.3,0.193,,
 place_top,graupel_pbc,detailed placement,1.1,0.0,28.4,0.193,,78006
+place_top_rerun,graupel_pbc,detailed placement,0.8,0.0,28.3,,,
