@@ -6,6 +6,31 @@ synth = "build/flow/pbc_slice/1_synth.v"
 odb = "build/flow/pbc_slice/6_final.odb"
 gds = "build/flow/pbc_slice/6_final.gds"
 
+# PORT BUDGETS
+# The top registers every lane beside the slice, so each port is one
+# flop-to-flop wire: the outside takes 60% of the period.
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # MODES
 [[mode]]
 name = "func"
