@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check signoff clean
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture clean
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -30,3 +30,13 @@ early: slice-place top-synth
 
 clean:
 	rm -rf build/flow build/signoff
+
+# LAYOUT PICTURE
+# doc/images/slice_placed.png is made by this target from the placed slice
+picture: slice-place
+	mkdir -p build/picture
+	cd build/picture && ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow THREADS=4 FLOW_HOME=/opt/orfs/flow \
+	    BLOCK_DIR=$(CURDIR)/build/flow/pbc_slice DESIGN=pbc_slice OUT=$(CURDIR)/build/flow/pbc_slice \
+	    PICTURE_STAGE=6_place PICTURE=$(CURDIR)/build/picture/slice.png \
+	    xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	convert build/picture/slice.png -resize 560x -colors 64 doc/images/slice_placed.png
