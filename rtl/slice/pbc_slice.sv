@@ -159,8 +159,15 @@ module pbc_slice #(
     // INPUT REGISTERS
     always_ff @(posedge clk) begin
         reset_n <= rst_n;
-        buffer_base <= cfg_buffer_base;
         dir_base <= cfg_dir_base;
+    end
+
+    // The base is taken with the spare clear, on the edge that drops the old frame's
+    // spares, because their prefetched addresses were formed from the old base.
+    always_ff @(posedge clk) begin
+        if (spare_clear) begin
+            buffer_base <= cfg_buffer_base;
+        end
     end
 
     // Chains are stitched after placement
