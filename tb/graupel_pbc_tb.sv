@@ -1,0 +1,1892 @@
+module graupel_pbc_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import pbc_bench_pkg::*;
+
+    // CLOCKS AND RESETS
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+    logic tck = 1'b0;
+    logic rst_n = 1'b0;
+    logic presetn = 1'b0;
+    logic trst_n = 1'b0;
+    real  clk_period_ns = 1.0;
+
+    // PATCH INPUT
+    logic         patch_valid;
+    logic         patch_ready;
+    logic [127:0] patch_data;
+
+    // AXI PORTS, indexed by bank
+    logic        awvalid [4];
+    logic        awready [4];
+    logic [31:0] awaddr [4];
+    logic        wvalid [4];
+    logic        wready [4];
+    logic [63:0] wdata [4];
+    logic        bvalid [4];
+    logic        bready [4];
+    logic [1:0]  bresp [4];
+
+    // APB
+    logic        apb_psel;
+    logic        apb_penable;
+    logic        apb_pwrite;
+    logic [11:0] apb_paddr;
+    logic [31:0] apb_pwdata;
+    logic [31:0] apb_prdata;
+    logic        apb_pready;
+    logic        apb_pslverr;
+    logic        apb_irq;
+
+    // TAP AND SCAN
+    logic        tms;
+    logic        tdi;
+    logic        tdo;
+    logic        scan_mode = 1'b0;
+    logic        scan_enable = 1'b0;
+    logic [15:0] scan_in = '0;
+    logic [15:0] scan_out;
+
+    graupel_pbc dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .tck           (tck),
+        .trst_n        (trst_n),
+        .patch_valid   (patch_valid),
+        .patch_ready   (patch_ready),
+        .patch_data    (patch_data),
+        .axi0_awvalid  (awvalid[0]),
+        .axi0_awready  (awready[0]),
+        .axi0_awaddr   (awaddr[0]),
+        .axi0_wvalid   (wvalid[0]),
+        .axi0_wready   (wready[0]),
+        .axi0_wdata    (wdata[0]),
+        .axi0_bvalid   (bvalid[0]),
+        .axi0_bready   (bready[0]),
+        .axi0_bresp    (bresp[0]),
+        .axi1_awvalid  (awvalid[1]),
+        .axi1_awready  (awready[1]),
+        .axi1_awaddr   (awaddr[1]),
+        .axi1_wvalid   (wvalid[1]),
+        .axi1_wready   (wready[1]),
+        .axi1_wdata    (wdata[1]),
+        .axi1_bvalid   (bvalid[1]),
+        .axi1_bready   (bready[1]),
+        .axi1_bresp    (bresp[1]),
+        .axi2_awvalid  (awvalid[2]),
+        .axi2_awready  (awready[2]),
+        .axi2_awaddr   (awaddr[2]),
+        .axi2_wvalid   (wvalid[2]),
+        .axi2_wready   (wready[2]),
+        .axi2_wdata    (wdata[2]),
+        .axi2_bvalid   (bvalid[2]),
+        .axi2_bready   (bready[2]),
+        .axi2_bresp    (bresp[2]),
+        .axi3_awvalid  (awvalid[3]),
+        .axi3_awready  (awready[3]),
+        .axi3_awaddr   (awaddr[3]),
+        .axi3_wvalid   (wvalid[3]),
+        .axi3_wready   (wready[3]),
+        .axi3_wdata    (wdata[3]),
+        .axi3_bvalid   (bvalid[3]),
+        .axi3_bready   (bready[3]),
+        .axi3_bresp    (bresp[3]),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .apb_irq       (apb_irq),
+        .tms           (tms),
+        .tdi           (tdi),
+        .tdo           (tdo),
+        .scan_mode     (scan_mode),
+        .scan_enable   (scan_enable),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    pbc_patch_source source (
+        .clk         (clk),
+        .patch_ready (patch_ready),
+        .patch_valid (patch_valid),
+        .patch_data  (patch_data)
+    );
+
+    pbc_apb_master apb (
+        .pclk    (pclk),
+        .psel    (apb_psel),
+        .penable (apb_penable),
+        .pwrite  (apb_pwrite),
+        .paddr   (apb_paddr),
+        .pwdata  (apb_pwdata),
+        .prdata  (apb_prdata),
+        .pready  (apb_pready),
+        .pslverr (apb_pslverr)
+    );
+
+    pbc_tap_driver tap (
+        .tck (tck),
+        .tms (tms),
+        .tdi (tdi),
+        .tdo (tdo)
+    );
+
+    for (genvar port = 0; port < 4; port++) begin : g_l2
+        pbc_axi_slave #(
+            .PORT (port)
+        ) bank (
+            .clk     (clk),
+            .awvalid (awvalid[port]),
+            .awready (awready[port]),
+            .awaddr  (awaddr[port]),
+            .wvalid  (wvalid[port]),
+            .wready  (wready[port]),
+            .wdata   (wdata[port]),
+            .bvalid  (bvalid[port]),
+            .bready  (bready[port]),
+            .bresp   (bresp[port])
+        );
+    end
+
+    // CLOCK GENERATORS
+    // Start offsets keep the three clocks out of phase with each other.
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period_ns))
+            clk_period_ns = 1.0;
+        clk_drive_delay = clk_period_ns / 10.0;
+        fork
+            begin
+                #0.213;
+                forever #(clk_period_ns / 2.0) clk = ~clk;
+            end
+            begin
+                #1.377;
+                forever #2.5 pclk = ~pclk;
+            end
+            begin
+                #3.791;
+                forever #10.0 tck = ~tck;
+            end
+        join_none
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // BENCH STATE
+    string       test_name = "";
+    int unsigned seed = 1;
+    pbc_random   random = new(32'd1);
+    bit          monitors_on = 1'b0;
+    bit          ready_allowed = 1'b0;     // patch_ready may be high
+    bit          flush_waiting = 1'b0;
+    logic [31:0] irq_enable_shadow = '0;
+    longint      watchdog_ns = 200000;
+
+    // Shadow of the programmed registers
+    int          reg_tiles_x = 0;
+    int          reg_tiles_y = 0;
+    logic [25:0] reg_buffer_base = '0;
+    int          reg_limit = 0;
+    logic [17:0] reg_dir_base = '0;
+
+    // Patch generation
+    int          next_patch = 0;
+    int          domain_first = 0;
+    int          domain_count = 1;
+
+    // PORT MONITORS
+    int rst_low_clk = 0;
+    int presetn_low_pclk = 0;
+    int trst_low_tck = 0;
+    int power_low_clk = 0;
+    bit irq_last = 1'b0;
+
+    always @(posedge clk) begin
+        rst_low_clk = rst_n ? 0 : rst_low_clk + 1;
+        power_low_clk = (!rst_n && !presetn) ? power_low_clk + 1 : 0;
+        if (monitors_on) begin
+            if ($isunknown(patch_ready))
+                fail("patch_ready unknown");
+            if (rst_low_clk >= 3 && patch_ready !== 1'b0)
+                fail("patch_ready high while rst_n is asserted");
+            if (!ready_allowed && patch_ready === 1'b1)
+                fail("patch_ready high while no frame is open");
+        end
+        if (power_low_clk >= 20)
+            for (int port = 0; port < 4; port++)
+                if (awvalid[port] !== 1'b0 || wvalid[port] !== 1'b0)
+                    fail($sformatf("port %0d: a write stays valid through a power-on reset", port));
+    end
+
+    always @(posedge pclk) begin
+        presetn_low_pclk = presetn ? 0 : presetn_low_pclk + 1;
+        if (monitors_on) begin
+            if (presetn_low_pclk >= 3 && apb_pready !== 1'b0)
+                fail("apb_pready high while presetn is asserted");
+            if (presetn_low_pclk >= 4 && apb_irq !== 1'b0)
+                fail("apb_irq high while presetn is asserted");
+            if (presetn && presetn_low_pclk == 0 && $isunknown(apb_irq))
+                fail("apb_irq unknown");
+        end
+        // A flush is done only when every response is back
+        if (flush_waiting && apb_irq === 1'b1 && !irq_last && irq_enable_shadow == IRQ_FLUSH_DONE)
+            for (int port = 0; port < 4; port++)
+                if (axi_outstanding[port] != 0 || axi_half_pending[port] != 0)
+                    fail($sformatf("FLUSH_DONE raised with %0d responses and %0d halves pending on port %0d",
+                                   axi_outstanding[port], axi_half_pending[port], port));
+        irq_last = apb_irq === 1'b1;
+    end
+
+    always @(posedge tck) begin
+        trst_low_tck = trst_n ? 0 : trst_low_tck + 1;
+        if (monitors_on && trst_low_tck >= 3 && tdo !== 1'b0)
+            fail("tdo not low while trst_n is asserted");
+    end
+
+    // WATCHDOG
+    initial begin
+        #1;
+        while ($time < watchdog_ns)
+            #1000;
+        fail($sformatf("watchdog: test %s still running at %0d ns", test_name, $time));
+        finish_bench();
+    end
+
+    task automatic finish_bench();
+        $display("FIGURE cycles %0d", cycle);
+        $display("[%0t] test %s: %0d clk cycles, %0d patches accepted, %0d entries, %0d checks failed",
+                 $time, test_name, cycle, source.accepted, model.stat_entries, error_count);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %s: %0d failed checks, first: %s", test_name, error_count, first_error);
+        $finish;
+    endtask
+
+    // WAITING
+    task automatic clk_cycles(int cycles);
+        repeat (cycles) @(posedge clk);
+    endtask
+
+    task automatic pclk_cycles(int cycles);
+        repeat (cycles) @(posedge pclk);
+    endtask
+
+    task automatic tck_cycles(int cycles);
+        repeat (cycles) @(posedge tck);
+    endtask
+
+    // RESETS
+    // Every reset is asserted and released between clock edges.
+    task automatic power_on(int clk_length = 100);
+        monitors_on = 1'b0;
+        axi_checks_on = 1'b0;
+        axi_power_reset = 1'b1;
+        ready_allowed = 1'b0;
+        tap.check_tdo = 1'b0;
+        #0.31;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        trst_n = 1'b0;
+        tap.reset_state(1'b1);
+        clk_cycles(clk_length);
+        tck_cycles(4);
+        if (patch_ready !== 1'b0 || apb_pready !== 1'b0 || tdo !== 1'b0)
+            fail($sformatf("in power-on reset: patch_ready %b, apb_pready %b, tdo %b", patch_ready,
+                           apb_pready, tdo));
+        #0.43;
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        trst_n = 1'b1;
+        tap.reset_state(1'b0);
+        axi_power_reset = 1'b0;
+        clear_frame_state();
+        clk_cycles(1);
+        axi_checks_on = 1'b1;
+        monitors_on = 1'b1;
+        reset_shadow();
+        tap_settle();
+    endtask
+
+    function automatic void clear_frame_state();
+        frame_state = FRAME_CLOSED;
+        ready_allowed = 1'b0;
+        source.check_timing = 1'b0;
+        source.drop_all();
+    endfunction
+
+    function automatic void reset_shadow();
+        reg_tiles_x = 0;
+        reg_tiles_y = 0;
+        reg_buffer_base = '0;
+        reg_limit = 0;
+        reg_dir_base = '0;
+        irq_enable_shadow = '0;
+    endfunction
+
+    // rst_n alone; the frame in progress is lost
+    task automatic core_reset(int clk_length);
+        #0.29;
+        rst_n = 1'b0;
+        source.check_timing = 1'b0;
+        if (frame_state != FRAME_CLOSED)
+            frame_state = FRAME_LOST;
+        clk_cycles(3);
+        ready_allowed = 1'b0;
+        source.drop_all();
+        clk_cycles(clk_length - 3);
+        #0.37;
+        rst_n = 1'b1;
+    endtask
+
+    task automatic apb_reset(int pclk_length);
+        #0.53;
+        presetn = 1'b0;
+        pclk_cycles(pclk_length);
+        #0.41;
+        presetn = 1'b1;
+        reset_shadow();
+    endtask
+
+    task automatic tap_reset(int tck_length);
+        tap.check_tdo = 1'b0;
+        @(negedge tck);
+        #1.3;
+        trst_n = 1'b0;
+        tap.reset_state(1'b1);
+        tck_cycles(tck_length);
+        #2.9;
+        trst_n = 1'b1;
+        tap.reset_state(1'b0);
+    endtask
+
+    // tms is ignored up to the second tck edge after the release, so the first
+    // access holds it high there and then enters Run-Test/Idle.
+    task automatic tap_settle();
+        bit unused;
+        tap.step(1'b1, 1'b0, unused);
+        tap.step(1'b1, 1'b0, unused);
+        tap.check_tdo = 1'b1;
+        tap.idle(1);
+    endtask
+
+    // REGISTER ACCESS
+    task automatic configure(int tiles_x, int tiles_y, logic [25:0] buffer_base, int limit,
+                           logic [17:0] dir_base);
+        apb.write(REG_TILES, {17'd0, 7'(tiles_y), 1'b0, 7'(tiles_x)});
+        apb.write(REG_BUFFER_BASE, {buffer_base, 6'd0});
+        apb.write(REG_BUFFER_LIMIT, {14'd0, 18'(limit)});
+        apb.write(REG_DIR_BASE, {dir_base, 14'd0});
+        reg_tiles_x = tiles_x;
+        reg_tiles_y = tiles_y;
+        reg_buffer_base = buffer_base;
+        reg_limit = limit;
+        reg_dir_base = dir_base;
+        apb.expect_read(REG_TILES, {17'd0, 7'(tiles_y), 1'b0, 7'(tiles_x)}, 32'h7F7F, "TILES");
+        apb.expect_read(REG_BUFFER_LIMIT, {14'd0, 18'(limit)}, 32'h3FFFF, "BUFFER_LIMIT");
+    endtask
+
+    task automatic set_irq_enable(logic [31:0] mask);
+        apb.write(REG_IRQ_ENABLE, mask);
+        irq_enable_shadow = mask;
+    endtask
+
+    task automatic set_limit(int limit);
+        apb.write(REG_BUFFER_LIMIT, {14'd0, 18'(limit)});
+        reg_limit = limit;
+        if (frame_state == FRAME_OPEN || frame_state == FRAME_FLUSHING)
+            model.frame_limit = limit;
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        apb.read(REG_STATUS, status);
+    endtask
+
+    // Poll a register until (value & mask) == want
+    task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] want,
+                                 int timeout_clk, string what, output logic [31:0] value);
+        longint limit_cycle;
+        limit_cycle = cycle + timeout_clk;
+        forever begin
+            apb.read(address, value);
+            if ((value & mask) == want)
+                return;
+            if (cycle > limit_cycle) begin
+                fail($sformatf("%s: register 0x%03h still 0x%08h after %0d cycles", what, address,
+                               value, timeout_clk));
+                return;
+            end
+            pclk_cycles(8);
+        end
+    endtask
+
+    task automatic wait_irq_status(logic [31:0] mask, int timeout_clk, string what,
+                                   output logic [31:0] value);
+        longint limit_cycle;
+        limit_cycle = cycle + timeout_clk;
+        forever begin
+            apb.read(REG_IRQ_STATUS, value);
+            if ((value & mask) != 0)
+                break;
+            if (cycle > limit_cycle) begin
+                fail($sformatf("%s: IRQ_STATUS still 0x%08h after %0d cycles", what, value,
+                               timeout_clk));
+                return;
+            end
+            for (int i = 0; i < 24 && apb_irq !== 1'b1; i++)
+                @(posedge pclk);
+        end
+        pclk_cycles(2);
+        if (((value & irq_enable_shadow) != 0) && apb_irq !== 1'b1)
+            fail($sformatf("%s: IRQ_STATUS 0x%08h under IRQ_ENABLE 0x%08h but apb_irq low", what,
+                           value, irq_enable_shadow));
+    endtask
+
+    task automatic clear_irq(logic [31:0] mask);
+        apb.write(REG_IRQ_STATUS, mask);
+    endtask
+
+    // FRAMES
+    task automatic start_frame();
+        logic [31:0] status;
+        model.begin_frame(reg_tiles_x, reg_tiles_y, reg_buffer_base, reg_dir_base, reg_limit);
+        frame_state = FRAME_OPEN;
+        ready_allowed = 1'b1;
+        if (source.idle())
+            next_patch = random.range(0, 1000);
+        apb.write(REG_CTRL, CTRL_START);
+        apb.read(REG_STATUS, status);
+        if (!(status & STATUS_BUSY))
+            fail($sformatf("STATUS 0x%08h right after START, want BUSY", status));
+        wait_register(REG_STATUS, STATUS_FRAME_OPEN | STATUS_BUSY | STATUS_CONFIG_LOADED,
+                      STATUS_FRAME_OPEN | STATUS_CONFIG_LOADED, 3000, "frame open after START", status);
+    endtask
+
+    // Close the frame, wait for FLUSH_DONE, decode every tile
+    task automatic flush_frame(int timeout_clk = 100000);
+        logic [31:0] value;
+        source.check_timing = 1'b0;
+        frame_state = FRAME_FLUSHING;
+        flush_waiting = 1'b1;
+        apb.write(REG_CTRL, CTRL_FLUSH);
+        fork
+            begin
+                // The spec gives no bound on the command crossing; 16 cycles is generous
+                clk_cycles(16);
+                ready_allowed = 1'b0;
+                source.drop_all();
+            end
+            begin
+                apb.read(REG_STATUS, value);
+                if ((value & (STATUS_BUSY | STATUS_FRAME_OPEN)) != (STATUS_BUSY | STATUS_FRAME_OPEN))
+                    fail($sformatf("STATUS 0x%08h right after FLUSH, want FRAME_OPEN and BUSY", value));
+            end
+        join
+        wait_irq_status(IRQ_FLUSH_DONE, timeout_clk, "flush", value);
+        flush_waiting = 1'b0;
+        for (int port = 0; port < 4; port++)
+            if (axi_outstanding[port] != 0 || axi_half_pending[port] != 0)
+                fail($sformatf("FLUSH_DONE read with %0d responses pending on port %0d",
+                               axi_outstanding[port], port));
+        clear_irq(IRQ_FLUSH_DONE);
+        frame_state = FRAME_CLOSED;
+        apb.expect_read(REG_STATUS, 32'h0, STATUS_FRAME_OPEN | STATUS_BUSY, "STATUS after FLUSH_DONE");
+        apb.read(REG_BLOCKS_USED, value);
+        if (int'(value[17:0]) > model.frame_limit)
+            fail($sformatf("BLOCKS_USED %0d above the limit %0d", value[17:0], model.frame_limit));
+        model.check_frame(int'(value[17:0]));
+    endtask
+
+    task automatic wait_source_idle(int timeout_clk);
+        longint limit_cycle;
+        limit_cycle = cycle + timeout_clk;
+        while (!source.idle()) begin
+            if (cycle > limit_cycle) begin
+                fail($sformatf("%0d patches still waiting after %0d cycles (patch_ready stuck low)",
+                               source.queue.size(), timeout_clk));
+                source.drop_all();
+                return;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    // PATCH GENERATION
+    task automatic queue_patch(int x0, int y0, int x1, int y1, int first, int count);
+        source.push(make_patch(next_patch, first, count, x0, y0, x1, y1));
+        next_patch++;
+    endtask
+
+    // Domain values that move a little or jump, to spread the code classes
+    function automatic void step_domain(int jump_percent);
+        if (random.chance(jump_percent)) begin
+            domain_first = random.range(0, 1023);
+            domain_count = random.range(0, 1023);
+        end else if (random.chance(50)) begin
+            domain_first = (domain_first + random.range(-3, 3)) & 1023;
+            domain_count = (domain_count + random.range(-3, 3)) & 1023;
+        end
+    endfunction
+
+    function automatic void random_box(int tiles_x, int tiles_y, int max_width, int max_height,
+                                       output int x0, output int y0, output int x1, output int y1);
+        int width;
+        int height;
+        width = random.range(1, (max_width < tiles_x) ? max_width : tiles_x);
+        height = random.range(1, (max_height < tiles_y) ? max_height : tiles_y);
+        x0 = random.range(0, tiles_x - width);
+        y0 = random.range(0, tiles_y - height);
+        x1 = x0 + width - 1;
+        y1 = y0 + height - 1;
+    endfunction
+
+    task automatic random_traffic(int patches, int max_width, int max_height, int jump_percent,
+                                  int skip_percent);
+        int x0;
+        int y0;
+        int x1;
+        int y1;
+        int tiles_x;
+        int tiles_y;
+        // Patches queued ahead of a START follow the registers, later ones the open frame
+        tiles_x = (frame_state == FRAME_OPEN) ? model.frame_tiles_x : reg_tiles_x;
+        tiles_y = (frame_state == FRAME_OPEN) ? model.frame_tiles_y : reg_tiles_y;
+        for (int i = 0; i < patches; i++) begin
+            random_box(tiles_x, tiles_y, max_width, max_height, x0, y0, x1, y1);
+            step_domain(jump_percent);
+            if (random.chance(skip_percent))
+                next_patch += random.range(1, 80);
+            queue_patch(x0, y0, x1, y1, domain_first, domain_count);
+        end
+    endtask
+
+    // Normal L2: always ready, short responses
+    function automatic void l2_ideal();
+        for (int port = 0; port < 4; port++) begin
+            axi_aw_ready_percent[port] = 100;
+            axi_w_ready_percent[port] = 100;
+            axi_aw_stall_from[port] = 0;
+            axi_aw_stall_to[port] = 0;
+            axi_w_stall_from[port] = 0;
+            axi_w_stall_to[port] = 0;
+            axi_b_latency_min[port] = 1;
+            axi_b_latency_max[port] = 4;
+            axi_error_percent[port] = 0;
+            axi_okay_kind[port] = 0;
+        end
+    endfunction
+
+    function automatic void l2_random(int ready_low, int ready_high, int latency_max);
+        for (int port = 0; port < 4; port++) begin
+            axi_aw_ready_percent[port] = random.range(ready_low, ready_high);
+            axi_w_ready_percent[port] = random.range(ready_low, ready_high);
+            axi_b_latency_min[port] = 1;
+            axi_b_latency_max[port] = latency_max;
+            axi_okay_kind[port] = 2;
+        end
+    endfunction
+
+    // A short frame of random traffic, flushed and decoded
+    task automatic short_frame(int patches);
+        start_frame();
+        random_traffic(patches, 4, 4, 20, 5);
+        wait_source_idle(20000);
+        flush_frame();
+    endtask
+
+    // TAP
+    task automatic read_idcode(output logic [31:0] idcode);
+        logic [63:0] data;
+        tap.load_ir(IR_IDCODE);
+        tap.shift_dr(32, 64'h0, data);
+        idcode = data[31:0];
+    endtask
+
+    task automatic check_idcode(string what);
+        logic [31:0] idcode;
+        read_idcode(idcode);
+        if (idcode !== IDCODE_VALUE)
+            fail($sformatf("%s: IDCODE 0x%08h, want 0x%08h", what, idcode, IDCODE_VALUE));
+    endtask
+
+    // IDCODE is the data register selected by a reset, without an IR scan
+    task automatic check_reset_dr(string what);
+        logic [63:0] data;
+        tap.shift_dr(32, 64'h0, data);
+        if (data[31:0] !== IDCODE_VALUE)
+            fail($sformatf("%s: DR after reset shifts 0x%08h, want IDCODE 0x%08h", what, data[31:0],
+                           IDCODE_VALUE));
+    endtask
+
+    task automatic mbist_start();
+        logic [63:0] data;
+        tap.load_ir(IR_MBIST_CTRL);
+        tap.shift_dr(1, 64'h1, data);
+        if (data[0] !== 1'b0)
+            fail("MBIST_CTRL captures 1, want 0");
+    endtask
+
+    task automatic mbist_status(output logic [40:0] status);
+        logic [63:0] data;
+        tap.load_ir(IR_MBIST_STATUS);
+        tap.shift_dr(41, 64'h0, data);
+        status = data[40:0];
+    endtask
+
+    task automatic mbist_wait(int timeout_tck, output logic [40:0] status);
+        int waited;
+        waited = 0;
+        forever begin
+            mbist_status(status);
+            if (status[0] === 1'b1)
+                return;
+            if (waited > timeout_tck) begin
+                fail($sformatf("MBIST not done after %0d tck, status 0x%011h", waited, status));
+                return;
+            end
+            tap.idle(20);
+            waited += 80;
+        end
+    endtask
+
+    // Start a run, check that it is running, wait for done and compare the 40 fail bits
+    task automatic mbist_run(logic [39:0] want_fail, string what);
+        logic [40:0] status;
+        logic [31:0] value;
+        mbist_start();
+        tap.idle(2);
+        mbist_status(status);
+        if (status !== '0)
+            fail($sformatf("%s: MBIST_STATUS 0x%011h during the run, want 0", what, status));
+        apb.read(REG_STATUS, value);
+        if ((value & (STATUS_BUSY | STATUS_FRAME_OPEN)) != STATUS_BUSY)
+            fail($sformatf("%s: STATUS 0x%08h during the run, want BUSY and no FRAME_OPEN", what, value));
+        mbist_wait(4000, status);
+        if (status[0] === 1'b1 && status[40:1] !== want_fail)
+            fail($sformatf("%s: MBIST fail bits 0x%010h, want 0x%010h", what, status[40:1],
+                           want_fail));
+    endtask
+
+    // MODEL CASES
+    // A case holds the patch list of a frame and, per tile, the model's block
+    // count, tail word, tail bits and number of entries.
+    logic [127:0] case_patches [0:4095];
+    logic [63:0]  case_tiles [0:4095];
+
+    task automatic run_model_case(string name);
+        logic [127:0] header;
+        logic [63:0]  record;
+        logic [63:0]  directory;
+        int           patches;
+        int           walk_total;
+        int           entries_total;
+        int           tiles;
+        int           blocks;
+        int           key;
+        int           slice;
+        int           local_tile;
+
+        for (int i = 0; i < 4096; i++) begin
+            case_patches[i] = '0;
+            case_tiles[i] = '0;
+        end
+        $readmemh({"tests/cases/", name, ".hex"}, case_patches);
+        $readmemh({"tests/cases/", name, "_dir.hex"}, case_tiles);
+        header = case_patches[0];
+        if (header[127:96] !== 32'h5054_4348 || case_tiles[0][63:48] !== 16'h4449) begin
+            fail($sformatf("model case %s could not be read", name));
+            return;
+        end
+        patches = int'(header[31:16]);
+
+        configure(int'(header[6:0]), int'(header[14:8]), 26'h0C0_0000, 60000, 18'h0C800);
+        start_frame();
+        walk_total = 0;
+        for (int i = 1; i <= patches; i++) begin
+            source.push(case_patches[i]);
+            walk_total += patch_walk(case_patches[i]);
+        end
+        if (walk_total != int'(header[95:64]))
+            fail($sformatf("model case %s: %0d walk cycles by the bench, %0d by the model", name,
+                           walk_total, header[95:64]));
+        wait_source_idle(40000);
+        flush_frame();
+        if (source.accepted == 0)
+            return;
+
+        entries_total = 0;
+        for (int t = 0; t < ALL_TILES; t++)
+            entries_total += model.expected[t].size();
+        if (entries_total != int'(header[63:32]))
+            fail($sformatf("model case %s: %0d entries by the bench, %0d by the model", name,
+                           entries_total, header[63:32]));
+        tiles = int'(case_tiles[0][15:0]);
+        blocks = 0;
+        if (tiles != model.tiles_with_entries())
+            fail($sformatf("model case %s: %0d tiles with entries, the model has %0d", name,
+                           model.tiles_with_entries(), tiles));
+        for (int i = 1; i <= tiles; i++) begin
+            record = case_tiles[i];
+            local_tile = int'(record[7:0]);
+            slice = int'(record[11:8]);
+            key = slice * TILES_PER_SLICE + local_tile;
+            blocks += int'(record[47:24]);
+            directory = model.image.exists(model.directory_address(slice, local_tile)) ?
+                        model.image[model.directory_address(slice, local_tile)] : '0;
+            if (int'(directory[35:18]) != int'(record[47:24]) ||
+                int'(directory[38:36]) != int'(record[15:12]) ||
+                int'(directory[45:40]) != int'(record[23:16]) ||
+                model.expected[key].size() != int'(record[63:48]))
+                fail($sformatf("model case %s slice %0d tile %0d: count %0d word %0d bits %0d entries %0d, model %0d %0d %0d %0d",
+                               name, slice, local_tile, directory[35:18], directory[38:36],
+                               directory[45:40], model.expected[key].size(), record[47:24],
+                               record[15:12], record[23:16], record[63:48]));
+        end
+        if (blocks != int'(case_tiles[0][39:16]))
+            fail($sformatf("model case %s: tile records add to %0d blocks, header %0d", name, blocks,
+                           case_tiles[0][39:16]));
+        $display("model case %s: %0d patches, %0d tiles compared", name, patches, tiles);
+    endtask
+
+    // TESTS
+    // WORKLOAD
+    // One 8-tile patch (8x1 or 1x8) offered every cycle in an 8x8 region that
+    // moves over the screen. Each patch takes the domain values that keep the
+    // running mean code length nearest 27.75 bits.
+    task automatic test_workload();
+        localparam int PATCHES = 3000;
+        localparam int WINDOW_FIRST = 300;
+        localparam int WINDOW_LAST = PATCHES - 200;
+        bit     shadow_started [ALL_TILES];
+        int     shadow_patch [ALL_TILES];
+        int     shadow_first [ALL_TILES];
+        int     shadow_count [ALL_TILES];
+        int     keys [8];
+        int     region_x;
+        int     region_y;
+        int     x0;
+        int     y0;
+        int     x1;
+        int     y1;
+        int     near_first;
+        int     near_count;
+        int     far_first;
+        int     far_count;
+        int     bits_near;
+        int     bits_far;
+        int     dp;
+        longint total_bits;
+        longint total_entries;
+        real    target;
+        real    mean_near;
+        real    mean_far;
+        longint window_start_ns;
+        longint window_end_ns;
+        real    entries_per_cycle;
+
+        watchdog_ns = 60000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(64, 32, 26'h004_0000, 100000, 18'h00800);
+        start_frame();
+
+        for (int t = 0; t < ALL_TILES; t++) begin
+            shadow_started[t] = 1'b0;
+            shadow_patch[t] = 0;
+            shadow_first[t] = 0;
+            shadow_count[t] = 0;
+        end
+        total_bits = 0;
+        total_entries = 0;
+        target = 27.75;
+        region_x = 0;
+        region_y = 0;
+        near_first = 100;
+        near_count = 40;
+
+        for (int i = 0; i < PATCHES; i++) begin
+            if (i % 48 == 0) begin
+                region_x = 8 * random.range(0, 7);
+                region_y = 8 * random.range(0, 3);
+            end
+            if (random.chance(50)) begin
+                x0 = region_x;
+                x1 = region_x + 7;
+                y0 = region_y + random.range(0, 7);
+                y1 = y0;
+            end else begin
+                x0 = region_x + random.range(0, 7);
+                x1 = x0;
+                y0 = region_y;
+                y1 = region_y + 7;
+            end
+            for (int n = 0; n < 8; n++)
+                keys[n] = (x0 == x1) ? model.tile_key(x0, y0 + n) : model.tile_key(x0 + n, y0);
+
+            near_first = (near_first + random.range(-1, 1)) & 1023;
+            near_count = (near_count + random.range(-1, 1)) & 1023;
+            far_first = random.range(0, 1023);
+            far_count = random.range(0, 1023);
+            bits_near = 0;
+            bits_far = 0;
+            for (int n = 0; n < 8; n++) begin
+                dp = (next_patch - shadow_patch[keys[n]]) & 32'h3FFFF;
+                bits_near += code_length(pick_class(shadow_started[keys[n]], dp,
+                                                    near_first - shadow_first[keys[n]],
+                                                    near_count - shadow_count[keys[n]]));
+                bits_far += code_length(pick_class(shadow_started[keys[n]], dp,
+                                                   far_first - shadow_first[keys[n]],
+                                                   far_count - shadow_count[keys[n]]));
+            end
+            mean_near = real'(total_bits + bits_near) / real'(total_entries + 8);
+            mean_far = real'(total_bits + bits_far) / real'(total_entries + 8);
+            if ((mean_far - target) * (mean_far - target) < (mean_near - target) * (mean_near - target)) begin
+                near_first = far_first;
+                near_count = far_count;
+                total_bits += bits_far;
+            end else begin
+                total_bits += bits_near;
+            end
+            total_entries += 8;
+            for (int n = 0; n < 8; n++) begin
+                shadow_started[keys[n]] = 1'b1;
+                shadow_patch[keys[n]] = next_patch;
+                shadow_first[keys[n]] = near_first;
+                shadow_count[keys[n]] = near_count;
+            end
+            queue_patch(x0, y0, x1, y1, near_first, near_count);
+        end
+
+        while (source.accepted < WINDOW_FIRST)
+            @(posedge clk);
+        source.window_open = 1'b1;
+        window_start_ns = $time;
+        while (source.accepted < WINDOW_LAST && cycle < 40000)
+            @(posedge clk);
+        source.window_open = 1'b0;
+        window_end_ns = $time;
+        wait_source_idle(20000);
+        flush_frame();
+
+        entries_per_cycle = real'(source.window_tiles) / real'(source.window_cycles);
+        $display("workload window: %0d tiles in %0d cycles, %0d cycles with patch_ready low overall",
+                 source.window_tiles, source.window_cycles, source.ready_low_cycles);
+        $display("code classes: C0 %0d, C1 %0d, C2 %0d, C3 %0d", model.stat_class[0], model.stat_class[1],
+                 model.stat_class[2], model.stat_class[3]);
+        $display("FIGURE entries_per_cycle %0.3f", entries_per_cycle);
+        $display("FIGURE code_bits_mean %0.3f", real'(model.stat_code_bits) / real'(model.stat_entries));
+        $display("FIGURE workload_window_start_ns %0d", window_start_ns);
+        $display("FIGURE workload_window_end_ns %0d", window_end_ns);
+    endtask
+
+    // HAZARDS
+    task automatic same_tile_run(int x, int y, int entries);
+        for (int i = 0; i < entries; i++) begin
+            if (random.chance(60))
+                next_patch += random.range(0, 3);
+            if (random.chance(30))
+                step_domain(random.chance(30) ? 100 : 0);
+            queue_patch(x, y, x, y, domain_first, domain_count);
+        end
+    endtask
+
+    task automatic tile_cycle(int x [4], int y [4], int length, int rounds);
+        for (int r = 0; r < rounds; r++)
+            for (int n = 0; n < length; n++) begin
+                if (random.chance(40))
+                    step_domain(25);
+                if (random.chance(30))
+                    next_patch += random.range(1, 3);
+                queue_patch(x[n], y[n], x[n], y[n], domain_first, domain_count);
+            end
+    endtask
+
+    task automatic test_hazards();
+        int xs [4];
+        int ys [4];
+        int x0;
+        int y0;
+        int width;
+        int height;
+        int shapes [12][2] = '{'{2, 2}, '{3, 2}, '{2, 3}, '{4, 2}, '{2, 4}, '{3, 3}, '{8, 1},
+                               '{1, 8}, '{8, 2}, '{5, 5}, '{1, 12}, '{7, 1}};
+
+        watchdog_ns = 60000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(40, 20, 26'h010_0000, 20000, 18'h01800);
+        start_frame();
+        while (patch_ready !== 1'b1)
+            @(posedge clk);
+        source.check_timing = 1'b1;
+
+        // A-B-C on one tile through word and block fills
+        same_tile_run(5, 3, 240);
+
+        // X-Y-X and X-Y-Z-X within one slice, and across neighbouring slices
+        xs = '{2, 10, 0, 0};
+        ys = '{4, 4, 0, 0};
+        tile_cycle(xs, ys, 2, 60);
+        xs = '{3, 11, 19, 0};
+        ys = '{9, 9, 9, 0};
+        tile_cycle(xs, ys, 3, 50);
+        xs = '{6, 7, 6, 0};
+        ys = '{6, 6, 7, 0};
+        tile_cycle(xs, ys, 3, 30);
+        xs = '{20, 28, 20, 36};
+        ys = '{15, 15, 16, 15};
+        tile_cycle(xs, ys, 4, 30);
+
+        // Random same-tile bursts between small patches
+        for (int burst = 0; burst < 60; burst++) begin
+            same_tile_run(random.range(0, 39), random.range(0, 19), random.range(2, 12));
+            random_traffic(random.range(0, 3), 2, 2, 30, 0);
+        end
+
+        // Columns and small boxes
+        for (int i = 0; i < 120; i++) begin
+            if (random.chance(50)) begin
+                height = random.range(1, 20);
+                x0 = random.range(0, 39);
+                y0 = random.range(0, 20 - height);
+                step_domain(30);
+                queue_patch(x0, y0, x0, y0 + height - 1, domain_first, domain_count);
+            end else begin
+                width = shapes[i % 12][0];
+                height = shapes[i % 12][1];
+                x0 = random.range(0, 40 - width);
+                y0 = random.range(0, 20 - height);
+                step_domain(30);
+                queue_patch(x0, y0, x0 + width - 1, y0 + height - 1, domain_first, domain_count);
+            end
+            // Let the word buffers drain now and then, to stay below the port bandwidth
+            if (i % 16 == 15)
+                same_tile_run(random.range(0, 39), random.range(0, 19), 8);
+        end
+
+        wait_source_idle(20000);
+        $display("acceptance timing: %0d patches, %0d misses, %0d taken before the previous walk ended",
+                 source.accepted, source.timing_misses, source.early_accepts);
+        flush_frame();
+        run_model_case("hazards");
+    endtask
+
+    // ROW SWEEP
+    task automatic test_rowsweep();
+        watchdog_ns = 60000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(64, 8, 26'h020_0000, 30000, 18'h02800);
+        start_frame();
+
+        // One row, every tile taking the same entries, so the whole row fills blocks together
+        for (int pass = 0; pass < 54; pass++) begin
+            step_domain(100);
+            for (int x = 0; x < 64; x += 8)
+                queue_patch(x, 3, x + 7, 3, domain_first, domain_count);
+        end
+
+        // Every tile of the screen in step
+        for (int pass = 0; pass < 36; pass++) begin
+            step_domain((pass % 3 == 0) ? 100 : 0);
+            for (int y = 0; y < 8; y++)
+                for (int x = 0; x < 64; x += 8)
+                    queue_patch(x, y, x + 7, y, domain_first, domain_count);
+        end
+
+        wait_source_idle(40000);
+        flush_frame();
+        run_model_case("rowsweep");
+    endtask
+
+    // ALLOCATOR
+    task automatic test_allocator();
+        logic [31:0] value;
+        longint accepted_before;
+
+        watchdog_ns = 80000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE | IRQ_OVERFLOW);
+        configure(32, 16, 26'h030_0000, 64, 18'h03800);
+        start_frame();
+        random_traffic(900, 4, 3, 20, 0);
+
+        // Exhaustion
+        wait_irq_status(IRQ_OVERFLOW, 20000, "OVERFLOW at the limit", value);
+        apb.expect_read(REG_BLOCKS_USED, 32'd64, 32'h3FFFF, "BLOCKS_USED at exhaustion");
+        clk_cycles(400);
+        accepted_before = source.accepted;
+        clk_cycles(600);
+        if (source.idle())
+            fail("allocator test ran out of traffic before the stall");
+        else if (source.accepted != accepted_before)
+            fail($sformatf("%0d patches accepted while the allocator is exhausted",
+                           source.accepted - accepted_before));
+        clear_irq(IRQ_OVERFLOW);
+        pclk_cycles(100);
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_OVERFLOW, "OVERFLOW raised once per exhaustion");
+        apb.expect_read(REG_BLOCKS_USED, 32'd64, 32'h3FFFF, "BLOCKS_USED while exhausted");
+
+        // Limit moved, traffic resumes, second exhaustion
+        set_limit(200);
+        clk_cycles(200);
+        if (source.accepted == accepted_before)
+            fail("no patch accepted after BUFFER_LIMIT was raised");
+        wait_irq_status(IRQ_OVERFLOW, 20000, "OVERFLOW at the raised limit", value);
+        apb.expect_read(REG_BLOCKS_USED, 32'd200, 32'h3FFFF, "BLOCKS_USED at the second exhaustion");
+        clear_irq(IRQ_OVERFLOW);
+        set_limit(6000);
+        wait_source_idle(40000);
+        flush_frame();
+
+        // ABORT out of an exhausted frame
+        set_limit(24);
+        start_frame();
+        random_traffic(300, 3, 3, 20, 0);
+        wait_irq_status(IRQ_OVERFLOW, 20000, "OVERFLOW before ABORT", value);
+        clk_cycles(300);
+        apb.write(REG_CTRL, CTRL_ABORT);
+        clk_cycles(12);
+        ready_allowed = 1'b0;
+        frame_state = FRAME_LOST;
+        source.drop_all();
+        clk_cycles(40);
+        wait_register(REG_STATUS, STATUS_FRAME_OPEN | STATUS_CONFIG_LOADED, STATUS_CONFIG_LOADED, 4000,
+                      "frame closed after ABORT", value);
+        clear_irq(IRQ_OVERFLOW | IRQ_CMD_ERROR);
+        frame_state = FRAME_CLOSED;
+        set_limit(4000);
+        short_frame(200);
+    endtask
+
+    // BACK-PRESSURE AND ERROR RESPONSES
+    task automatic test_backpressure();
+        logic [31:0] value;
+        logic [3:0]  error_ports;
+
+        watchdog_ns = 120000;
+        power_on();
+        l2_random(60, 100, 30);
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(32, 16, 26'h040_0000, 20000, 18'h04800);
+        start_frame();
+        random_traffic(2000, 4, 4, 30, 5);
+
+        // Long stretches of awready low, then wready low, on each port in turn
+        for (int port = 0; port < 4; port++) begin
+            axi_aw_stall_from[port] = cycle + 200;
+            axi_aw_stall_to[port] = cycle + 1400;
+            clk_cycles(1500);
+            axi_w_stall_from[port] = cycle + 50;
+            axi_w_stall_to[port] = cycle + 1250;
+            clk_cycles(1300);
+        end
+        if (source.idle())
+            fail("back-pressure test ran out of traffic during the stalls");
+
+        // SLVERR on port 1 and DECERR on port 2
+        l2_random(70, 100, 60);
+        axi_error_percent[1] = 5;
+        axi_error_percent[2] = 5;
+        random_traffic(300, 4, 4, 30, 5);
+        wait_source_idle(40000);
+        axi_error_percent[1] = 0;
+        axi_error_percent[2] = 0;
+        clk_cycles(200);
+        error_ports = '0;
+        for (int port = 0; port < 4; port++)
+            error_ports[port] = axi_errors_sent[port] > 0;
+        if (error_ports != 4'b0110)
+            fail($sformatf("L2 model sent errors on ports %b, want 0110", error_ports));
+        wait_irq_status(IRQ_AXI_ERROR, 2000, "AXI_ERROR", value);
+        apb.expect_read(REG_STATUS, {20'd0, error_ports, 8'd0}, 32'h0F00, "STATUS.AXI_ERROR");
+        set_irq_enable(IRQ_FLUSH_DONE | IRQ_AXI_ERROR);
+        pclk_cycles(3);
+        if (apb_irq !== 1'b1)
+            fail("apb_irq low with AXI_ERROR pending and enabled");
+        clear_irq(IRQ_AXI_ERROR);
+        pclk_cycles(3);
+        apb.expect_read(REG_STATUS, 32'h0, 32'h0F00, "STATUS.AXI_ERROR after clearing");
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_AXI_ERROR, "IRQ_STATUS.AXI_ERROR after clearing");
+        if (apb_irq !== 1'b0)
+            fail("apb_irq high after AXI_ERROR was cleared");
+        set_irq_enable(IRQ_FLUSH_DONE);
+
+        // Slow responses at the end of the frame, so FLUSH_DONE must wait for them
+        for (int port = 0; port < 4; port++) begin
+            axi_b_latency_min[port] = 150;
+            axi_b_latency_max[port] = 400;
+        end
+        flush_frame();
+    endtask
+
+    // FRAMES AND COMMANDS
+    task automatic test_frame();
+        logic [31:0] value;
+        int shapes [6][2] = '{'{13, 7}, '{64, 1}, '{1, 64}, '{37, 55}, '{63, 32}, '{9, 11}};
+
+        watchdog_ns = 150000;
+        power_on();
+        l2_random(80, 100, 8);
+
+        // Registers after reset
+        apb.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reads zero");
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after reset");
+        apb.expect_read(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after reset");
+        apb.expect_read(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after reset");
+        apb.expect_read(REG_BUFFER_BASE, 32'h0, 32'hFFFF_FFFF, "BUFFER_BASE after reset");
+        apb.expect_read(REG_BUFFER_LIMIT, 32'h0, 32'hFFFF_FFFF, "BUFFER_LIMIT after reset");
+        apb.expect_read(REG_DIR_BASE, 32'h0, 32'hFFFF_FFFF, "DIR_BASE after reset");
+        apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'hFFFF_FFFF, "BLOCKS_USED after reset");
+        wait_register(REG_STATUS, 32'hFFFF_FFFF, STATUS_CONFIG_LOADED, 2000, "STATUS after reset", value);
+        apb.write(REG_ID, 32'h0);
+        apb.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+        apb.expect_read(12'h028, 32'h0, 32'hFFFF_FFFF, "unmapped offset 0x028");
+        apb.write(12'h800, 32'hFFFF_FFFF);
+        apb.expect_read(12'h800, 32'h0, 32'hFFFF_FFFF, "unmapped offset 0x800");
+        apb.expect_read(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped offset 0xFFC");
+        apb.write(REG_STATUS, 32'hFFFF_FFFF);
+        apb.write(REG_BLOCKS_USED, 32'hFFFF_FFFF);
+        apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'hFFFF_FFFF, "BLOCKS_USED after a write");
+        apb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+        apb.expect_read(REG_IRQ_ENABLE, 32'hF, 32'hF, "IRQ_ENABLE enable bits");
+        apb.write(REG_BUFFER_BASE, 32'hFFFF_FFFF);
+        apb.expect_read(REG_BUFFER_BASE, 32'hFFFF_FFC0, 32'hFFFF_FFC0, "BUFFER_BASE field");
+        apb.write(REG_DIR_BASE, 32'hFFFF_FFFF);
+        apb.expect_read(REG_DIR_BASE, 32'hFFFF_C000, 32'hFFFF_C000, "DIR_BASE field");
+        set_irq_enable(IRQ_FLUSH_DONE | IRQ_CMD_ERROR);
+
+        // FLUSH with no frame open
+        apb.write(REG_CTRL, CTRL_FLUSH);
+        wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for FLUSH while closed", value);
+        if (value & IRQ_FLUSH_DONE)
+            fail("FLUSH with no frame open raised FLUSH_DONE");
+        clear_irq(IRQ_CMD_ERROR);
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_CMD_ERROR, "CMD_ERROR cleared");
+
+        // START and FLUSH in one write
+        configure(13, 7, 26'h050_0000, 3000, 18'h05800);
+        apb.write(REG_CTRL, CTRL_START | CTRL_FLUSH);
+        wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for START and FLUSH together", value);
+        clear_irq(IRQ_CMD_ERROR);
+        clk_cycles(300);
+        apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, "STATUS after START and FLUSH together");
+
+        // START during the clear walk, START while open, register writes during the frame
+        model.begin_frame(reg_tiles_x, reg_tiles_y, reg_buffer_base, reg_dir_base, reg_limit);
+        frame_state = FRAME_OPEN;
+        ready_allowed = 1'b1;
+        apb.write(REG_CTRL, CTRL_START);
+        apb.write(REG_CTRL, CTRL_START);
+        wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for START during the clear walk", value);
+        clear_irq(IRQ_CMD_ERROR);
+        wait_register(REG_STATUS, 32'h7, 32'h5, 3000, "frame open after START", value);
+        random_traffic(200, 3, 3, 30, 5);
+        apb.write(REG_CTRL, CTRL_START);
+        wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for START while open", value);
+        clear_irq(IRQ_CMD_ERROR);
+        apb.write(REG_TILES, {17'd0, 7'd9, 1'b0, 7'd21});
+        apb.write(REG_DIR_BASE, {18'h06000, 14'd0});
+        reg_tiles_x = 21;
+        reg_tiles_y = 9;
+        reg_dir_base = 18'h06000;
+        apb.expect_read(REG_TILES, {17'd0, 7'd9, 1'b0, 7'd21}, 32'h7F7F, "TILES written in a frame");
+
+        // FLUSH against traffic: whatever was accepted before patch_ready fell is kept
+        random_traffic(400, 4, 4, 30, 5);
+        clk_cycles(300);
+        flush_frame();
+        clear_irq(IRQ_CMD_ERROR);
+
+        // Back-to-back frames, the first one with the registers written during the last
+        start_frame();
+        random_traffic(150, 4, 3, 30, 5);
+        wait_source_idle(20000);
+        flush_frame();
+        foreach (shapes[index]) begin
+            configure(shapes[index][0], shapes[index][1], 26'h050_0000 + 26'(index * 4096), 3000,
+                    18'h05800 + 18'(index));
+            // START against traffic: the patches wait out the clear walk
+            random_traffic(120, 5, 5, 30, 5);
+            start_frame();
+            wait_source_idle(20000);
+            if (index == 2) begin
+                // A second FLUSH while the first runs is refused
+                frame_state = FRAME_FLUSHING;
+                apb.write(REG_CTRL, CTRL_FLUSH);
+                apb.write(REG_CTRL, CTRL_FLUSH);
+                clk_cycles(16);
+                ready_allowed = 1'b0;
+                wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for FLUSH during a flush", value);
+                if (value & IRQ_FLUSH_DONE)
+                    fail("FLUSH_DONE before the flush walk could end");
+                clear_irq(IRQ_CMD_ERROR);
+                flush_waiting = 1'b1;
+                wait_irq_status(IRQ_FLUSH_DONE, 100000, "FLUSH with a second FLUSH refused", value);
+                flush_waiting = 1'b0;
+                clear_irq(IRQ_FLUSH_DONE);
+                frame_state = FRAME_CLOSED;
+                apb.read(REG_BLOCKS_USED, value);
+                model.check_frame(int'(value[17:0]));
+            end else begin
+                flush_frame();
+            end
+        end
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_OVERFLOW | IRQ_AXI_ERROR, "IRQ_STATUS after the frames");
+    endtask
+
+    // CORE RESET
+    // Leave a write pending on each port in a different order, then reset the core.
+    task automatic hold_writes_outstanding();
+        longint limit_cycle;
+        axi_aw_ready_percent[0] = 0;         // W first
+        axi_w_ready_percent[0] = 100;
+        axi_aw_ready_percent[1] = 100;       // AW first
+        axi_w_ready_percent[1] = 0;
+        axi_aw_ready_percent[2] = 0;         // neither yet, both together later
+        axi_w_ready_percent[2] = 0;
+        axi_aw_ready_percent[3] = 100;       // complete, with slow error responses
+        axi_w_ready_percent[3] = 100;
+        axi_b_latency_min[3] = 300;
+        axi_b_latency_max[3] = 500;
+        axi_error_percent[3] = 100;
+        limit_cycle = cycle + 6000;
+        while (cycle < limit_cycle &&
+               !(axi_half_pending[0] == 1 && axi_half_pending[1] == 1 && wvalid[2] === 1'b1 &&
+                 axi_outstanding[3] > 0))
+            @(posedge clk);
+        axi_error_percent[3] = 0;
+        if (cycle >= limit_cycle)
+            fail("could not leave a write pending on every port before the reset");
+    endtask
+
+    task automatic release_writes();
+        for (int port = 0; port < 4; port++) begin
+            axi_aw_ready_percent[port] = 100;
+            axi_w_ready_percent[port] = 100;
+        end
+    endtask
+
+    // ABORT, then wait until the core has reloaded its configuration
+    task automatic abort_frame();
+        logic [31:0] value;
+        apb.write(REG_CTRL, CTRL_ABORT);
+        source.check_timing = 1'b0;
+        if (frame_state != FRAME_CLOSED)
+            frame_state = FRAME_LOST;
+        clk_cycles(16);
+        ready_allowed = 1'b0;
+        source.drop_all();
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000, "idle after ABORT", value);
+        frame_state = FRAME_CLOSED;
+    endtask
+
+    task automatic test_reset_core();
+        logic [31:0] value;
+
+        watchdog_ns = 150000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE | IRQ_AXI_ERROR);
+        configure(29, 23, 26'h060_0000, 12000, 18'h07000);
+        start_frame();
+        random_traffic(1500, 4, 4, 30, 5);
+        clk_cycles(300);
+
+        // rst_n alone with writes pending in every order; TILES written in the frame
+        hold_writes_outstanding();
+        apb.write(REG_TILES, {17'd0, 7'd17, 1'b0, 7'd31});
+        reg_tiles_x = 31;
+        reg_tiles_y = 17;
+        fork
+            core_reset(90);
+            begin
+                clk_cycles(30);
+                apb.expect_read(REG_STATUS, 32'h0, 32'h7, "STATUS while the core is in reset");
+                apb.write(REG_CTRL, CTRL_ABORT);
+                apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_CMD_ERROR, "ABORT in reset is ignored");
+            end
+        join
+        clear_frame_state();
+
+        // An offer and a register read from the first cycle after the release
+        source.push(make_patch(0, 1, 1, 0, 0, 0, 0));
+        apb.read(REG_STATUS, value);
+        if (value & STATUS_FRAME_OPEN)
+            fail("frame open after rst_n");
+        clk_cycles(100);
+        source.drop_all();
+        release_writes();
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000, "CONFIG_LOADED after rst_n", value);
+        apb.expect_read(REG_TILES, {17'd0, 7'd17, 1'b0, 7'd31}, 32'h7F7F, "TILES kept through rst_n");
+
+        // The error responses of port 3 return after the release
+        wait_irq_status(IRQ_AXI_ERROR, 4000, "AXI_ERROR from responses after rst_n", value);
+        apb.expect_read(REG_STATUS, 32'h0800, 32'h0F00, "STATUS.AXI_ERROR after rst_n");
+        clear_irq(IRQ_AXI_ERROR);
+        set_irq_enable(IRQ_FLUSH_DONE);
+        l2_ideal();
+
+        // A START with the kept configuration, no register written
+        start_frame();
+        random_traffic(400, 4, 4, 30, 5);
+        wait_source_idle(20000);
+        flush_frame();
+
+        // rst_n again in traffic, at the minimum length
+        start_frame();
+        random_traffic(600, 4, 4, 30, 5);
+        clk_cycles(500);
+        core_reset(16);
+        clear_frame_state();
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000,
+                      "CONFIG_LOADED after the second rst_n", value);
+
+        // ABORT with writes pending
+        start_frame();
+        random_traffic(1200, 4, 4, 30, 5);
+        clk_cycles(400);
+        hold_writes_outstanding();
+        fork
+            abort_frame();
+            begin
+                clk_cycles(100);
+                release_writes();
+            end
+        join
+        clear_irq(32'hF);
+        l2_ideal();
+        short_frame(300);
+    endtask
+
+    // APB AND TAP RESETS
+    task automatic test_reset_apb_tap();
+        logic [31:0] value;
+        logic [40:0] status;
+
+        watchdog_ns = 150000;
+        power_on();
+        l2_random(80, 100, 10);
+        check_idcode("after power-on");
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(48, 40, 26'h070_0000, 20000, 18'h08000);
+        start_frame();
+        random_traffic(1200, 4, 4, 30, 5);
+        clk_cycles(600);
+
+        // presetn alone in traffic: the frame goes on, registers return to reset
+        apb_reset(12);
+        apb.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read from the first cycle after presetn");
+        if (apb.last_wait_cycles < 1)
+            fail("APB access in the first cycle after presetn completed without waiting");
+        pclk_cycles(3);
+        apb.expect_read(REG_STATUS, STATUS_FRAME_OPEN | STATUS_CONFIG_LOADED, 32'hFFFF_FFFF,
+                        "STATUS after presetn in a frame");
+        apb.expect_read(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after presetn");
+        apb.expect_read(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after presetn");
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after presetn");
+        apb.expect_read(REG_BUFFER_BASE, 32'h0, 32'hFFFF_FFFF, "BUFFER_BASE after presetn");
+        apb.expect_read(REG_BUFFER_LIMIT, 32'h0, 32'hFFFF_FFFF, "BUFFER_LIMIT after presetn");
+        apb.expect_read(REG_DIR_BASE, 32'h0, 32'hFFFF_FFFF, "DIR_BASE after presetn");
+        set_irq_enable(IRQ_FLUSH_DONE);
+
+        // trst_n alone in traffic
+        tap.load_ir(IR_MBIST_STATUS);
+        tap_reset(6);
+        tap_settle();
+        check_reset_dr("first access after trst_n in traffic");
+        wait_source_idle(40000);
+        flush_frame();
+
+        // trst_n alone while the BIST runs: the run goes on
+        mbist_start();
+        tap.idle(5);
+        tap_reset(4);
+        tap_settle();
+        check_reset_dr("first access after trst_n in a BIST run");
+        mbist_wait(4000, status);
+        if (status[40:1] !== '0)
+            fail($sformatf("BIST across trst_n: fail bits 0x%010h", status[40:1]));
+
+        // presetn alone while the BIST runs
+        mbist_start();
+        tap.idle(5);
+        apb_reset(8);
+        apb.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after presetn in a BIST run");
+        pclk_cycles(3);
+        apb.expect_read(REG_STATUS, STATUS_BUSY | STATUS_CONFIG_LOADED, 32'h7, "STATUS after presetn in a BIST run");
+        mbist_wait(4000, status);
+        if (status[40:1] !== '0)
+            fail($sformatf("BIST across presetn: fail bits 0x%010h", status[40:1]));
+
+        // A frame after both, with every register written again
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(48, 40, 26'h070_0000, 20000, 18'h08000);
+        short_frame(300);
+    endtask
+
+    // MINIMUM RESET LENGTHS
+    task automatic random_start_state();
+        random_traffic(random.range(100, 400), 5, 5, 30, 5);
+        clk_cycles(random.range(50, 700));
+    endtask
+
+    task automatic recover_after_core_reset(string what);
+        logic [31:0] value;
+        clear_frame_state();
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000, what, value);
+        clear_irq(32'hF);
+    endtask
+
+    // A command or BIST start pending at a reset is carried out before it or dropped,
+    // never carried out late: the state must stay as it settled.
+    task automatic expect_status_stays(logic [31:0] want, string what);
+        clk_cycles(150);
+        apb.expect_read(REG_STATUS, want, 32'h7, what);
+    endtask
+
+    task automatic test_reset_min();
+        logic [31:0] value;
+        logic [40:0] status;
+
+        watchdog_ns = 400000;
+        power_on();
+        l2_random(70, 100, 20);
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(40, 30, 26'h080_0000, 20000, 18'h09000);
+
+        // rst_n alone at 16 cycles, from traffic
+        start_frame();
+        random_start_state();
+        core_reset(16);
+        recover_after_core_reset("idle after rst_n at the minimum length");
+
+        // presetn alone at 8 cycles, from traffic
+        start_frame();
+        random_start_state();
+        apb_reset(8);
+        apb.expect_read(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after presetn at the minimum length");
+        set_irq_enable(IRQ_FLUSH_DONE);
+        wait_source_idle(20000);
+        flush_frame();
+        configure(40, 30, 26'h080_0000, 20000, 18'h09000);
+
+        // trst_n alone at 4 cycles, from an IR other than IDCODE
+        tap.load_ir(IR_BYPASS);
+        tap_reset(4);
+        tap_settle();
+        check_reset_dr("after trst_n at the minimum length");
+
+        // All three together at their minimum lengths, from traffic
+        start_frame();
+        random_start_state();
+        #0.31;
+        axi_power_reset = 1'b1;
+        axi_checks_on = 1'b0;
+        monitors_on = 1'b0;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        trst_n = 1'b0;
+        tap.check_tdo = 1'b0;
+        tap.reset_state(1'b1);
+        fork
+            begin
+                clk_cycles(16);
+                #0.2 rst_n = 1'b1;
+            end
+            begin
+                pclk_cycles(8);
+                #0.2 presetn = 1'b1;
+            end
+            begin
+                tck_cycles(4);
+                #0.2 trst_n = 1'b1;
+                tap.reset_state(1'b0);
+            end
+        join
+        clear_frame_state();
+        if (patch_ready !== 1'b0)
+            fail("patch_ready high after the power-on reset");
+        for (int port = 0; port < 4; port++)
+            if (awvalid[port] !== 1'b0 || wvalid[port] !== 1'b0)
+                fail($sformatf("port %0d: a write is still valid after the power-on reset", port));
+        axi_power_reset = 1'b0;
+        clk_cycles(1);
+        axi_checks_on = 1'b1;
+        monitors_on = 1'b1;
+        reset_shadow();
+        tap_settle();
+        check_reset_dr("after all resets at the minimum length");
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after all resets");
+        wait_register(REG_STATUS, 32'hFFFF_FFFF, STATUS_CONFIG_LOADED, 2000, "STATUS after all resets",
+                      value);
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(40, 30, 26'h080_0000, 20000, 18'h09000);
+        short_frame(150);
+
+        // rst_n in each clk cycle of a START crossing: the frame must end closed
+        for (int offset = 0; offset < 26; offset++) begin
+            model.begin_frame(reg_tiles_x, reg_tiles_y, reg_buffer_base, reg_dir_base, reg_limit);
+            frame_state = FRAME_OPEN;
+            ready_allowed = 1'b1;
+            apb.write(REG_CTRL, CTRL_START);
+            clk_cycles(offset);
+            core_reset(16);
+            recover_after_core_reset($sformatf("idle after rst_n %0d cycles into START", offset));
+            expect_status_stays(STATUS_CONFIG_LOADED,
+                                $sformatf("no late START after rst_n %0d cycles into it", offset));
+        end
+
+        // presetn in each pclk cycle of a START crossing: carried out or dropped
+        for (int offset = 0; offset < 8; offset++) begin
+            model.begin_frame(reg_tiles_x, reg_tiles_y, reg_buffer_base, reg_dir_base, reg_limit);
+            frame_state = FRAME_OPEN;
+            ready_allowed = 1'b1;
+            apb.write(REG_CTRL, CTRL_START);
+            pclk_cycles(offset);
+            apb_reset(8);
+            clk_cycles(400);
+            apb.read(REG_STATUS, value);
+            if (value[2:0] == 3'b101) begin
+                expect_status_stays(STATUS_FRAME_OPEN | STATUS_CONFIG_LOADED,
+                                    $sformatf("START kept after presetn %0d cycles into it", offset));
+                abort_frame();
+            end else if (value[2:0] == 3'b100) begin
+                clear_frame_state();
+                expect_status_stays(STATUS_CONFIG_LOADED,
+                                    $sformatf("START dropped after presetn %0d cycles into it", offset));
+            end else begin
+                fail($sformatf("STATUS 0x%08h after presetn %0d cycles into START", value, offset));
+                abort_frame();
+            end
+            set_irq_enable(IRQ_FLUSH_DONE);
+            configure(40, 30, 26'h080_0000, 20000, 18'h09000);
+        end
+        short_frame(100);
+
+        // rst_n in each second clk cycle of an MBIST start handshake, counted from
+        // Update-DR: a start is taken and ended by the reset, or dropped, never
+        // started after the release
+        for (int offset = 0; offset < 60; offset += 2) begin
+            fork
+                mbist_start();
+                begin
+                    wait (tap.in_update_dr);
+                    clk_cycles(offset);
+                    core_reset(16);
+                end
+            join
+            recover_after_core_reset($sformatf("idle after rst_n %0d cycles into an MBIST start",
+                                               offset));
+            expect_status_stays(STATUS_CONFIG_LOADED,
+                                $sformatf("no BIST run after rst_n %0d cycles into its start", offset));
+        end
+        mbist_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS 0x%011h after the rst_n sweep, want 0", status));
+        mbist_run('0, "BIST after the rst_n sweep");
+
+        // trst_n in each tck cycle of an MBIST start handshake: the start is
+        // taken or dropped, and a run that was taken finishes and passes
+        for (int offset = 0; offset < 8; offset++) begin
+            core_reset(16);
+            recover_after_core_reset("idle before an MBIST start");
+            fork
+                mbist_start();
+                begin
+                    wait (tap.in_update_dr);
+                    tck_cycles(offset);
+                    tap_reset(4);
+                end
+            join
+            tap_settle();
+            apb.read(REG_STATUS, value);
+            if (value & STATUS_BUSY) begin
+                wait_register(REG_STATUS, STATUS_BUSY, 32'h0, 4000,
+                              $sformatf("BIST end, trst_n %0d tck into the start", offset), value);
+                mbist_status(status);
+                if (status !== {40'd0, 1'b1})
+                    fail($sformatf("MBIST_STATUS 0x%011h after a run with trst_n %0d tck into its start",
+                                   status, offset));
+            end else begin
+                expect_status_stays(STATUS_CONFIG_LOADED,
+                                    $sformatf("no late BIST run, trst_n %0d tck into its start", offset));
+            end
+        end
+        short_frame(100);
+    endtask
+
+    // TAP AND BIST
+    task automatic test_tap_bist();
+        logic [63:0] data;
+        logic [40:0] status;
+        logic [31:0] value;
+
+        watchdog_ns = 150000;
+        power_on();
+        l2_ideal();
+
+        // IDCODE by reset and by IR scan
+        check_reset_dr("after power-on");
+        check_idcode("IDCODE by IR scan");
+
+        // BYPASS, an unassigned opcode and 0000
+        tap.load_ir(IR_BYPASS);
+        tap.shift_dr(33, 64'h1_A5C3_0F96, data);
+        if (data[32:0] !== {32'hA5C3_0F96, 1'b0})
+            fail($sformatf("BYPASS shifts 0x%09h, want 0x%09h", data[32:0], {32'hA5C3_0F96, 1'b0}));
+        tap.load_ir(4'b0101);
+        tap.shift_dr(9, 64'h1FF, data);
+        if (data[8:0] !== 9'h1FE)
+            fail($sformatf("opcode 0101 is not BYPASS: 0x%03h", data[8:0]));
+        tap.load_ir(4'b0000);
+        tap.shift_dr(5, 64'h15, data);
+        if (data[4:0] !== 5'h0A)
+            fail($sformatf("opcode 0000 is not BYPASS: 0x%02h", data[4:0]));
+        tap.reset_by_tms();
+        check_reset_dr("after five TMS ones");
+
+        // Status before any run, and an MBIST_CTRL update with 0
+        mbist_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS 0x%011h before a run, want 0", status));
+        tap.load_ir(IR_MBIST_CTRL);
+        tap.shift_dr(1, 64'h0, data);
+        tap.idle(4);
+        apb.expect_read(REG_STATUS, 32'h0, STATUS_BUSY, "STATUS after MBIST_CTRL update with 0");
+
+        // A run, with the TAP and APB used while it goes on
+        mbist_start();
+        tap.idle(2);
+        check_idcode("IDCODE during a run");
+        set_irq_enable(IRQ_CMD_ERROR);
+        apb.write(REG_CTRL, CTRL_START);
+        wait_irq_status(IRQ_CMD_ERROR, 2000, "START during a BIST run", value);
+        clear_irq(IRQ_CMD_ERROR);
+        apb.expect_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_FRAME_OPEN, "STATUS during a run");
+        mbist_wait(4000, status);
+        if (status[40:1] !== '0)
+            fail($sformatf("first BIST run: fail bits 0x%010h", status[40:1]));
+        apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, "STATUS after a run");
+
+        // A run through the checked sequence, then a frame
+        mbist_run('0, "second BIST run");
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(32, 32, 26'h090_0000, 8000, 18'h0A000);
+        start_frame();
+        random_traffic(300, 4, 4, 30, 5);
+
+        // An MBIST start while the frame is open is dropped
+        mbist_start();
+        tap.idle(10);
+        mbist_status(status);
+        if (status !== {40'd0, 1'b1})
+            fail($sformatf("MBIST_STATUS 0x%011h after a start in an open frame, want the last result",
+                           status));
+        wait_source_idle(20000);
+        flush_frame();
+        mbist_run('0, "third BIST run");
+    endtask
+
+    // PLANTED FAULT
+    localparam int    FAULT_SLICE = 5;
+    localparam int    FAULT_MEMORY = 2;
+    localparam string FAULT_PATH = "g_slice[5].u_slice.g_context[2].u_sram";
+
+    task automatic test_bist_fault();
+        logic [39:0] want;
+
+        watchdog_ns = 100000;
+        power_on();
+        l2_ideal();
+        pbc_tb_pkg::fault_path = FAULT_PATH;
+        pbc_tb_pkg::fault_row = 77;
+        pbc_tb_pkg::fault_bit = 41;
+        pbc_tb_pkg::fault_value = 1'b1;
+        pbc_tb_pkg::fault_enable = 1'b1;
+        want = '0;
+        want[5 * FAULT_SLICE + FAULT_MEMORY] = 1'b1;
+        mbist_run(want, "BIST with a stuck-at-1 bit");
+        pbc_tb_pkg::fault_value = 1'b0;
+        pbc_tb_pkg::fault_bit = 3;
+        pbc_tb_pkg::fault_row = 0;
+        mbist_run(want, "BIST with a stuck-at-0 bit in row 0");
+        pbc_tb_pkg::fault_enable = 1'b0;
+        mbist_run('0, "BIST with the fault removed");
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(16, 16, 26'h0A0_0000, 4000, 18'h0B000);
+        short_frame(200);
+    endtask
+
+    // RANDOM
+    task automatic test_random();
+        int tiles_x;
+        int tiles_y;
+        int frames;
+        logic [25:0] buffer_base;
+
+        watchdog_ns = 150000;
+        power_on();
+        frames = 3;
+        for (int frame = 0; frame < frames; frame++) begin
+            do begin
+                tiles_x = random.range(1, 64);
+                tiles_y = random.range(1, 64);
+            end while (tiles_x * tiles_y > 2048);
+            l2_random(50, 100, 20);
+            buffer_base = 26'(random.range(0, 32'h3F_FFFF)) | 26'h100_0000;
+            set_irq_enable(IRQ_FLUSH_DONE);
+            configure(tiles_x, tiles_y, buffer_base, 20000, 18'(random.range(0, 32'hFFFF)));
+            start_frame();
+            source.gap_percent = random.range(0, 30);
+            for (int burst = 0; burst < 12; burst++) begin
+                case (random.range(0, 3))
+                    0: random_traffic(random.range(20, 80), 2, 2, 20, 5);
+                    1: random_traffic(random.range(20, 60), 8, 8, 40, 5);
+                    2: random_traffic(random.range(2, 6), 64, 64, 50, 5);
+                    default: same_tile_run(random.range(0, tiles_x - 1), random.range(0, tiles_y - 1),
+                                           random.range(2, 30));
+                endcase
+            end
+            wait_source_idle(60000);
+            source.gap_percent = 0;
+            flush_frame();
+        end
+        l2_random(50, 100, 20);
+        run_model_case("shape10x7");
+        run_model_case("shape60x34");
+        run_model_case("shape32x64");
+    endtask
+
+    // TEST SELECTION
+    // Each test runs in a process of its own, so that its generated code
+    // stays in a function of its own.
+    bit test_go = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "random";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        random = new(seed);
+        source.random = new(seed + 17);
+        if (!(test_name inside {"workload", "hazards", "rowsweep", "allocator", "backpressure", "frame",
+                                "reset_core", "reset_apb_tap", "reset_min", "tap_bist", "bist_fault", "random"})) begin
+            fail($sformatf("unknown test %s", test_name));
+            finish_bench();
+        end
+        test_go = 1'b1;
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "workload") begin
+            test_workload();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "hazards") begin
+            test_hazards();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "rowsweep") begin
+            test_rowsweep();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "allocator") begin
+            test_allocator();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "backpressure") begin
+            test_backpressure();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "frame") begin
+            test_frame();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "reset_core") begin
+            test_reset_core();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "reset_apb_tap") begin
+            test_reset_apb_tap();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "reset_min") begin
+            test_reset_min();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "tap_bist") begin
+            test_tap_bist();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "bist_fault") begin
+            test_bist_fault();
+            finish_bench();
+        end
+    end
+
+    initial begin
+        wait (test_go);
+        if (test_name == "random") begin
+            test_random();
+            finish_bench();
+        end
+    end
+
+endmodule
