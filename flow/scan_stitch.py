@@ -98,7 +98,7 @@ def order_path(points, start, end=None):
             before = path[first - 1]
             head = path[first]
             tails = path[ends]
-            removed = numpy.abs(before - head).sum() + 0.0 * ends
+            removed = numpy.full(len(ends), numpy.abs(before - head).sum())
             added = numpy.abs(tails - before).sum(axis=1)
             if end is not None:
                 after = path[ends + 1]
@@ -136,6 +136,26 @@ for flop in flops:
 for inst in plain:
     if not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in plain_patterns):
         fail(f"{inst.getName()} is a plain flop outside the excluded groups")
+
+
+def from_port(net, port):
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith(("BUF", "HB")):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    return False
+
+
+# SHIFT ENABLE
+gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+for inst in flops + gates:
+    if not from_port(inst.findITerm("SE").getNet(), "scan_enable"):
+        fail(f"SE of {inst.getName()} is not driven from scan_enable")
 if failures:
     sys.exit(1)
 
@@ -237,12 +257,16 @@ def through_buffers(net):
     return net
 
 
+# A flop whose output has no functional load gets a net of its own
 def output_net(inst, pin):
     iterm = inst.findITerm(pin)
     if iterm.getNet() is None:
-        net = odb.dbNet.create(block, f"scan_{len(list(block.getNets()))}_{pin.lower()}")
-        iterm.connect(net)
+        iterm.connect(odb.dbNet.create(block, f"scan_open_{len(opened)}"))
+        opened.append(inst.getName())
     return iterm.getNet()
+
+
+opened = []
 
 
 lockups = []
@@ -309,7 +333,6 @@ def describe(entries):
     }
 
 
-report = []
 chains_json = {"design": block.getName(), "source": f"{source}.odb", "flops": len(flops), "plain_flops": sorted(inst.getName() for inst in plain)}
 
 if not hard_blocks:
@@ -467,6 +490,7 @@ def wire_length(start, names, end):
 
 lines = [f"Scan chains of {block.getName()}, stitched on {source}.odb", ""]
 lines.append(f"scan flops {len(flops)}, plain flops {len(plain)}, lockup latches {len(lockups)}")
+lines.append(f"SE of {len(flops)} scan flops and {len(gates)} clock gates traced to scan_enable, {len(opened)} flop outputs given a scan net")
 for name in sorted(inst.getName() for inst in plain):
     lines.append(f"  plain {name}")
 lines.append("")
