@@ -183,6 +183,10 @@ module graupel_pbc_tb;
         cycle <= cycle + 1;
 
     // BENCH STATE
+    // A command may wait for an earlier crossing to end. No bound is specified,
+    // so the bench allows the 40 cycles given for BUFFER_LIMIT and a margin.
+    localparam int COMMAND_CYCLES = 48;
+
     string       test_name = "";
     int unsigned seed = 1;
     pbc_random   random = new(32'd1);
@@ -404,7 +408,8 @@ module graupel_pbc_tb;
     task automatic set_limit(int limit);
         apb.write(REG_BUFFER_LIMIT, {14'd0, 18'(limit)});
         reg_limit = limit;
-        if (frame_state == FRAME_OPEN || frame_state == FRAME_FLUSHING)
+        // Blocks granted under a higher limit stay valid when it is lowered
+        if ((frame_state == FRAME_OPEN || frame_state == FRAME_FLUSHING) && limit > model.frame_limit)
             model.frame_limit = limit;
     endtask
 
@@ -474,6 +479,11 @@ module graupel_pbc_tb;
 
     // Close the frame, wait for FLUSH_DONE, decode every tile
     task automatic flush_frame(int timeout_clk = 100000);
+        flush_begin();
+        flush_finish(timeout_clk);
+    endtask
+
+    task automatic flush_begin();
         logic [31:0] value;
         source.check_timing = 1'b0;
         frame_state = FRAME_FLUSHING;
@@ -481,8 +491,7 @@ module graupel_pbc_tb;
         apb.write(REG_CTRL, CTRL_FLUSH);
         fork
             begin
-                // The spec gives no bound on the command crossing; 16 cycles is generous
-                clk_cycles(16);
+                clk_cycles(COMMAND_CYCLES);
                 ready_allowed = 1'b0;
                 source.drop_all();
             end
@@ -492,6 +501,10 @@ module graupel_pbc_tb;
                     fail($sformatf("STATUS 0x%08h right after FLUSH, want FRAME_OPEN and BUSY", value));
             end
         join
+    endtask
+
+    task automatic flush_finish(int timeout_clk);
+        logic [31:0] value;
         wait_irq_status(IRQ_FLUSH_DONE, timeout_clk, "flush", value);
         flush_waiting = 1'b0;
         for (int port = 0; port < 4; port++)
@@ -1047,10 +1060,34 @@ module graupel_pbc_tb;
         if (source.accepted == accepted_before)
             fail("no patch accepted after BUFFER_LIMIT was raised");
         wait_irq_status(IRQ_OVERFLOW, 20000, "OVERFLOW at the raised limit", value);
+        clk_cycles(50);
         apb.expect_read(REG_BLOCKS_USED, 32'd200, 32'h3FFFF, "BLOCKS_USED at the second exhaustion");
         clear_irq(IRQ_OVERFLOW);
+
+        // FLUSH while exhausted: the drain needs blocks, so FLUSH_DONE waits for the limit
+        flush_begin();
+        clk_cycles(1500);
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_FLUSH_DONE, "no FLUSH_DONE while the drain waits for blocks");
         set_limit(6000);
-        wait_source_idle(40000);
+        flush_finish(100000);
+
+        // A limit written below the pointer stops granting at the next request
+        start_frame();
+        random_traffic(250, 3, 3, 20, 0);
+        wait_source_idle(20000);
+        clk_cycles(50);
+        apb.read(REG_BLOCKS_USED, value);
+        set_limit(int'(value[17:0]) / 2);
+        random_traffic(300, 3, 3, 20, 0);
+        wait_irq_status(IRQ_OVERFLOW, 20000, "OVERFLOW with the limit below the pointer", value);
+        clk_cycles(300);
+        accepted_before = source.accepted;
+        clk_cycles(300);
+        if (source.accepted != accepted_before)
+            fail("patches accepted with the limit below the pointer");
+        clear_irq(IRQ_OVERFLOW);
+        set_limit(6000);
+        wait_source_idle(20000);
         flush_frame();
 
         // ABORT out of an exhausted frame
@@ -1059,16 +1096,8 @@ module graupel_pbc_tb;
         random_traffic(300, 3, 3, 20, 0);
         wait_irq_status(IRQ_OVERFLOW, 20000, "OVERFLOW before ABORT", value);
         clk_cycles(300);
-        apb.write(REG_CTRL, CTRL_ABORT);
-        clk_cycles(12);
-        ready_allowed = 1'b0;
-        frame_state = FRAME_LOST;
-        source.drop_all();
-        clk_cycles(40);
-        wait_register(REG_STATUS, STATUS_FRAME_OPEN | STATUS_CONFIG_LOADED, STATUS_CONFIG_LOADED, 4000,
-                      "frame closed after ABORT", value);
+        abort_frame();
         clear_irq(IRQ_OVERFLOW | IRQ_CMD_ERROR);
-        frame_state = FRAME_CLOSED;
         set_limit(4000);
         short_frame(200);
     endtask
@@ -1230,7 +1259,7 @@ module graupel_pbc_tb;
                 frame_state = FRAME_FLUSHING;
                 apb.write(REG_CTRL, CTRL_FLUSH);
                 apb.write(REG_CTRL, CTRL_FLUSH);
-                clk_cycles(16);
+                clk_cycles(COMMAND_CYCLES);
                 ready_allowed = 1'b0;
                 wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for FLUSH during a flush", value);
                 if (value & IRQ_FLUSH_DONE)
@@ -1289,7 +1318,7 @@ module graupel_pbc_tb;
         source.check_timing = 1'b0;
         if (frame_state != FRAME_CLOSED)
             frame_state = FRAME_LOST;
-        clk_cycles(16);
+        clk_cycles(COMMAND_CYCLES);
         ready_allowed = 1'b0;
         source.drop_all();
         wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000, "idle after ABORT", value);
