@@ -1291,8 +1291,8 @@ module graupel_pbc_tb;
         axi_w_ready_percent[2] = 0;
         axi_aw_ready_percent[3] = 100;       // complete, with slow error responses
         axi_w_ready_percent[3] = 100;
-        axi_b_latency_min[3] = 300;
-        axi_b_latency_max[3] = 500;
+        axi_b_latency_min[3] = 40;
+        axi_b_latency_max[3] = 400;
         axi_error_percent[3] = 100;
         limit_cycle = cycle + 6000;
         while (cycle < limit_cycle &&
@@ -1463,6 +1463,26 @@ module graupel_pbc_tb;
         if (status[40:1] !== '0)
             fail($sformatf("BIST across presetn: fail bits 0x%010h", status[40:1]));
 
+        // presetn across the end of a flush: FLUSH_DONE is lost, the frame still closes
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(48, 40, 26'h070_0000, 20000, 18'h08000);
+        start_frame();
+        random_traffic(300, 4, 4, 30, 5);
+        wait_source_idle(20000);
+        flush_begin();
+        apb_reset(800);
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 20000, "frame closed after a flush in presetn",
+                      value);
+        flush_waiting = 1'b0;
+        frame_state = FRAME_CLOSED;
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'hF, "FLUSH_DONE raised in presetn is lost");
+        for (int port = 0; port < 4; port++)
+            if (axi_outstanding[port] != 0 || axi_half_pending[port] != 0)
+                fail($sformatf("frame closed with %0d responses pending on port %0d",
+                               axi_outstanding[port], port));
+        apb.read(REG_BLOCKS_USED, value);
+        model.check_frame(int'(value[17:0]));
+
         // A frame after both, with every register written again
         set_irq_enable(IRQ_FLUSH_DONE);
         configure(48, 40, 26'h070_0000, 20000, 18'h08000);
@@ -1608,10 +1628,10 @@ module graupel_pbc_tb;
         end
         short_frame(100);
 
-        // rst_n in each second clk cycle of an MBIST start handshake, counted from
-        // Update-DR: a start is taken and ended by the reset, or dropped, never
-        // started after the release
-        for (int offset = 0; offset < 60; offset += 2) begin
+        // rst_n in each clk cycle of an MBIST start crossing, counted from Update-DR,
+        // and every fourth cycle of the acknowledge's return through tck: a start
+        // is taken and ended by the reset, or dropped, never started after the release
+        for (int offset = 0; offset < 112; offset += (offset < 32) ? 1 : 4) begin
             fork
                 mbist_start();
                 begin
