@@ -553,13 +553,17 @@ package pbc_bench_pkg;
                                slice, local_tile, expected[key].size(), count, count, tail_word,
                                tail_bits, read_where()));
 
-            // Link field of a partial last word
-            if (read_ok && tail_word == 7 && tail_bits > 0) begin
+            // Unused bits of a partial last word, and its link field in word 7
+            if (read_ok && tail_bits > 0) begin
                 if (!read_loaded)
                     read_fetch();
-                if (read_ok && read_data[63:46] !== NO_BLOCK)
+                if (read_ok && tail_word == 7 && read_data[63:46] !== NO_BLOCK)
                     fail($sformatf("slice %0d tile %0d: partial word 7 link is 0x%05h, want all ones",
                                    slice, local_tile, read_data[63:46]));
+                if (read_ok && ((read_data >> tail_bits) &
+                                ((64'd1 << (read_capacity() - tail_bits)) - 64'd1)) != 64'd0)
+                    fail($sformatf("slice %0d tile %0d: unused bits above bit %0d of the partial word are not zero: 0x%016h",
+                                   slice, local_tile, tail_bits, read_data));
             end
         endfunction
 
