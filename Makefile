@@ -19,7 +19,7 @@ slice-place:
 	$(MAKE) -C flow slice-place
 
 floorplan-check:
-	$(MAKE) -C flow slice-check
+	$(MAKE) -C flow slice-stitch slice-check
 
 top-synth:
 	$(MAKE) -C flow top-synth

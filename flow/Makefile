@@ -32,7 +32,7 @@ rtl_files = $(or $(RTL_FILES),$(addprefix $(ROOT)/,$(shell $(PYTHON) $(FLOW_DIR)
 
 # LEVEL TEMPLATE
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-stitch $(1)-check
 
 $(1)-synth: $(2)
 	$$(call stage,$(1),synth,$$(call rtl_files,$$($(1)_design)) $$(FLOW_DIR)/synth.tcl \
@@ -57,6 +57,10 @@ $(1)-place: $(1)-power
 	$$(call stage,$(1),place,$$(BUILD)/$$($(1)_design)/power.stamp $$(call sdc_files,$$($(1)_design)) \
 	    $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/paths_by_unit.tcl,5_global.odb 6_place.odb,$$(OPENROAD) $$(FLOW_DIR)/place.tcl)
 
+$(1)-stitch: $(1)-place $(4)
+	$$(call stage,$(1),stitch,$$(BUILD)/$$($(1)_design)/place.stamp $$(FLOW_DIR)/scan_stitch.py $(5),\
+	    scan_place.odb scan_chains.rpt scan_chains.json,$$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_stitch.py)
+
 $(1)-check: $(1)-place
 	$$(call stage,$(1),check,$$(BUILD)/$$($(1)_design)/place.stamp $$(call sdc_files,$$($(1)_design)) \
 	    $$(FLOW_DIR)/check_floorplan.py $$(FLOW_DIR)/check_constraints.tcl,,\
@@ -73,8 +77,8 @@ top_macros := slice_placement.tcl
 top_pins := top_pins.tcl
 top_grid := top_grid.tcl
 
-$(eval $(call level,slice,,))
-$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp))
+$(eval $(call level,slice,,,,))
+$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-stitch,$(BUILD)/pbc_slice/scan_chains.json))
 
 # SLICE ABSTRACT
 .PHONY: slice-abstract
