@@ -7,3 +7,5 @@ place_top,graupel_pbc,global placement,-211.8,-1954.9,28.3,0.193,,
 place_top,graupel_pbc,repair,0.3,0.0,28.3,0.193,,
 place_top,graupel_pbc,detailed placement,1.1,0.0,28.4,0.193,,78006
 place_top_rerun,graupel_pbc,detailed placement,0.8,0.0,28.3,,,
+scan_stitch,pbc_slice,scan stitch,,,,,,
+scan_stitch,graupel_pbc,scan stitch,,,,,,
