@@ -204,6 +204,7 @@ module graupel_pbc (
     logic [61:0]  head_record;
     logic         take;
     logic         walk_more;
+    logic         walk_long;
     logic [7:0]   credit_return;
     logic [7:0]   credit_ahead;
     logic [7:0]   lane_valid;
@@ -219,6 +220,7 @@ module graupel_pbc (
         .patch_data  (patch_data),
         .accept_open (accept_open),
         .walk_more   (walk_more),
+        .walk_long   (walk_long),
         .take        (take),
         .head_valid  (head_valid),
         .head_record (head_record)
@@ -231,6 +233,7 @@ module graupel_pbc (
         .head_record   (head_record),
         .take          (take),
         .walk_more     (walk_more),
+        .walk_long     (walk_long),
         .credit_return (credit_return),
         .credit_ahead  (credit_ahead),
         .lane_valid    (lane_valid),

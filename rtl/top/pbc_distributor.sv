@@ -7,6 +7,7 @@ module pbc_distributor (
     input  logic [61:0]  head_record,
     output logic         take,
     output logic         walk_more,         // walk continues after this edge
+    output logic         walk_long,         // walk continues after the next edge
 
     input  logic [7:0]   credit_return,     // credit reaching the counter this edge
     input  logic [7:0]   credit_ahead,      // credit reaching it on the next edge
@@ -181,6 +182,26 @@ module pbc_distributor (
 
     assign more = remaining_gt8 | (cur_rows > {3'b000, full_rows});
 
+    // PLAN OF THE NEXT CYCLE
+    // Only whether it is the last, so patch_ready can rise one edge before
+    // the walk ends and the next patch starts its walk without waiting.
+    logic [2:0]  next_full_rows;
+    logic [5:0]  narrow_span;       // rows used by this cycle and the next
+    logic        more_next;
+
+    assign next_full_rows = 3'(narrow_plan(partial, cur_width[2:0]) >> 3);
+    assign narrow_span = {3'b000, full_rows} + {3'b000, next_full_rows} + 6'd1;
+
+    always_comb begin
+        if (!cur_wide) begin
+            more_next = cur_rows > narrow_span;
+        end else if (remaining_gt8) begin
+            more_next = (cur_remaining > 7'd16) | (cur_rows != 6'd0);
+        end else begin
+            more_next = (cur_rows > 6'd1) | ((cur_width - {4'b0000, partial}) > 7'd8);
+        end
+    end
+
     // CREDITS
     logic [3:0] credit [8];
     logic [7:0] lane_ok;
@@ -201,6 +222,7 @@ module pbc_distributor (
     assign advance = allow & (walk_busy | head_valid);
     assign take = advance & ~walk_busy;
     assign walk_more = advance ? more : walk_busy;
+    assign walk_long = advance ? more & more_next : walk_busy;
 
     // WALK UPDATE
     logic [2:0] next_rows;          // rows finished in this cycle, mod 8
@@ -349,10 +371,14 @@ module pbc_distributor (
     // ASSERTIONS
     logic        single_walk;
     logic [12:0] box_tiles;
+    logic        more_expected;
 
     always_ff @(posedge clk) begin
         single_walk <= take & ~more;
         box_tiles <= 13'(cur_width) * 13'(cur_rows + 6'd1);
+        if (advance) begin
+            more_expected <= more_next;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -360,6 +386,10 @@ module pbc_distributor (
             // A one-cycle walk issues every tile of its box at once
             if (plan_valid && single_walk) begin
                 a_one_cycle_box: assert (13'($countones(hit_any)) == box_tiles);
+            end
+            // The look-ahead of the cycle before matches this cycle's plan
+            if (advance && walk_busy) begin
+                a_next_plan: assert (more == more_expected);
             end
             for (int s = 0; s < 8; s++) begin
                 a_credit_range: assert (credit[s] <= 4'd8);
