@@ -58,6 +58,7 @@ module pbc_core_ctl (
     // Its counter and busy flag see only rst_n, so they outlast the reset
     // they cause.
     logic [4:0] abort_count;
+    logic       abort_hold;         // abort_count not zero
     logic       abort_busy;
     logic       abort_event;
     logic       config_loaded;
@@ -65,6 +66,7 @@ module pbc_core_ctl (
     always_ff @(posedge clk) begin
         if (!rst_sync_n) begin
             abort_count <= 5'd0;
+            abort_hold <= 1'b0;
             abort_busy <= 1'b0;
         end else begin
             if (abort_event) begin
@@ -72,6 +74,7 @@ module pbc_core_ctl (
             end else if (abort_count != 5'd0) begin
                 abort_count <= abort_count - 5'd1;
             end
+            abort_hold <= abort_event | (abort_count > 5'd1);
             if (abort_event) begin
                 abort_busy <= 1'b1;
             end else if (abort_count == 5'd0 && core_rst_n && config_loaded) begin
@@ -80,9 +83,9 @@ module pbc_core_ctl (
         end
     end
 
-    always_ff @(posedge clk) begin
-        core_rst_n <= scan_mode ? rst_sync_n : rst_sync_n & (abort_count == 5'd0);
-    end
+    // No register after the synchronizer, so the core enters and leaves
+    // reset on the edges the interface gives
+    assign core_rst_n = rst_sync_n & (scan_mode | ~abort_hold);
 
     // CONFIGURATION TRANSFER
     logic       config_event;
