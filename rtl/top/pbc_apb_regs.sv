@@ -282,6 +282,13 @@ module pbc_apb_regs (
         end
     end
 
+    // READY
+    // Gated so no transfer completes from the edge the APB logic enters
+    // reset, one edge before the register clears
+    logic ready;
+
+    assign apb_pready = ready & rst_n;
+
     // READ DATA
     // Loaded on every edge with psel high, the completing one included, so
     // an access that waits out a reset still returns its own data.
@@ -304,11 +311,11 @@ module pbc_apb_regs (
 
     always_ff @(posedge pclk) begin
         if (!rst_n) begin
-            apb_pready <= 1'b0;
+            ready <= 1'b0;
             apb_prdata <= 32'd0;
             apb_pslverr <= 1'b0;
         end else begin
-            apb_pready <= 1'b1;
+            ready <= 1'b1;
             if (apb_psel) begin
                 apb_prdata <= apb_pwrite ? 32'd0 : read_value;
                 apb_pslverr <= ~mapped;

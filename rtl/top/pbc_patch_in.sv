@@ -16,6 +16,7 @@ module pbc_patch_in (
     logic [61:0] port_record;
     logic [61:0] spare_record;
     logic        spare_valid;
+    logic        ready;
     logic        accept;
     logic        head_load;
     logic        spare_load;
@@ -32,6 +33,10 @@ module pbc_patch_in (
 
     // Box, domain range and patch index; reserved bits are not read
     assign port_record = {patch_data[87:64], patch_data[51:32], patch_data[17:0]};
+
+    // Gated so the port is low from the edge the core enters reset, one
+    // edge before the register clears
+    assign patch_ready = ready & rst_n;
 
     assign accept = patch_valid & patch_ready;
 
@@ -65,13 +70,13 @@ module pbc_patch_in (
         if (!rst_n) begin
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
-            patch_ready <= 1'b0;
+            ready <= 1'b0;
         end else begin
             if (take | ~head_valid) begin
                 head_valid <= spare_valid | accept;
             end
             spare_valid <= spare_valid_next;
-            patch_ready <= accept ? ready_accept & ~port_multi : ready_idle;
+            ready <= accept ? ready_accept & ~port_multi : ready_idle;
         end
     end
 
