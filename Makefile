@@ -8,7 +8,7 @@ OUT := build/signoff
 ci: bench test-model floorplan-check early
 
 bench:
-	$(SIGNOFF) run signoff/graupel_pbc.toml --only lock,design,bench --out $(OUT)/ci_top
+	$(SIGNOFF) run signoff/graupel_pbc.toml --only lock,design,bench,mutants -j 6 --out $(OUT)/ci_top
 	$(SIGNOFF) run signoff/pbc_slice.toml --only lock,design --out $(OUT)/ci_slice
 
 test-model:
