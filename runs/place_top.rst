@@ -62,3 +62,41 @@ Not checked
   written with ideal clocks, so flat timing may differ.
 - Scan chains are not stitched (8,293 SI pins and scan outputs open).
 - No clock tree, route or extraction. Hold only at the slow corner.
+
+Rerun after the patch_ready look-ahead
+--------------------------------------
+
+The hazards run showed that a patch accepted right after a patch of four or
+more walk cycles waited inside the block and missed the 12-cycle bound. The
+fix (commit 1152c89) gives the ready register a one-walk flag from the port's
+box and a look-ahead of the distributor's walk end. The top was placed again
+on that RTL with the reset-gated port readies (commit b1c530d)::
+
+    PLACE 6_place worst setup slack -8.4 ps TNS -8.4 ps worst hold slack 28.3 ps failing endpoints 1
+    u_distributor -> u_patch_in   1   -8.4  u_distributor/walk_offset[1]_reg/QN -> u_patch_in/ready_reg/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - SLVT
+   * - before the look-ahead
+     - +0.8
+     - 0
+     - 28.3
+     - 31,935
+     - 0.3%
+   * - with the look-ahead
+     - -8.4
+     - -8.4
+     - 28.3
+     - 32,690
+     - 1.0%
+
+The new worst path is the look-ahead itself, from the distributor's walk
+offset into the ready register. It is within the 5% allowance and is left for
+the RTL work that follows the clock tree.

@@ -9,3 +9,4 @@ place_top,graupel_pbc,detailed placement,1.1,0.0,28.4,0.193,,78006
 place_top_rerun,graupel_pbc,detailed placement,0.8,0.0,28.3,,,
 scan_stitch,pbc_slice,scan stitch,,,,,,
 scan_stitch,graupel_pbc,scan stitch,,,,,,
+place_top_lookahead,graupel_pbc,detailed placement,-8.4,-8.4,28.3,,,,
