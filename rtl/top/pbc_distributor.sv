@@ -70,6 +70,25 @@ module pbc_distributor (
         return {full_rows, partial};
     endfunction
 
+    // Rows used by a narrow box's walk in this cycle and the next, as a
+    // table of the same inputs as narrow_plan, so the look-ahead does not
+    // chain two plans.
+    function automatic logic [63:0][3:0] span_table();
+        logic [63:0][3:0] spans;
+        logic [5:0]       first;
+        logic [2:0]       second_rows;
+        for (int d = 0; d < 8; d++) begin
+            for (int w = 0; w < 8; w++) begin
+                first = narrow_plan(3'(d), 3'(w));
+                second_rows = 3'(narrow_plan(first[2:0], 3'(w)) >> 3);
+                spans[8 * d + w] = {1'b0, first[5:3]} + {1'b0, second_rows} + 4'd1;
+            end
+        end
+        return spans;
+    endfunction
+
+    localparam logic [63:0][3:0] NARROW_SPAN = span_table();
+
     // WALK STATE
     logic        walk_busy;
     logic [5:0]  walk_cx;
@@ -185,22 +204,45 @@ module pbc_distributor (
     // PLAN OF THE NEXT CYCLE
     // Only whether it is the last, so patch_ready can rise one edge before
     // the walk ends and the next patch starts its walk without waiting.
-    logic [2:0]  next_full_rows;
-    logic [5:0]  narrow_span;       // rows used by this cycle and the next
+    // Set only when this cycle's plan has more too. A fresh record starts
+    // at offset 0 with its whole first row left, which keeps its cone short.
+    logic [3:0]  walk_span;
+    logic [3:0]  head_span;
+    logic [5:0]  head_dy;
+    logic [2:0]  walk_start;
+    logic [2:0]  walk_partial;
+    logic        walk_next;
+    logic        head_next;
     logic        more_next;
 
-    assign next_full_rows = 3'(narrow_plan(partial, cur_width[2:0]) >> 3);
-    assign narrow_span = {3'b000, full_rows} + {3'b000, next_full_rows} + 6'd1;
+    assign walk_span = NARROW_SPAN[{walk_offset, walk_width[2:0]}];
+    assign walk_start = 3'd5 - walk_offset;
+    assign walk_partial = (walk_remaining[6:3] != 4'd0 || walk_start < walk_remaining[2:0]) ? 3'd0 : 3'd0 - walk_start;
 
     always_comb begin
-        if (!cur_wide) begin
-            more_next = cur_rows > narrow_span;
-        end else if (remaining_gt8) begin
-            more_next = (cur_remaining > 7'd16) | (cur_rows != 6'd0);
+        if (!walk_wide) begin
+            walk_next = walk_rows > {2'b00, walk_span};
+        end else if (walk_remaining > 7'd8) begin
+            walk_next = (walk_remaining > 7'd16) | (walk_rows != 6'd0);
         end else begin
-            more_next = (cur_rows > 6'd1) | ((cur_width - {4'b0000, partial}) > 7'd8);
+            walk_next = (walk_rows > 6'd1) | ((walk_rows != 6'd0) & ((walk_width - {4'b0000, walk_partial}) > 7'd8));
         end
     end
+
+    assign head_span = NARROW_SPAN[{3'd0, head_dx[2:0] + 3'd1}];
+    assign head_dy = head_y1 - head_y0;
+
+    always_comb begin
+        if (head_dx < 6'd7) begin
+            head_next = head_dy > {2'b00, head_span};
+        end else if (head_dx >= 6'd8) begin
+            head_next = (head_dx >= 6'd16) | (head_dy != 6'd0);
+        end else begin
+            head_next = head_dy > 6'd1;
+        end
+    end
+
+    assign more_next = walk_busy ? walk_next : head_next;
 
     // CREDITS
     logic [3:0] credit [8];
@@ -222,7 +264,7 @@ module pbc_distributor (
     assign advance = allow & (walk_busy | head_valid);
     assign take = advance & ~walk_busy;
     assign walk_more = advance ? more : walk_busy;
-    assign walk_long = advance ? more & more_next : walk_busy;
+    assign walk_long = advance ? more_next : walk_busy;
 
     // WALK UPDATE
     logic [2:0] next_rows;          // rows finished in this cycle, mod 8
@@ -390,6 +432,9 @@ module pbc_distributor (
             // The look-ahead of the cycle before matches this cycle's plan
             if (advance && walk_busy) begin
                 a_next_plan: assert (more == more_expected);
+            end
+            if (advance) begin
+                a_next_within: assert (more || !more_next);
             end
             for (int s = 0; s < 8; s++) begin
                 a_credit_range: assert (credit[s] <= 4'd8);
