@@ -60,7 +60,8 @@ Patch input
      - out
      - 1
      - The record is taken on a rising ``clk`` edge with both high. Driven
-       from a register.
+       from a register ANDed with the core's reset, so it is low from the
+       second ``clk`` edge after ``rst_n`` falls.
    * - ``patch_data``
      - in
      - 128
