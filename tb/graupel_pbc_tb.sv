@@ -1029,6 +1029,7 @@ module graupel_pbc_tb;
     task automatic test_allocator();
         logic [31:0] value;
         longint accepted_before;
+        int used_before;
 
         watchdog_ns = 80000;
         power_on();
@@ -1100,6 +1101,27 @@ module graupel_pbc_tb;
         clear_irq(IRQ_OVERFLOW | IRQ_CMD_ERROR);
         set_limit(4000);
         short_frame(200);
+
+        // Slice 5 alone asks at the limit: tiles (x + 5y) mod 8 = 5 of rows 0 to 2
+        start_frame();
+        clk_cycles(300);
+        apb.read(REG_BLOCKS_USED, value);
+        used_before = int'(value[17:0]);
+        set_limit(used_before + 4);
+        clk_cycles(60);
+        for (int x = 5; x < 32; x += 8)
+            queue_patch(x, 0, x, 0, 10, 20);
+        for (int x = 0; x < 32; x += 8)
+            queue_patch(x, 1, x, 1, 10, 20);
+        for (int x = 3; x < 32; x += 8)
+            queue_patch(x, 2, x, 2, 10, 20);
+        wait_irq_status(IRQ_OVERFLOW, 3000, "OVERFLOW with slice 5 alone refused", value);
+        apb.expect_read(REG_BLOCKS_USED, 32'(used_before + 4), 32'h3FFFF,
+                        "BLOCKS_USED with slice 5 alone refused");
+        clear_irq(IRQ_OVERFLOW);
+        set_limit(4000);
+        wait_source_idle(20000);
+        flush_frame();
     endtask
 
     // BACK-PRESSURE AND ERROR RESPONSES
