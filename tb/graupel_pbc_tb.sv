@@ -989,6 +989,18 @@ module graupel_pbc_tb;
                 same_tile_run(random.range(0, 39), random.range(0, 19), 8);
         end
 
+        // Rows of 17 to 24 tiles: the last walk cycle follows a cycle with 9 to 16 left
+        for (int i = 0; i < 16; i++) begin
+            width = 17 + i % 8;
+            x0 = random.range(0, 40 - width);
+            y0 = random.range(0, 19);
+            step_domain(30);
+            queue_patch(x0, y0, x0 + width - 1, y0, domain_first, domain_count);
+            queue_patch(x0, y0, x0, y0, domain_first, domain_count);
+            if (i % 4 == 3)
+                same_tile_run(random.range(0, 39), random.range(0, 19), 8);
+        end
+
         wait_source_idle(20000);
         $display("acceptance timing: %0d patches, %0d misses, %0d taken before the previous walk ended",
                  source.accepted, source.timing_misses, source.early_accepts);
