@@ -19,3 +19,28 @@ some screen widths and rows use, an allocator refusal with exactly one slice
 at the limit, a box with more than 16 tiles left to walk, the BIST done
 timing, and a reset during crossbar back-pressure. They stay listed in
 ``signoff/pending`` until a test catches each.
+
+Answers to the survivors
+------------------------
+
+Two survivors now fail a bench check: mutant 17 in the allocator run (a
+frame where slice 5 alone reaches the limit, commit 4018d36) and mutant 100
+in the hazards run (rows of 17 to 24 tiles under the acceptance timing check,
+commit badd722). Each was shown failing by rebuilding the mutated RTL with the
+new bench.
+
+Four are argued unobservable at the ports, by reading the RTL, not by proof:
+
+- 0: the prefix table entry that holds bit 17 never exceeds 16, because a
+  row of at most 64 tiles gives each slice at most 8 tiles, and START waits
+  until the table is full.
+- 3: only slice 3's done flag rises early; the top ANDs all eight, and the
+  other seven engines finish on the same cycle.
+- 105: the round-robin pick gives the same slice for a mask of all zeros as
+  for all ones.
+- 106: a bank slot register is written by a push before any pop can read it,
+  so its reset has no effect at the ports.
+
+Mutant 103 (slice 4's pipeline-idle flag) stays open: a sweep of a patch
+across 32 cycle offsets around FLUSH did not catch it, and it is not yet shown
+unobservable.
