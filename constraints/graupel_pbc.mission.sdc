@@ -55,13 +55,18 @@ set_multicycle_path -hold 4 -to [get_ports scan_out*]
 # Each reset port is asynchronous and enters its domain through a reset
 # synchronizer. It is launched at its domain's clock edge and bounded to one
 # period of that domain in place of a budget, with no hold check.
+# rst_n into clk
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
-set_input_delay {*}$tap 0 [get_ports trst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# presetn into pclk, and into clk through pbc_sync for the power-on condition
+set_input_delay {*}$apb 0 [get_ports presetn]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
+
+# trst_n into tck
+set_input_delay {*}$tap 0 [get_ports trst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
@@ -70,11 +75,18 @@ set_false_path -hold -from [get_ports trst_n]
 # synchronizer or carries data held stable under a synchronized request, so
 # each direction is bounded to one core period, which keeps data ahead of
 # its request, and hold is not checked across it.
+# clk to pclk: event requests, configuration acknowledge, status levels, BLOCKS_USED snapshot
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# pclk to clk: configuration request and data, event acknowledges
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# clk to tck: BIST start acknowledge, done and fail bits
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# tck to clk: BIST start request
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

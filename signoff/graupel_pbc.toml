@@ -39,7 +39,138 @@ name = "fakeram_256x64"
 
 # SCAN
 [[inserted]]
-hold = { scan_enable = 0, scan_mode = 0 }
+hold = { scan_enable = 0, scan_mode = 0, "pbc_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis. The stitcher also moves each slice scan_in pin from its port onto a lockup latch, and with scan_enable low the slice reads that pin only at unselected SI inputs, which the slice level proves against its RTL"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitcher puts on the launching side of every chain crossing between clocks and into a slice, to hold the shifted bit for half a shift period"
+
+[[allow]]
+what = "constant_output"
+names = ["axi*_awaddr[0]", "axi*_awaddr[1]", "axi*_awaddr[2]"]
+reason = "every write is a single 64-bit beat, so the byte address is 8-byte aligned and its low three bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axi*_bready"]
+reason = "each AXI master takes every write response as it arrives, also during a power-on reset, so bready is held high"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so APB byte address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi*_bresp[0]"]
+reason = "OKAY and EXOKAY differ only in bresp bit 0 and both count as success, so only bit 1 (SLVERR or DECERR) is read"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "patch_data[18]", "patch_data[19]", "patch_data[20]", "patch_data[21]", "patch_data[22]", "patch_data[23]",
+    "patch_data[24]", "patch_data[25]", "patch_data[26]", "patch_data[27]", "patch_data[28]", "patch_data[29]",
+    "patch_data[30]", "patch_data[31]", "patch_data[52]", "patch_data[53]", "patch_data[54]", "patch_data[55]",
+    "patch_data[56]", "patch_data[57]", "patch_data[58]", "patch_data[59]", "patch_data[60]", "patch_data[61]",
+    "patch_data[62]", "patch_data[63]", "patch_data[88]", "patch_data[89]", "patch_data[90]", "patch_data[91]",
+    "patch_data[92]", "patch_data[93]", "patch_data[94]", "patch_data[95]", "patch_data[96]", "patch_data[97]",
+    "patch_data[98]", "patch_data[99]", "patch_data[100]", "patch_data[101]", "patch_data[102]", "patch_data[103]",
+    "patch_data[104]", "patch_data[105]", "patch_data[106]", "patch_data[107]", "patch_data[108]", "patch_data[109]",
+    "patch_data[110]", "patch_data[111]", "patch_data[112]", "patch_data[113]", "patch_data[114]", "patch_data[115]",
+    "patch_data[116]", "patch_data[117]", "patch_data[118]", "patch_data[119]", "patch_data[120]", "patch_data[121]",
+    "patch_data[122]", "patch_data[123]", "patch_data[124]", "patch_data[125]", "patch_data[126]", "patch_data[127]",
+]
+reason = "reserved bits 31:18, 63:52 and 127:88 of the patch record, which the front end drives to zero and the input register does not read"
+
+# RESETS
+# The reset synchronizers are bypassed in scan_mode, so these entries are
+# limited to the modes that hold scan_mode low. Shift is not searched.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage1_reg"]
+modes = ["func"]
+reason = "core reset port, asserted and released through the two-stage pbc_reset_sync into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.stage1_reg"]
+modes = ["func"]
+reason = "APB reset port, asserted and released through the two-stage pbc_reset_sync into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_reset_tap.stage1_reg"]
+modes = ["func"]
+reason = "TAP reset port, asserted and released through the two-stage pbc_reset_sync into tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "trst_n"]
+to = ["u_reset_core.stage1_reg", "u_reset_apb.stage1_reg", "u_reset_tap.stage1_reg"]
+modes = ["bist", "tap"]
+reason = "BIST and TAP modes hold scan_mode low, so each reset port still enters its domain only through its pbc_reset_sync as in func"
+
+# LEVELS INTO ANOTHER CLOCK
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_sync_presetn.stage1_reg"]
+stages = 2
+reason = "presetn is seen in clk as a level through pbc_sync, only to detect a power-on reset (rst_n and presetn asserted together)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctl.status_frame_open_reg", "u_core_ctl.status_busy_reg", "u_core_ctl.status_config_loaded_reg"]
+stages = 2
+reason = "frame open, core busy and configuration loaded are clk register levels read in pclk through pbc_sync for STATUS and command checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctl.done_reg"]
+stages = 2
+reason = "BIST done is a clk register level read in tck through pbc_sync"
+
+# FOUR-PHASE HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request_reg", "u_core_ctl.config_acknowledge_reg"]
+stages = 2
+reason = "request and acknowledge of the command and configuration transfer from pclk to clk, each a register level through pbc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctl.flush_done_request_reg", "u_core_ctl.overflow_request_reg", "u_core_ctl.cmd_error_request_reg", "u_core_ctl.blocks_request_reg", "g_axi[*].u_axi.error_request_reg", "u_apb_regs.flush_done_acknowledge_reg", "u_apb_regs.overflow_acknowledge_reg", "u_apb_regs.cmd_error_acknowledge_reg", "u_apb_regs.blocks_acknowledge_reg", "u_apb_regs.g_axi_error[*].u_receive.acknowledge_reg"]
+stages = 2
+reason = "requests and acknowledges of the event handshakes from clk to pclk (FLUSH_DONE, OVERFLOW, CMD_ERROR, the BLOCKS_USED snapshot and the four AXI error events), each a register level through pbc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctl.start_request_reg", "u_mbist_ctl.start_acknowledge_reg"]
+stages = 2
+reason = "request and acknowledge of the BIST start handshake from tck to clk, each a register level through pbc_sync"
+
+# DATA HELD UNDER A HANDSHAKE
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_data[*]_reg"]
+reason = "commands, TILES, BUFFER_BASE, DIR_BASE and BUFFER_LIMIT are loaded into config_data on the launch of the request and held until the next launch, which waits for the acknowledge to fall. The core reads them only on the event pulse from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctl.blocks_hold[*]_reg"]
+to = ["u_apb_regs.blocks_used[*]_reg"]
+reason = "the BLOCKS_USED snapshot is loaded on the launch of its request and held until the next launch. BLOCKS_USED in pclk loads it only on the event pulse from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctl.fail[*]_reg"]
+to = ["u_tap.data_shift[*]_reg"]
+reason = "the 40 fail bits change only at the end of a BIST run, one cycle before done rises, and reach MBIST_STATUS ANDed with the synchronized done"

@@ -58,3 +58,9 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_segment*_out"]
+reason = "DLLx1 lockup latch that the scan stitcher puts at the end of each slice segment, on the launching side of the crossing into the top's chain, to hold the shifted bit for half a shift period"
