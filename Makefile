@@ -2,14 +2,14 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture clean
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture clean layout signoff
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
 
 bench:
-	$(SIGNOFF) run signoff/graupel_pbc.toml --only lock,design,bench,mutants -j 6 --out $(OUT)/ci_top
-	$(SIGNOFF) run signoff/pbc_slice.toml --only lock,design --out $(OUT)/ci_slice
+	$(SIGNOFF) run signoff/graupel_pbc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(OUT)/ci_top
+	$(SIGNOFF) run signoff/pbc_slice.toml --only lock,design,coverage --out $(OUT)/ci_slice
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -22,7 +22,7 @@ floorplan-check:
 	$(MAKE) -C flow slice-stitch slice-check
 
 top-synth:
-	$(MAKE) -C flow top-synth
+	$(MAKE) -C flow top-synth ABSTRACT_STAGE=6_place
 
 early: slice-place top-synth
 	$(SIGNOFF) run signoff/pbc_slice.toml --early build/flow/pbc_slice/6_place.odb --out $(OUT)/early_slice
@@ -30,6 +30,16 @@ early: slice-place top-synth
 
 clean:
 	rm -rf build/flow build/signoff
+
+# SIGN-OFF
+# Both levels to GDS, the slice first because the top reads its views, then
+# the sign-off command at each level and the project's own scripts.
+layout:
+	$(MAKE) -C flow top-final
+
+signoff: layout
+	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 --out $(OUT)/pbc_slice
+	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 --out $(OUT)/graupel_pbc
 
 # LAYOUT PICTURE
 # doc/images/slice_placed.png is made by this target from the placed slice

@@ -37,6 +37,107 @@ model = ["rtl/models/pbc_tb_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
+# POWER SOURCES
+# Bumps at 50 um pitch per rail on the M9 straps, five feed points across
+# each bump's pad. Written by flow/bump_sources.py from the top's power grid
+# (build/flow/graupel_pbc/4_power.odb).
+[power]
+sources.VDD = [
+    ["M9", 38.080, 18.071], ["M9", 38.080, 22.071], ["M9", 38.080, 26.071], ["M9", 38.080, 30.071], ["M9", 38.080, 34.071],
+    ["M9", 38.080, 68.071], ["M9", 38.080, 72.071], ["M9", 38.080, 76.071], ["M9", 38.080, 80.071], ["M9", 38.080, 84.071],
+    ["M9", 38.080, 118.071], ["M9", 38.080, 122.071], ["M9", 38.080, 126.071], ["M9", 38.080, 130.071], ["M9", 38.080, 134.071],
+    ["M9", 38.080, 168.071], ["M9", 38.080, 172.071], ["M9", 38.080, 176.071], ["M9", 38.080, 180.071], ["M9", 38.080, 184.071],
+    ["M9", 38.080, 218.071], ["M9", 38.080, 222.071], ["M9", 38.080, 226.071], ["M9", 38.080, 230.071], ["M9", 38.080, 234.071],
+    ["M9", 88.080, 18.071], ["M9", 88.080, 22.071], ["M9", 88.080, 26.071], ["M9", 88.080, 30.071], ["M9", 88.080, 34.071],
+    ["M9", 88.080, 68.071], ["M9", 88.080, 72.071], ["M9", 88.080, 76.071], ["M9", 88.080, 80.071], ["M9", 88.080, 84.071],
+    ["M9", 88.080, 118.071], ["M9", 88.080, 122.071], ["M9", 88.080, 126.071], ["M9", 88.080, 130.071], ["M9", 88.080, 134.071],
+    ["M9", 88.080, 168.071], ["M9", 88.080, 172.071], ["M9", 88.080, 176.071], ["M9", 88.080, 180.071], ["M9", 88.080, 184.071],
+    ["M9", 88.080, 218.071], ["M9", 88.080, 222.071], ["M9", 88.080, 226.071], ["M9", 88.080, 230.071], ["M9", 88.080, 234.071],
+    ["M9", 138.080, 18.071], ["M9", 138.080, 22.071], ["M9", 138.080, 26.071], ["M9", 138.080, 30.071], ["M9", 138.080, 34.071],
+    ["M9", 138.080, 68.071], ["M9", 138.080, 72.071], ["M9", 138.080, 76.071], ["M9", 138.080, 80.071], ["M9", 138.080, 84.071],
+    ["M9", 138.080, 118.071], ["M9", 138.080, 122.071], ["M9", 138.080, 126.071], ["M9", 138.080, 130.071], ["M9", 138.080, 134.071],
+    ["M9", 138.080, 168.071], ["M9", 138.080, 172.071], ["M9", 138.080, 176.071], ["M9", 138.080, 180.071], ["M9", 138.080, 184.071],
+    ["M9", 138.080, 218.071], ["M9", 138.080, 222.071], ["M9", 138.080, 226.071], ["M9", 138.080, 230.071], ["M9", 138.080, 234.071],
+    ["M9", 188.080, 18.071], ["M9", 188.080, 22.071], ["M9", 188.080, 26.071], ["M9", 188.080, 30.071], ["M9", 188.080, 34.071],
+    ["M9", 188.080, 68.071], ["M9", 188.080, 72.071], ["M9", 188.080, 76.071], ["M9", 188.080, 80.071], ["M9", 188.080, 84.071],
+    ["M9", 188.080, 118.071], ["M9", 188.080, 122.071], ["M9", 188.080, 126.071], ["M9", 188.080, 130.071], ["M9", 188.080, 134.071],
+    ["M9", 188.080, 168.071], ["M9", 188.080, 172.071], ["M9", 188.080, 176.071], ["M9", 188.080, 180.071], ["M9", 188.080, 184.071],
+    ["M9", 188.080, 218.071], ["M9", 188.080, 222.071], ["M9", 188.080, 226.071], ["M9", 188.080, 230.071], ["M9", 188.080, 234.071],
+    ["M9", 238.080, 18.071], ["M9", 238.080, 22.071], ["M9", 238.080, 26.071], ["M9", 238.080, 30.071], ["M9", 238.080, 34.071],
+    ["M9", 238.080, 68.071], ["M9", 238.080, 72.071], ["M9", 238.080, 76.071], ["M9", 238.080, 80.071], ["M9", 238.080, 84.071],
+    ["M9", 238.080, 118.071], ["M9", 238.080, 122.071], ["M9", 238.080, 126.071], ["M9", 238.080, 130.071], ["M9", 238.080, 134.071],
+    ["M9", 238.080, 168.071], ["M9", 238.080, 172.071], ["M9", 238.080, 176.071], ["M9", 238.080, 180.071], ["M9", 238.080, 184.071],
+    ["M9", 238.080, 218.071], ["M9", 238.080, 222.071], ["M9", 238.080, 226.071], ["M9", 238.080, 230.071], ["M9", 238.080, 234.071],
+    ["M9", 288.080, 18.071], ["M9", 288.080, 22.071], ["M9", 288.080, 26.071], ["M9", 288.080, 30.071], ["M9", 288.080, 34.071],
+    ["M9", 288.080, 68.071], ["M9", 288.080, 72.071], ["M9", 288.080, 76.071], ["M9", 288.080, 80.071], ["M9", 288.080, 84.071],
+    ["M9", 288.080, 118.071], ["M9", 288.080, 122.071], ["M9", 288.080, 126.071], ["M9", 288.080, 130.071], ["M9", 288.080, 134.071],
+    ["M9", 288.080, 168.071], ["M9", 288.080, 172.071], ["M9", 288.080, 176.071], ["M9", 288.080, 180.071], ["M9", 288.080, 184.071],
+    ["M9", 288.080, 218.071], ["M9", 288.080, 222.071], ["M9", 288.080, 226.071], ["M9", 288.080, 230.071], ["M9", 288.080, 234.071],
+    ["M9", 338.080, 18.071], ["M9", 338.080, 22.071], ["M9", 338.080, 26.071], ["M9", 338.080, 30.071], ["M9", 338.080, 34.071],
+    ["M9", 338.080, 68.071], ["M9", 338.080, 72.071], ["M9", 338.080, 76.071], ["M9", 338.080, 80.071], ["M9", 338.080, 84.071],
+    ["M9", 338.080, 118.071], ["M9", 338.080, 122.071], ["M9", 338.080, 126.071], ["M9", 338.080, 130.071], ["M9", 338.080, 134.071],
+    ["M9", 338.080, 168.071], ["M9", 338.080, 172.071], ["M9", 338.080, 176.071], ["M9", 338.080, 180.071], ["M9", 338.080, 184.071],
+    ["M9", 338.080, 218.071], ["M9", 338.080, 222.071], ["M9", 338.080, 226.071], ["M9", 338.080, 230.071], ["M9", 338.080, 234.071],
+    ["M9", 388.080, 18.071], ["M9", 388.080, 22.071], ["M9", 388.080, 26.071], ["M9", 388.080, 30.071], ["M9", 388.080, 34.071],
+    ["M9", 388.080, 68.071], ["M9", 388.080, 72.071], ["M9", 388.080, 76.071], ["M9", 388.080, 80.071], ["M9", 388.080, 84.071],
+    ["M9", 388.080, 118.071], ["M9", 388.080, 122.071], ["M9", 388.080, 126.071], ["M9", 388.080, 130.071], ["M9", 388.080, 134.071],
+    ["M9", 388.080, 168.071], ["M9", 388.080, 172.071], ["M9", 388.080, 176.071], ["M9", 388.080, 180.071], ["M9", 388.080, 184.071],
+    ["M9", 388.080, 218.071], ["M9", 388.080, 222.071], ["M9", 388.080, 226.071], ["M9", 388.080, 230.071], ["M9", 388.080, 234.071],
+    ["M9", 438.080, 18.071], ["M9", 438.080, 22.071], ["M9", 438.080, 26.071], ["M9", 438.080, 30.071], ["M9", 438.080, 34.071],
+    ["M9", 438.080, 68.071], ["M9", 438.080, 72.071], ["M9", 438.080, 76.071], ["M9", 438.080, 80.071], ["M9", 438.080, 84.071],
+    ["M9", 438.080, 118.071], ["M9", 438.080, 122.071], ["M9", 438.080, 126.071], ["M9", 438.080, 130.071], ["M9", 438.080, 134.071],
+    ["M9", 438.080, 168.071], ["M9", 438.080, 172.071], ["M9", 438.080, 176.071], ["M9", 438.080, 180.071], ["M9", 438.080, 184.071],
+    ["M9", 438.080, 218.071], ["M9", 438.080, 222.071], ["M9", 438.080, 226.071], ["M9", 438.080, 230.071], ["M9", 438.080, 234.071],
+]
+sources.VSS = [
+    ["M9", 13.080, 43.071], ["M9", 13.080, 47.071], ["M9", 13.080, 51.071], ["M9", 13.080, 55.071], ["M9", 13.080, 59.071],
+    ["M9", 13.080, 93.071], ["M9", 13.080, 97.071], ["M9", 13.080, 101.071], ["M9", 13.080, 105.071], ["M9", 13.080, 109.071],
+    ["M9", 13.080, 143.071], ["M9", 13.080, 147.071], ["M9", 13.080, 151.071], ["M9", 13.080, 155.071], ["M9", 13.080, 159.071],
+    ["M9", 13.080, 193.071], ["M9", 13.080, 197.071], ["M9", 13.080, 201.071], ["M9", 13.080, 205.071], ["M9", 13.080, 209.071],
+    ["M9", 63.080, 43.071], ["M9", 63.080, 47.071], ["M9", 63.080, 51.071], ["M9", 63.080, 55.071], ["M9", 63.080, 59.071],
+    ["M9", 63.080, 93.071], ["M9", 63.080, 97.071], ["M9", 63.080, 101.071], ["M9", 63.080, 105.071], ["M9", 63.080, 109.071],
+    ["M9", 63.080, 143.071], ["M9", 63.080, 147.071], ["M9", 63.080, 151.071], ["M9", 63.080, 155.071], ["M9", 63.080, 159.071],
+    ["M9", 63.080, 193.071], ["M9", 63.080, 197.071], ["M9", 63.080, 201.071], ["M9", 63.080, 205.071], ["M9", 63.080, 209.071],
+    ["M9", 113.080, 43.071], ["M9", 113.080, 47.071], ["M9", 113.080, 51.071], ["M9", 113.080, 55.071], ["M9", 113.080, 59.071],
+    ["M9", 113.080, 93.071], ["M9", 113.080, 97.071], ["M9", 113.080, 101.071], ["M9", 113.080, 105.071], ["M9", 113.080, 109.071],
+    ["M9", 113.080, 143.071], ["M9", 113.080, 147.071], ["M9", 113.080, 151.071], ["M9", 113.080, 155.071], ["M9", 113.080, 159.071],
+    ["M9", 113.080, 193.071], ["M9", 113.080, 197.071], ["M9", 113.080, 201.071], ["M9", 113.080, 205.071], ["M9", 113.080, 209.071],
+    ["M9", 163.080, 43.071], ["M9", 163.080, 47.071], ["M9", 163.080, 51.071], ["M9", 163.080, 55.071], ["M9", 163.080, 59.071],
+    ["M9", 163.080, 93.071], ["M9", 163.080, 97.071], ["M9", 163.080, 101.071], ["M9", 163.080, 105.071], ["M9", 163.080, 109.071],
+    ["M9", 163.080, 143.071], ["M9", 163.080, 147.071], ["M9", 163.080, 151.071], ["M9", 163.080, 155.071], ["M9", 163.080, 159.071],
+    ["M9", 163.080, 193.071], ["M9", 163.080, 197.071], ["M9", 163.080, 201.071], ["M9", 163.080, 205.071], ["M9", 163.080, 209.071],
+    ["M9", 213.080, 43.071], ["M9", 213.080, 47.071], ["M9", 213.080, 51.071], ["M9", 213.080, 55.071], ["M9", 213.080, 59.071],
+    ["M9", 213.080, 93.071], ["M9", 213.080, 97.071], ["M9", 213.080, 101.071], ["M9", 213.080, 105.071], ["M9", 213.080, 109.071],
+    ["M9", 213.080, 143.071], ["M9", 213.080, 147.071], ["M9", 213.080, 151.071], ["M9", 213.080, 155.071], ["M9", 213.080, 159.071],
+    ["M9", 213.080, 193.071], ["M9", 213.080, 197.071], ["M9", 213.080, 201.071], ["M9", 213.080, 205.071], ["M9", 213.080, 209.071],
+    ["M9", 263.080, 43.071], ["M9", 263.080, 47.071], ["M9", 263.080, 51.071], ["M9", 263.080, 55.071], ["M9", 263.080, 59.071],
+    ["M9", 263.080, 93.071], ["M9", 263.080, 97.071], ["M9", 263.080, 101.071], ["M9", 263.080, 105.071], ["M9", 263.080, 109.071],
+    ["M9", 263.080, 143.071], ["M9", 263.080, 147.071], ["M9", 263.080, 151.071], ["M9", 263.080, 155.071], ["M9", 263.080, 159.071],
+    ["M9", 263.080, 193.071], ["M9", 263.080, 197.071], ["M9", 263.080, 201.071], ["M9", 263.080, 205.071], ["M9", 263.080, 209.071],
+    ["M9", 313.080, 43.071], ["M9", 313.080, 47.071], ["M9", 313.080, 51.071], ["M9", 313.080, 55.071], ["M9", 313.080, 59.071],
+    ["M9", 313.080, 93.071], ["M9", 313.080, 97.071], ["M9", 313.080, 101.071], ["M9", 313.080, 105.071], ["M9", 313.080, 109.071],
+    ["M9", 313.080, 143.071], ["M9", 313.080, 147.071], ["M9", 313.080, 151.071], ["M9", 313.080, 155.071], ["M9", 313.080, 159.071],
+    ["M9", 313.080, 193.071], ["M9", 313.080, 197.071], ["M9", 313.080, 201.071], ["M9", 313.080, 205.071], ["M9", 313.080, 209.071],
+    ["M9", 363.080, 43.071], ["M9", 363.080, 47.071], ["M9", 363.080, 51.071], ["M9", 363.080, 55.071], ["M9", 363.080, 59.071],
+    ["M9", 363.080, 93.071], ["M9", 363.080, 97.071], ["M9", 363.080, 101.071], ["M9", 363.080, 105.071], ["M9", 363.080, 109.071],
+    ["M9", 363.080, 143.071], ["M9", 363.080, 147.071], ["M9", 363.080, 151.071], ["M9", 363.080, 155.071], ["M9", 363.080, 159.071],
+    ["M9", 363.080, 193.071], ["M9", 363.080, 197.071], ["M9", 363.080, 201.071], ["M9", 363.080, 205.071], ["M9", 363.080, 209.071],
+    ["M9", 413.080, 43.071], ["M9", 413.080, 47.071], ["M9", 413.080, 51.071], ["M9", 413.080, 55.071], ["M9", 413.080, 59.071],
+    ["M9", 413.080, 93.071], ["M9", 413.080, 97.071], ["M9", 413.080, 101.071], ["M9", 413.080, 105.071], ["M9", 413.080, 109.071],
+    ["M9", 413.080, 143.071], ["M9", 413.080, 147.071], ["M9", 413.080, 151.071], ["M9", 413.080, 155.071], ["M9", 413.080, 159.071],
+    ["M9", 413.080, 193.071], ["M9", 413.080, 197.071], ["M9", 413.080, 201.071], ["M9", 413.080, 205.071], ["M9", 413.080, 209.071],
+    ["M9", 463.080, 43.071], ["M9", 463.080, 47.071], ["M9", 463.080, 51.071], ["M9", 463.080, 55.071], ["M9", 463.080, 59.071],
+    ["M9", 463.080, 93.071], ["M9", 463.080, 97.071], ["M9", 463.080, 101.071], ["M9", 463.080, 105.071], ["M9", 463.080, 109.071],
+    ["M9", 463.080, 143.071], ["M9", 463.080, 147.071], ["M9", 463.080, 151.071], ["M9", 463.080, 155.071], ["M9", 463.080, 159.071],
+    ["M9", 463.080, 193.071], ["M9", 463.080, 197.071], ["M9", 463.080, 201.071], ["M9", 463.080, 205.071], ["M9", 463.080, 209.071],
+]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "pbc_core_ctl"
+text = ["default: state_next = CLOSED;"]
+reason = "state is reset to CLOSED and loads only state_next, which the case items keep at the six named codes, so codes 6 and 7 never occur; the scan chains that could load them are stitched after synthesis"
+
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0, "pbc_slice/scan_in*" = 0 }

@@ -1134,6 +1134,26 @@ module graupel_pbc_tb;
         set_limit(4000);
         wait_source_idle(20000);
         flush_frame();
+
+        // FLUSH with no block in the region. Each slice's first entry waits for its
+        // head block with a second entry to the same tile queued behind it, and
+        // the flush walk must not start until both are merged.
+        set_limit(0);
+        start_frame();
+        wait_irq_status(IRQ_OVERFLOW, 3000, "OVERFLOW with a limit of 0", value);
+        clear_irq(IRQ_OVERFLOW);
+        queue_patch(8, 5, 15, 5, 100, 30);
+        wait_source_idle(200);
+        clk_cycles(20);
+        queue_patch(8, 5, 15, 5, 100, 30);
+        wait_source_idle(200);
+        clk_cycles(20);
+        apb.expect_read(REG_BLOCKS_USED, 32'd0, 32'h3FFFF, "BLOCKS_USED with a limit of 0");
+        flush_begin();
+        clk_cycles(300);
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_FLUSH_DONE, "no FLUSH_DONE while first entries wait for blocks");
+        set_limit(4000);
+        flush_finish(100000);
     endtask
 
     // BACK-PRESSURE AND ERROR RESPONSES
@@ -1517,6 +1537,53 @@ module graupel_pbc_tb;
         apb.read(REG_BLOCKS_USED, value);
         model.check_frame(int'(value[17:0]));
 
+        // Scan mode bypasses the reset synchronizers, so the logic behind each port
+        // is in reset as soon as its pin falls
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(48, 40, 26'h070_0000, 20000, 18'h08000);
+        start_frame();
+        for (int i = 0; i < 200 && patch_ready !== 1'b1; i++)
+            @(posedge clk);
+        if (patch_ready !== 1'b1)
+            fail("patch_ready low 200 cycles after the frame opened");
+        #0.3;
+        scan_mode = 1'b1;
+        clk_cycles(4);
+        #0.29;
+        rst_n = 1'b0;
+        #0.05;
+        if (patch_ready !== 1'b0)
+            fail("patch_ready still high after rst_n fell in scan mode");
+        source.check_timing = 1'b0;
+        frame_state = FRAME_LOST;
+        ready_allowed = 1'b0;
+        clk_cycles(16);
+        #0.37;
+        rst_n = 1'b1;
+        clk_cycles(4);
+        #0.3;
+        scan_mode = 1'b0;
+        recover_after_core_reset("idle after rst_n in scan mode");
+
+        @(posedge pclk);
+        #0.3;
+        scan_mode = 1'b1;
+        pclk_cycles(2);
+        #0.53;
+        presetn = 1'b0;
+        #0.05;
+        if (apb_pready !== 1'b0)
+            fail("apb_pready still high after presetn fell in scan mode");
+        pclk_cycles(8);
+        #0.41;
+        presetn = 1'b1;
+        reset_shadow();
+        pclk_cycles(4);
+        #0.3;
+        scan_mode = 1'b0;
+        apb.expect_read(REG_TILES, 32'h0, 32'hFFFF_FFFF, "TILES after presetn in scan mode");
+        apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, "STATUS after presetn in scan mode");
+
         // A frame after both, with every register written again
         set_irq_enable(IRQ_FLUSH_DONE);
         configure(48, 40, 26'h070_0000, 20000, 18'h08000);
@@ -1766,6 +1833,38 @@ module graupel_pbc_tb;
         if (status[40:1] !== '0)
             fail($sformatf("first BIST run: fail bits 0x%010h", status[40:1]));
         apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, "STATUS after a run");
+
+        // Scans through Pause-IR and Pause-DR
+        tap.shift_paused(1'b1, 4, 2, 3, {60'd0, IR_MBIST_STATUS}, data);
+        if (data[3:0] !== 4'b0001)
+            fail($sformatf("IR scan through Pause-IR captures %b, want 0001", data[3:0]));
+        tap.shift_paused(1'b0, 41, 17, 4, 64'h0, data);
+        if (data[40:0] !== {40'd0, 1'b1})
+            fail($sformatf("MBIST_STATUS through Pause-DR shifts 0x%011h, want done and no fail bit",
+                           data[40:0]));
+        tap.shift_paused(1'b1, 4, 4, 2, {60'd0, IR_BYPASS}, data);
+        tap.shift_dr(33, 64'h1_3C5A_96E1, data);
+        if (data[32:0] !== {32'h3C5A_96E1, 1'b0})
+            fail($sformatf("BYPASS loaded from Exit2-IR shifts 0x%09h, want 0x%09h", data[32:0],
+                           {32'h3C5A_96E1, 1'b0}));
+
+        // Capture and update without a shift
+        tap.capture_update(1'b1);
+        tap.shift_paused(1'b0, 32, 12, 3, 64'h0, data);
+        if (data[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IR updated from its capture, then Pause-DR: DR shifts 0x%08h, want IDCODE 0x%08h",
+                           data[31:0], IDCODE_VALUE));
+        tap.shift_paused(1'b0, 32, 32, 2, 64'h0, data);
+        if (data[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE updated from Exit2-DR shifts 0x%08h", data[31:0]));
+        tap.load_ir(IR_MBIST_CTRL);
+        tap.capture_update(1'b0);
+        tap.idle(10);
+        apb.expect_read(REG_STATUS, 32'h0, STATUS_BUSY, "STATUS after MBIST_CTRL updated without a shift");
+        mbist_status(status);
+        if (status !== {40'd0, 1'b1})
+            fail($sformatf("MBIST_STATUS 0x%011h after MBIST_CTRL updated without a shift, want the last result",
+                           status));
 
         // A run through the checked sequence, then a frame
         mbist_run('0, "second BIST run");

@@ -139,6 +139,62 @@ module pbc_tap_driver (
             data_out[i] = tdo_bits[i + 3];
     endtask
 
+    // A DR or IR scan that leaves Shift after its first bits, waits in Pause and
+    // goes through Exit2 back to Shift. With first equal to length, Exit2 goes
+    // straight to Update.
+    task automatic shift_paused(input bit instruction, input int length, input int first,
+                                input int pause_cycles, input logic [63:0] data_in,
+                                output logic [63:0] data_out);
+        logic [127:0] tms_bits;
+        logic [127:0] tdi_bits;
+        logic [127:0] tdo_bits;
+        int           shift_step [64];
+        int           steps;
+        if (state != RUN_TEST_IDLE)
+            fail($sformatf("paused scan started from %s", state.name()));
+        tms_bits = '0;
+        tdi_bits = '0;
+        steps = 0;
+
+        // Select-DR, Select-IR, Capture, Shift
+        tms_bits[steps++] = 1'b1;
+        if (instruction)
+            tms_bits[steps++] = 1'b1;
+        steps += 2;
+
+        for (int i = 0; i < length; i++) begin
+            shift_step[i] = steps;
+            tdi_bits[steps] = data_in[i];
+            tms_bits[steps] = (i == first - 1) || (i == length - 1);
+            steps++;
+            if (i == first - 1) begin
+                steps += pause_cycles;
+                tms_bits[steps++] = 1'b1;
+                if (first < length)
+                    steps++;
+            end
+        end
+
+        // Update, Run-Test/Idle
+        tms_bits[steps++] = 1'b1;
+        steps++;
+        run_steps(steps, tms_bits, tdi_bits, tdo_bits);
+        data_out = '0;
+        for (int i = 0; i < length; i++)
+            data_out[i] = tdo_bits[shift_step[i]];
+    endtask
+
+    // Capture, then Exit1 and Update without a shift
+    task automatic capture_update(input bit instruction);
+        logic [127:0] tdo_bits;
+        if (state != RUN_TEST_IDLE)
+            fail($sformatf("capture and update started from %s", state.name()));
+        if (instruction)
+            run_steps(6, 128'b01_1011, '0, tdo_bits);
+        else
+            run_steps(5, 128'b0_1101, '0, tdo_bits);
+    endtask
+
     task automatic load_ir(input logic [3:0] code);
         logic [3:0] captured;
         shift_ir(code, captured);
