@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture clean layout signoff
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture clean layout signoff flat-timing level-figures
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -40,6 +40,31 @@ layout:
 signoff: layout
 	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 --out $(OUT)/pbc_slice
 	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 --out $(OUT)/graupel_pbc
+	$(MAKE) flat-timing level-figures
+
+# FLAT TIMING AND LEVEL FIGURES
+# Both levels' final netlists and extracted parasitics from the sign-off
+# runs, linked flat, one mode and corner a session.
+flat_modes := func shift bist tap
+flat_corners := slow fast
+FLAT := build/flat
+FLAT_TOP_NETLIST = $(OUT)/graupel_pbc/layout/final.v
+FLAT_SLICE_NETLIST = $(OUT)/pbc_slice/layout/final.v
+FLAT_TOP_SPEF = $(OUT)/graupel_pbc/parasitics/$$corner.spef
+FLAT_SLICE_SPEF = $(OUT)/pbc_slice/parasitics/$$corner.spef
+
+flat-timing:
+	@mkdir -p $(FLAT); status=0; \
+	for corner in $(flat_corners); do for mode in $(flat_modes); do \
+	    MODE=$$mode CORNER=$$corner FLOW_HOME=/opt/orfs/flow FLAT_OUT=$(FLAT)/$${mode}_$$corner \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^FLAT' $(FLAT)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+level-figures:
+	openroad -no_init -threads 4 -python -exit scripts/level_figures.py
 
 # LAYOUT PICTURE
 # doc/images/slice_placed.png is made by this target from the placed slice

@@ -51,6 +51,11 @@ set_multicycle_path -hold 4 -from [get_ports scan_in*]
 set_multicycle_path -setup 5 -to [get_ports scan_out*]
 set_multicycle_path -hold 4 -to [get_ports scan_out*]
 
+# Some chains begin on a pclk or tck flop, where the clock crossings' one
+# core period would outrank the multicycle. The scan inputs keep their five
+# core periods into every domain instead, which still holds the 4 ns budget.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+
 # RESETS
 # Each reset port is asynchronous and enters its domain through a reset
 # synchronizer. It is launched at its domain's clock edge and bounded to one

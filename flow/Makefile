@@ -32,7 +32,7 @@ rtl_files = $(or $(RTL_FILES),$(addprefix $(ROOT)/,$(shell $(PYTHON) $(FLOW_DIR)
 
 # LEVEL TEMPLATE
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-stitch $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-power $(1)-place $(1)-stitch $(1)-cts $(1)-route $(1)-detail $(1)-final $(1)-check
 
 $(1)-synth: $(2)
 	$$(call stage,$(1),synth,$$(call rtl_files,$$($(1)_design)) $$(FLOW_DIR)/synth.tcl \
@@ -61,6 +61,26 @@ $(1)-stitch: $(1)-place $(4)
 	$$(call stage,$(1),stitch,$$(BUILD)/$$($(1)_design)/place.stamp $$(FLOW_DIR)/scan_stitch.py $(5),\
 	    scan_place.odb scan_chains.rpt scan_chains.json,$$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_stitch.py)
 
+$(1)-cts: $(1)-stitch
+	$$(call stage,$(1),cts,$$(BUILD)/$$($(1)_design)/stitch.stamp $$(call sdc_files,$$($(1)_design)) \
+	    $$(FLOW_DIR)/cts.tcl $$(FLOW_DIR)/cts_shift.tcl $$(FLOW_DIR)/paths_by_unit.tcl $(6),7_cts_func.odb 7_cts.odb,\
+	    sh -c "$$(OPENROAD) $$(FLOW_DIR)/cts.tcl && $$(OPENROAD) $$(FLOW_DIR)/cts_shift.tcl")
+
+$(1)-route: $(1)-cts
+	$$(call stage,$(1),route,$$(BUILD)/$$($(1)_design)/cts.stamp $$(call sdc_files,$$($(1)_design)) \
+	    $$(FLOW_DIR)/route.tcl $$(FLOW_DIR)/paths_by_unit.tcl,8_groute.odb,$$(OPENROAD) $$(FLOW_DIR)/route.tcl)
+
+$(1)-detail: $(1)-route
+	$$(call stage,$(1),detail,$$(BUILD)/$$($(1)_design)/route.stamp $$(FLOW_DIR)/detail_route.tcl,9_route.odb,\
+	    $$(OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
+
+$(1)-final: $(1)-detail $(7)
+	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/gds.py $(8),\
+	    6_final.odb 6_final.def 6_final.v 6_final.gds,\
+	    sh -c "$$(OPENROAD) $$(FLOW_DIR)/final.tcl && \
+	    LEF_FILES='$$(call level_lefs,$(1))' GDS_FILES='$$(call level_gds,$(1))' PLATFORM_DIR=$$(PLATFORM_DIR) \
+	    klayout -zz -r $$(FLOW_DIR)/gds.py")
+
 $(1)-check: $(1)-place
 	$$(call stage,$(1),check,$$(BUILD)/$$($(1)_design)/place.stamp $$(call sdc_files,$$($(1)_design)) \
 	    $$(FLOW_DIR)/check_floorplan.py $$(FLOW_DIR)/check_constraints.tcl,,\
@@ -77,14 +97,28 @@ top_macros := slice_placement.tcl
 top_pins := top_pins.tcl
 top_grid := top_grid.tcl
 
-$(eval $(call level,slice,,,,))
-$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-stitch,$(BUILD)/pbc_slice/scan_chains.json))
+# KIT VIEWS FOR THE GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+kit_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+level_lefs = $(kit_lefs) $(if $(filter top,$(1)),$(BUILD)/pbc_slice/pbc_slice.lef)
+level_gds = $(kit_gds) $(if $(filter top,$(1)),$(BUILD)/pbc_slice/6_final.gds)
+
+$(eval $(call level,slice,,,,,,,))
+$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-stitch,$(BUILD)/pbc_slice/scan_chains.json,$(FLOW_DIR)/top_clock.tcl,slice-final,$(BUILD)/pbc_slice/final.stamp))
 
 # SLICE ABSTRACT
 .PHONY: slice-abstract
-slice-abstract: slice-place
-	$(call stage,slice,abstract,$(BUILD)/pbc_slice/place.stamp $(ROOT)/constraints/pbc_slice.func.sdc \
-	    $(FLOW_DIR)/abstract.tcl,pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib,\
+# The views come from the routed slice. CI, which stops at placement, takes
+# them from the placed one (ABSTRACT_STAGE=6_place).
+ABSTRACT_STAGE ?= 6_final
+export ABSTRACT_STAGE
+abstract_from := $(if $(filter 6_place,$(ABSTRACT_STAGE)),place,final)
+slice-abstract: slice-$(abstract_from)
+	$(call stage,slice,abstract,$(BUILD)/pbc_slice/$(abstract_from).stamp $(ROOT)/constraints/pbc_slice.func.sdc \
+	    $(ROOT)/constraints/pbc_slice.ports.sdc $(FLOW_DIR)/abstract.tcl,\
+	    pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib clock_latency.txt,\
 	    sh -c "for corner in slow fast typ; do CORNER=\$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
 
 .PHONY: clean-slice clean-top

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 set corner $::env(CORNER)
-load_stage 6_place $corner
+set stage $::env(ABSTRACT_STAGE)
+load_stage $stage $corner
 
 # CONSTRAINTS FOR THE VIEWS
 # write_timing_model counts the input driver into every arc, so the views
@@ -19,15 +20,40 @@ foreach name [list $::env(DESIGN).func.sdc $::env(DESIGN).ports.sdc] {
     close $source
     close $copy
 }
-read_sdc $copies/$::env(DESIGN).func.sdc
-set_wire_rc_estimates
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed slice is extracted. A placed one has no tree and no wires, so
+# its views serve only the top's early checks.
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+    read_sdc $copies/$::env(DESIGN).func.sdc
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    read_sdc $copies/$::env(DESIGN).func.sdc
+    set_wire_rc_estimates
+    estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # One corner per session, or the fast view takes the slow clock-to-output.
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $out/$::env(DESIGN)_$corner.lib
 
-# PHYSICAL VIEW
+# CLOCK LATENCY
+# The mean arrival at the slice's registers at the slow corner, which the
+# top's tree adds to its slice pins to meet its own registers.
 if {$corner eq "slow"} {
+    set total 0.0
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set latency [expr {$count ? $total / $count : 0.0}]
+    puts [format "ABSTRACT mean register clock arrival %.1f ps over %d registers" $latency $count]
+    set file [open $out/clock_latency.txt w]
+    puts $file [format %.1f $latency]
+    close $file
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
 }

@@ -33,6 +33,23 @@ set supply_pin_layer M9
 # PLACEMENT
 set place_density 0.55
 
+# CLOCK TREE
+# An own trunk and spine tree to the slices' pins and four register roots,
+# whose trees the tree builder expands. BUFx16f drives each trunk segment
+# of up to about 120 um and a tap's two slice pins.
+set clock_script top_clock.tcl
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set register_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_tree_options {}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
+
 # SCAN
 # Flops that stay without a scan mux: the reset synchronizers, whose output
 # the tester bypasses, and the TAP controller's state and instruction.

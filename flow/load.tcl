@@ -48,6 +48,43 @@ proc read_mode {mode} {
     read_sdc $root/constraints/$::env(DESIGN).$mode.sdc
 }
 
+# Constraints for repair: a mode's SDC with case analysis on inner pins
+# left out, so that repair in the mission mode also covers the BIST paths to
+# the SRAMs. The scan controls stay held, and shift mode gets its own hold
+# repair after the tree.
+proc read_flow_constraints {{mode func}} {
+    global root out
+    set copies $out/flow_sdc
+    file mkdir $copies
+    foreach name [glob -tails -directory $root/constraints $::env(DESIGN).*.sdc] {
+        set source [open $root/constraints/$name]
+        set copy [open $copies/$name w]
+        foreach line [split [read $source] \n] {
+            if {![regexp {^\s*set_case_analysis.*get_pins} $line]} {
+                puts $copy $line
+            }
+        }
+        close $source
+        close $copy
+    }
+    read_sdc $copies/$::env(DESIGN).$mode.sdc
+}
+
+# Slow and fast corners together, for repair of setup and hold at once
+proc load_stage_corners {name} {
+    global out sram_libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [concat [corner_libs $corner] $sram_libs] {
+            read_liberty -corner $corner $lib
+        }
+        foreach {lef lib} [block_views $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $out/$name.odb
+}
+
 proc save_stage {name} {
     global out
     write_db $out/$name.odb

@@ -27,6 +27,22 @@ set supply_pin_layer M6
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+# The tree builder places the whole slice tree from the clk pin. LVT
+# buffers keep insertion inside the slice's 220 ps budget.
+set clock_script ""
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_tree_options {}
+
+# TIMING REPAIR
+# Flat timing reads hold inside a slice up to 6 ps worse than the slice
+# alone, and extraction moves it a few more.
+set setup_margin 10
+set hold_margin 16
+
 # SCAN
 # Flops that stay without a scan mux: the slice has no synchronizer.
 set plain_flops {}

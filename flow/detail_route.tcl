@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage 8_groute
+
+# DETAILED ROUTE
+# The guides come from a fresh global route of the repaired database, with
+# the same layers and adjustments.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
+global_route -congestion_iterations 100
+detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+# Decap first, then fillers in what is left of each row, each threshold
+# flavour with fill of its own implant. Fill placed ahead of the router held
+# its first pass at 30% for 45 minutes, so it goes in afterwards.
+set fill_cells {}
+foreach vt $vt_tags {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set violations 0
+if {[file exists $out/9_route_drc.rpt]} {
+    set report [open $out/9_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "ROUTE detailed route violations $violations"
+save_stage 9_route

@@ -1,0 +1,257 @@
+# CLOCK TRUNK AND SPINE TREE
+# The clock enters at the southwest corner. A trunk runs up the west edge
+# gap to the spine and along the spine's centre line to its middle, where a
+# balanced tree along the spine ends in one tap between each north and south
+# pair of slices. A tap drives the pair's clk pins directly and a register
+# root that the tree builder expands over the top's registers of that
+# column. The slices' own trees then start about as early as the top's.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc place_clock_buffer {name master x y} {
+    global block dbu db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc drive {inst net_name loads} {
+    global block
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# GEOMETRY
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+        lappend slices $inst
+    }
+}
+set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
+set spine_bottom [expr {[microns [$core yMin]] + $edge_gap + $slice_height}]
+set spine_centre [expr {$spine_bottom + $spine_height / 2}]
+
+# Slices of one column share their x: the tap stands at the column's centre
+set columns {}
+foreach inst $slices {
+    set box [$inst getBBox]
+    dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $inst
+}
+set column_centres [lsort -integer [dict keys $columns]]
+if {[llength $column_centres] != 4} {
+    error "expected four slice columns, found [llength $column_centres]"
+}
+
+# SINKS
+# Every load of the port net but the slices' clk pins is a register, latch
+# or clock gate of the top's own logic, and goes to the nearest column.
+set clock_net [$block findNet clk]
+set slice_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend slice_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+if {[llength $slice_pins] != 8} {
+    error "expected eight slice clk pins on clk, found [llength $slice_pins]"
+}
+set column_registers [lrepeat 4 {}]
+foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] found x y
+    set nearest 0
+    for {set index 1} {$index < 4} {incr index} {
+        if {abs($x - [lindex $column_centres $index]) < abs($x - [lindex $column_centres $nearest])} {
+            set nearest $index
+        }
+    }
+    lset column_registers $nearest [concat [lindex $column_registers $nearest] [list $iterm]]
+}
+
+# TRUNK
+# Buffers stand at most about 80 um apart, up the west gap and then along
+# the spine's centre line.
+set trunk_x [expr {$core_left + 1.0}]
+set spine_middle [expr {([lindex $column_centres 1] + [lindex $column_centres 2]) / 2.0 / $dbu}]
+set trunk_points [list \
+    [list $trunk_x [expr {$spine_centre / 2}]] \
+    [list $trunk_x $spine_centre] \
+    [list [expr {($trunk_x + $spine_middle) / 2}] $spine_centre] \
+    [list $spine_middle $spine_centre]]
+set previous_net $clock_net
+set trunk_loads {}
+set index 0
+foreach point $trunk_points {
+    set inst [place_clock_buffer clk_trunk_$index $trunk_buffer {*}$point]
+    if {$index == 0} {
+        foreach iterm [$clock_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+        [$inst findITerm A] connect $clock_net
+    } else {
+        [$inst findITerm A] connect $previous_net
+    }
+    set previous_net [odb::dbNet_create $block clk_trunk_$index]
+    $previous_net setSigType CLOCK
+    [$inst findITerm Y] connect $previous_net
+    incr index
+}
+
+# SPINE TREE
+# The middle drives a west and an east branch point halfway between two
+# columns, and each of those drives the taps of its two columns.
+set branch_nets {}
+foreach side {west east} pair {{0 1} {2 3}} {
+    set x [expr {([lindex $column_centres [lindex $pair 0]] + [lindex $column_centres [lindex $pair 1]]) / 2.0 / $dbu}]
+    set inst [place_clock_buffer clk_branch_$side $trunk_buffer $x $spine_centre]
+    [$inst findITerm A] connect $previous_net
+    set net [odb::dbNet_create $block clk_branch_$side]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach column $pair {
+        dict set branch_nets $column $net
+    }
+}
+
+# TAPS AND REGISTER ROOTS
+set tree_nets {}
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {[lindex $column_centres $column] / double($dbu)}]
+    set tap [place_clock_buffer clk_tap_$column $trunk_buffer $x $spine_centre]
+    [$tap findITerm A] connect [dict get $branch_nets $column]
+    set register_root [place_clock_buffer clk_register_root_$column $register_root_buffer [expr {$x + 2.0}] $spine_centre]
+    set loads [list [$register_root findITerm A]]
+    foreach inst [dict get $columns [lindex $column_centres $column]] {
+        lappend loads [$inst findITerm clk]
+    }
+    drive $tap clk_tap_$column $loads
+    lappend tree_nets [drive $register_root clk_register_$column [lindex $column_registers $column]]
+}
+
+# GATED AND OTHER CLOCK NETS
+# With a net list, the tree builder expands only the nets named, so every
+# net behind a clock gate or buffer of any clock is named too.
+set queue [concat [lrange $tree_nets 0 end] [list [$block findNet pclk] [$block findNet tck]]]
+set tree_nets {}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock]} {
+            continue
+        }
+        if {[regexp {^(ICG|BUF|INV|CKINV)} [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "CLOCK trunk of [llength $trunk_points] buffers, four taps, [llength $register_pins] top sinks, tree nets: [llength $tree_nets]"
+for {set column 0} {$column < 4} {incr column} {
+    puts "CLOCK column $column: [llength [lindex $column_registers $column]] top sinks"
+}
+
+# SLICE LATENCY MATCH
+# After the tree is built, the register roots are delayed by buffers until
+# the top's registers meet the slices' registers, whose own tree adds the
+# latency that the slice stage measured.
+proc after_clock_tree {} {
+    global block register_root_buffer
+    set slice_latency [string trim [read [open $::env(BLOCK_DIR)/clock_latency.txt]]]
+    estimate_parasitics -placement
+    for {set column 0} {$column < 4} {incr column} {
+        set slice_arrival [slice_pin_arrival $column]
+        set target [expr {$slice_arrival + $slice_latency}]
+        for {set round 0} {$round < 12} {incr round} {
+            set register_arrival [register_arrival $column]
+            puts [format "CLOCK column %d: slice registers at %.1f ps, top registers at %.1f ps" \
+                $column $target $register_arrival]
+            if {$register_arrival >= $target - 10.0} {
+                break
+            }
+            set root [$block findInst clk_register_root_$column]
+            insert_buffer -buffer_cell $register_root_buffer -load_pins [list clk_register_root_$column/A] \
+                -location [lmap value [$root getLocation] {microns $value}] \
+                -buffer_name clk_register_delay_${column}_$round -net_name clk_register_delay_${column}_$round
+            estimate_parasitics -placement
+        }
+    }
+}
+
+proc slice_pin_arrival {column} {
+    set worst 0.0
+    foreach iterm [[[ord::get_db_block] findNet clk_tap_$column] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin [get_pins [[$iterm getInst] getName]/clk]
+            set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $worst
+}
+
+proc register_arrival {column} {
+    set total 0.0
+    set count 0
+    set net [[ord::get_db_block] findNet clk_register_$column]
+    set sinks [clock_sinks $net]
+    foreach pin $sinks {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Register clock pins below a net, through buffers, inverters and gates
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+            } elseif {![$master isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
