@@ -116,7 +116,9 @@ module pbc_core_ctl (
         BIST     = 3'd5
     } frame_state_t;
 
-    frame_state_t state;
+    // Synthesis keeps the RTL encoding, so that the netlist's state
+    // registers match the RTL's one for one in the equivalence proofs.
+    (* fsm_encoding = "none" *) frame_state_t state;
     frame_state_t state_next;
     logic [3:0]   guard;
     logic         tables_busy;
@@ -178,6 +180,10 @@ module pbc_core_ctl (
 
     assign accept_open = state_next == OPEN;
 
+    // Allocator and BIST starts go out with the clear and BIST commands
+    assign alloc_start = lane_control[0];
+    assign bist_run_start = lane_control[2];
+
     // The guard covers the trip of a command to the slices and of their
     // busy or done flags back, before those flags are trusted.
     always_ff @(posedge clk) begin
@@ -185,21 +191,16 @@ module pbc_core_ctl (
             state <= CLOSED;
             guard <= 4'd0;
             lane_control <= 3'b000;
-            alloc_start <= 1'b0;
-            bist_run_start <= 1'b0;
             bist_run_end <= 1'b0;
         end else begin
             state <= state_next;
             lane_control <= 3'b000;
-            alloc_start <= 1'b0;
-            bist_run_start <= 1'b0;
             bist_run_end <= 1'b0;
             if (guard != 4'd0) begin
                 guard <= guard - 4'd1;
             end
             if (state == CLOSED && state_next == CLEARING) begin
                 lane_control <= 3'b001;
-                alloc_start <= 1'b1;
                 guard <= 4'd15;
             end
             // The distributor's idle is a cycle old, and a patch may be
@@ -213,7 +214,6 @@ module pbc_core_ctl (
             end
             if (state == CLOSED && state_next == BIST) begin
                 lane_control <= 3'b100;
-                bist_run_start <= 1'b1;
                 guard <= 4'd15;
             end
             if (state == BIST && state_next == CLOSED) begin
