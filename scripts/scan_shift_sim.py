@@ -10,18 +10,20 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
 flow_build = root / "build" / "flow"
+work_root = root / "build" / "gatesim"
 kit = Path("/opt/orfs/flow/platforms/asap7/verilog")
 
 # The kit's sequential file stops Icarus (ifnone on an edge path in
-# DFFASRHQNx1), and its UDP flops race in Verilator, so the flops, latches,
-# clock gates and the single-port SRAM come from scan_sim_cells.v. Every
-# combinational cell is the kit's own model.
+# DFFASRHQNx1), and its UDP flops update in the active region, so at zero
+# delay a flop behind more clock buffers takes the new value of the flop
+# ahead of it. The flops, latches, clock gates and the single-port SRAM
+# therefore come from scan_sim_cells.v. Every combinational cell is the kit's
+# own model.
 cell_models = [kit / "stdcell" / name for name in (
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "empty.v",
 )] + [root / "scripts" / "scan_sim_cells.v"]
 memory_models = [root / "rtl" / "models" / "pbc_tb_pkg.sv", root / "rtl" / "models" / "fakeregfile_128x64.sv"]
 clocks = {"clk", "pclk", "tck"}
@@ -41,17 +43,42 @@ def verilog_name(name):
 
 
 # NETLIST
-# The kit ships behavioural models for its RVT cells only. LVT and SLVT cells
-# have the same function, so the simulation copy names the RVT twin.
-def export(design, work):
-    database = flow_build / design / "scan_place.odb"
-    netlist = work / f"{design}.v"
-    if not netlist.is_file() or netlist.stat().st_mtime < database.stat().st_mtime:
-        (work / "export.tcl").write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
-        code, _ = run(["openroad", "-no_init", "-threads", "1", "-exit", str(work / "export.tcl")], work / "export.log", work)
-        if code:
-            sys.exit(f"scan_shift_sim: write_verilog of {database} failed, see {work / 'export.log'}")
-    return re.sub(r"(_ASAP7_75t_)(L|SL)\b", r"\1R", netlist.read_text())
+def database(design, given):
+    if given:
+        path = Path(given)
+    else:
+        path = flow_build / design / "6_final.odb"
+        if not path.is_file():
+            path = flow_build / design / "scan_place.odb"
+    if not path.is_file():
+        sys.exit(f"gate simulation: database {path} not found")
+    return path.resolve()
+
+
+# The kit ships behavioural models for its RVT cells only, and
+# scan_sim_cells.v models one drive strength of each sequential cell. The
+# other threshold and drive variants have the same function, so the
+# simulation copy names the modelled twin. Fill, decap and tap cells have no
+# pins and are dropped.
+def twins(text):
+    text = re.sub(r"(_ASAP7_75t_)(L|SL)\b", r"\1R", text)
+    text = re.sub(r"\b(SDFH|SDFL|DFFHQN|DFFLQN|DHL|DLL)x\d_ASAP7_75t_R\b", r"\1x1_ASAP7_75t_R", text)
+    return re.sub(r"\bICGx\d+(p\d+)?(DC)?_ASAP7_75t_R\b", "ICGx1_ASAP7_75t_R", text)
+
+
+def export(design, database, work):
+    netlist = work / f"{design}_{database.stem}.v"
+    (work / "export.tcl").write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
+    code, _ = run(["openroad", "-no_init", "-threads", "1", "-exit", str(work / "export.tcl")], work / "export.log", work)
+    if code or not netlist.is_file():
+        sys.exit(f"gate simulation: write_verilog of {database} failed, see {work / 'export.log'}")
+    text, dropped = re.subn(r"^[ \t]*[A-Za-z_]\w*[ \t]+(\\\S+|\S+)[ \t]*\(\);[ \t]*\n", "", twins(netlist.read_text()), flags=re.M)
+    print(f"gate simulation: {design} from {database}, {dropped} cells without pins dropped")
+    return text
+
+
+def instances(text):
+    return {name.replace("\\", "") for name in re.findall(r"^[ \t]*[A-Za-z_]\w*[ \t]+(\\\S+|[A-Za-z_]\S*)[ \t]*\(", text, re.M)}
 
 
 def ports(text, module):
@@ -168,22 +195,32 @@ endmodule
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", choices=["pbc_slice", "graupel_pbc"])
+    parser.add_argument("--database", help="database of the level (default 6_final.odb, else scan_place.odb)")
+    parser.add_argument("--slice-database", help="slice database for a graupel_pbc run (same default)")
+    parser.add_argument("--chains", help="chain file (default build/flow/LEVEL/scan_chains.json)")
     parser.add_argument("--cut", type=int, metavar="CHAIN", help="open the SI pin of the middle flop of this chain in a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
 
-    description = json.loads((flow_build / options.design / "scan_chains.json").read_text())
+    chain_file = Path(options.chains) if options.chains else flow_build / options.design / "scan_chains.json"
+    description = json.loads(chain_file.read_text())
     chains = description["segments"] if options.design == "pbc_slice" else description["chains"]
-    work = root / "build" / "scan" / options.design
+    work = work_root / "scan" / options.design
     work.mkdir(parents=True, exist_ok=True)
-    text = export(options.design, work)
+    text = export(options.design, database(options.design, options.database), work)
     netlists = []
     if options.design == "graupel_pbc":
-        slice_work = root / "build" / "scan" / "pbc_slice"
-        slice_work.mkdir(parents=True, exist_ok=True)
-        slice_text = export("pbc_slice", slice_work)
+        slice_text = export("pbc_slice", database("pbc_slice", options.slice_database), work)
         (work / "pbc_slice_sim.v").write_text(slice_text)
         netlists.append(work / "pbc_slice_sim.v")
+
+    # A chain file from another stitch is caught here, before the long run
+    found = instances(text)
+    for chain in chains:
+        elements = chain["elements"] if options.design == "pbc_slice" else chain["top"]["elements"]
+        missing = [name for name in elements if name.replace("\\", "") not in found]
+        if missing:
+            sys.exit(f"scan_shift_sim: {len(missing)} elements of chain {chains.index(chain)} in {chain_file} are not in the netlist, first {missing[0]}")
 
     label = "shift"
     if options.cut is not None:

@@ -1656,7 +1656,8 @@ module graupel_pbc_tb;
         tap.reset_state(1'b1);
         fork
             begin
-                clk_cycles(16);
+                // Together with trst_n, rst_n lasts past the third tck edge
+                clk_cycles(64);
                 #0.2 rst_n = 1'b1;
             end
             begin
