@@ -15,6 +15,13 @@ top_design := graupel_pbc
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -no_init -threads $(THREADS) -python -exit
+
+# The detailed router runs on four threads. Its first pass on the slice took
+# 19 to 25 minutes in some runs and stalled at 30 to 40% for over 40 minutes
+# in others on the same database, on four threads and on six
+# (runs/route_slice.rst).
+ROUTE_THREADS := 4
+ROUTE_OPENROAD := env THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
 COMMON := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/stage.py
 
 # $(call stage,LEVEL,NAME,INPUTS,OUTPUTS,COMMAND)
@@ -72,7 +79,7 @@ $(1)-route: $(1)-cts
 
 $(1)-detail: $(1)-route
 	$$(call stage,$(1),detail,$$(BUILD)/$$($(1)_design)/route.stamp $$(FLOW_DIR)/detail_route.tcl,9_route.odb,\
-	    $$(OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
+	    $$(ROUTE_OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
 
 $(1)-final: $(1)-detail $(7)
 	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/gds.py $(8),\
@@ -111,10 +118,11 @@ $(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-s
 # SLICE ABSTRACT
 .PHONY: slice-abstract
 # The views come from the routed slice. CI, which stops at placement, takes
-# them from the placed one (ABSTRACT_STAGE=6_place).
+# them from the placed one (ABSTRACT_STAGE=6_place), and the top can start
+# from the slice's clock tree (ABSTRACT_STAGE=7_cts) while the slice routes.
 ABSTRACT_STAGE ?= 6_final
 export ABSTRACT_STAGE
-abstract_from := $(if $(filter 6_place,$(ABSTRACT_STAGE)),place,final)
+abstract_from := $(or $(filter place cts,$(patsubst 6_%,%,$(patsubst 7_%,%,$(ABSTRACT_STAGE)))),final)
 slice-abstract: slice-$(abstract_from)
 	$(call stage,slice,abstract,$(BUILD)/pbc_slice/$(abstract_from).stamp $(ROOT)/constraints/pbc_slice.func.sdc \
 	    $(ROOT)/constraints/pbc_slice.ports.sdc $(FLOW_DIR)/abstract.tcl,\

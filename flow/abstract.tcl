@@ -22,8 +22,9 @@ foreach name [list $::env(DESIGN).func.sdc $::env(DESIGN).ports.sdc] {
 }
 
 # PARASITICS
-# The routed slice is extracted. A placed one has no tree and no wires, so
-# its views serve only the top's early checks.
+# The routed slice is extracted. Before routing the wires are estimated:
+# views of the placed slice serve only the top's early checks, and those of
+# the slice's clock tree let the top start while the slice routes.
 if {$stage eq "6_final"} {
     set ::clock_tree_built 1
     read_sdc $copies/$::env(DESIGN).func.sdc
@@ -31,7 +32,13 @@ if {$stage eq "6_final"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+    if {$stage eq "7_cts"} {
+        set ::clock_tree_built 1
+    }
     read_sdc $copies/$::env(DESIGN).func.sdc
+    if {$stage eq "7_cts"} {
+        set_propagated_clock [all_clocks]
+    }
     set_wire_rc_estimates
     estimate_parasitics -placement
 }

@@ -11,7 +11,7 @@ set utilization 0.53
 set aspect_ratio 1.2
 set core_margin 1.08
 set macro_halo 2.0
-set macro_channel 10.8
+set macro_channel 9.72
 set macro_script sram_placement.tcl
 set pin_script slice_pins.tcl
 set pin_layer M5

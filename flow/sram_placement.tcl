@@ -1,8 +1,10 @@
 # SRAM PLACEMENT
 # The memories stand upright along the south edge, away from the ports on
-# the north edge. Their pins are on one long side, so each pair of context
-# register files faces one channel, and the head memory faces the channel
-# beside the last register file. The pipeline sits north of them.
+# the north edge. Their pins are on one long side, about 210 of them on a
+# register file, and every memory is mirrored so that each pin side faces a
+# channel of its own, with the next memory's back across it. Two pin sides
+# in one channel held the detailed router's first pass for over 40 minutes.
+# The pipeline sits north of them.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
@@ -27,10 +29,10 @@ set register_files [lmap name [lsort -dictionary [dict keys $by_name]] {dict get
 # West to east, with MY turning the pins east and R0 keeping them west
 set order [list \
     [lindex $register_files 0] MY $macro_channel \
-    [lindex $register_files 1] R0 [expr {2 * $macro_halo}] \
+    [lindex $register_files 1] MY $macro_channel \
     [lindex $register_files 2] MY $macro_channel \
-    [lindex $register_files 3] R0 $macro_channel \
-    $head_memory R0 0]
+    [lindex $register_files 3] MY $macro_channel \
+    $head_memory MY 0]
 set x $core_left
 foreach {inst orientation gap} $order {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]

@@ -138,6 +138,12 @@ module = "pbc_core_ctl"
 text = ["default: state_next = CLOSED;"]
 reason = "state is reset to CLOSED and loads only state_next, which the case items keep at the six named codes, so codes 6 and 7 never occur; the scan chains that could load them are stitched after synthesis"
 
+# DIE AREA GOAL
+# The outline set at RTL freeze from the first synthesis count (466.56 x 239.76 um).
+[[goal]]
+figure = "die_area_um2"
+max = 111863
+
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0, "pbc_slice/scan_in*" = 0 }

@@ -52,6 +52,12 @@ model = ["rtl/models/pbc_tb_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
+# DIE AREA GOAL
+# The outline set at RTL freeze from the first synthesis count (103.68 x 87.48 um).
+[[goal]]
+figure = "die_area_um2"
+max = 9070
+
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
