@@ -16,9 +16,8 @@ top_design := graupel_pbc
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -no_init -threads $(THREADS) -python -exit
 
-# The detailed router runs on four threads. Its first pass on the slice took
-# 19 to 25 minutes in some runs and stalled at 30 to 40% for over 40 minutes
-# in others on the same database, on four threads and on six
+# The detailed router runs on four threads. Its first pass on the slice
+# stalled for 18 to 45 minutes in most runs, on four threads and on six
 # (runs/route_slice.rst).
 ROUTE_THREADS := 4
 ROUTE_OPENROAD := env THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit

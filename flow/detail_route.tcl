@@ -12,8 +12,7 @@ detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL
 # Decap first, then fillers in what is left of each row, each threshold
-# flavour with fill of its own implant. Fill placed ahead of the router held
-# its first pass at 30% for 45 minutes, so it goes in afterwards.
+# flavour with fill of its own implant, after routing.
 set fill_cells {}
 foreach vt $vt_tags {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -40,26 +40,33 @@ Result
 ------
 
 Slow corner, placement parasitics, after repair. Latency includes the
-25 ps of the clock port's driving cell in the SDC.
+25 ps of the clock port's driving cell in the SDC. The second column is the
+floorplan in which every memory faces a channel of its own
+(``runs/route_slice.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Memories in pairs
+     - Own channels
    * - Register clock latency, slow
      - 201.2 to 277.5 ps
+     - up to 304.2 ps
    * - Skew, slow
      - 76.3 ps
-   * - Register clock latency, fast
-     - 114.9 to 161.4 ps
+     - not separated by corner
    * - Setup WNS (mission, both corners)
      - +38.1 ps
+     - +15.2 ps
    * - Hold WNS (mission)
      - +15.9 ps
+     - +15.7 ps
    * - Hold WNS (shift), before and after its repair
      - +16.3 ps, no buffer needed
+     - +16.3 ps, no buffer needed
 
-The slice's latency stays above the plan's 220 ps budget by about 35 ps at
-its latest sinks, so the top's trunk has that much less room under the
-595 ps flat limit. Flat insertion and skew are measured after routing.
+The slice's latency stays above the plan's 220 ps budget at its latest
+sinks, by 57 to 84 ps, so the top's trunk has that much less room under the
+595 ps flat limit (``runs/cts_top.rst``). Flat insertion and skew over
+routed, extracted netlists are not measured yet.

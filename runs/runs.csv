@@ -9,4 +9,12 @@ place_top,graupel_pbc,detailed placement,1.1,0.0,28.4,0.193,,78006
 place_top_rerun,graupel_pbc,detailed placement,0.8,0.0,28.3,,,
 scan_stitch,pbc_slice,scan stitch,,,,,,
 scan_stitch,graupel_pbc,scan stitch,,,,,,
-place_top_lookahead,graupel_pbc,detailed placement,-8.4,-8.4,28.3,,,,
+place_top_lookahead,graupel_pbc,detailed placement,-8.4,-8.4,28.3,,,
+place_top_a49aec3,graupel_pbc,detailed placement,1.7,0.0,28.4,,,
+cts_slice,pbc_slice,clock tree,38.1,0.0,15.9,,,
+cts_slice_own_channels,pbc_slice,clock tree,15.2,0.0,15.7,,,
+route_slice,pbc_slice,global route repaired,18.6,0.0,16.0,0,,
+route_slice_own_channels,pbc_slice,global route repaired,27.6,0.0,16.0,0,,
+route_slice_detail,pbc_slice,detailed route (not converged),,,,,3123,
+cts_top,graupel_pbc,clock tree,-36.2,-426.8,9.8,,,
+route_top,graupel_pbc,global route repaired,-71.1,-404.1,3.1,0,,78788
