@@ -285,6 +285,16 @@ written under ``build/gatesim/``.
      - ``SCAN SHIFT PASS 16 chains``, 5,116 shift cycles
      - 3,204 s
 
+Specification change
+--------------------
+
+The specification now asks for ``rst_n`` to last 64 ``clk`` cycles when it
+is asserted together with ``trst_n``, as at power-on, so that the core
+leaves reset after the third ``tck`` edge of the TAP's reset (Graupel-PBC
+specification, section "Minimum lengths"). The script's power-on case uses
+64 cycles. The run with ``--hold rst_n=64`` above passed, but the script
+has not been rerun at its new default on a final netlist.
+
 Not checked
 -----------
 

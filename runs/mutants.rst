@@ -44,3 +44,10 @@ Four are argued unobservable at the ports, by reading the RTL, not by proof:
 Mutant 103 (slice 4's pipeline-idle flag) stays open: a sweep of a patch
 across 32 cycle offsets around FLUSH did not catch it, and it is not yet shown
 unobservable.
+
+Later, the allocator run gained a frame started with ``BUFFER_LIMIT`` at 0,
+in which every slice's first entry waits for its head block with a second
+entry to the same tile queued behind it (``runs/coverage.rst``). It catches
+the pipeline-idle mutant, drawn as 102 after the bench change. The mutants
+check then passed with 28 of 30 and 18 of 20 caught, and 0, 3, 104 and 105
+survived, the four argued above (105 and 106 there).
