@@ -27,7 +27,11 @@ set tree_nets {}
 if {$clock_script ne ""} {
     source $::env(FLOW_DIR)/$clock_script
 }
-set tree_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# The tree's nets keep the default routing rule. With the builder's
+# double-spacing rules on 131 clock nets the slice's detailed routing stalled
+# in most runs; a copy with the rules taken off fell to 470 violations after
+# its second pass (runs/route_slice.rst).
+set tree_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$clock_tree_options]
 if {[llength $tree_nets]} {

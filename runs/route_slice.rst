@@ -3,8 +3,10 @@ Slice routing
 
 Global routing of the slice (``flow/route.tcl``) passes with no overflow,
 and repair on the global routes leaves positive slack. Detailed routing
-(``flow/detail_route.tcl``) did not converge in this pass, so the slice has
-no routed database, GDS or extraction yet.
+(``flow/detail_route.tcl``) stalled or did not converge while the clock
+tree's nets carried the tree builder's non-default rules. A copy with the
+rules taken off routed clean in 30 minutes, so the tree is now built with
+``-apply_ndr none``.
 
 Global route
 ------------
@@ -68,6 +70,41 @@ at 30% and did not remove the stall. No run finished, and the violation
 types were never written, because the router writes its report only at the
 end.
 
-Not done: the cause of the violations and of the stalls, fill after
-routing, the final database and GDS, the slice views from the routed slice,
-and every layout and timing check of the sign-off command.
+The first pass of a run with the rules, written out with
+``-droute_end_iter 0``, ended with 5,269 markers:
+
+.. code-block:: text
+
+   2005 violation type: Recheck
+   1814 violation type: Lef58EolKeepOut
+    538 violation type: Short
+    534 violation type: Metal Spacing
+    255 violation type: Lef58SpacingEndOfLine
+
+Clock rules taken off
+---------------------
+
+On a copy of the same global-routed database, every net's non-default rule
+was set to none before detailed routing (four threads). No pass stalled,
+and the router converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations at its end
+   * - 0
+     - 4,914
+   * - 1
+     - about 470
+   * - 2 and later
+     - 0 (``ROUTE detailed route violations 0``)
+
+The whole run, global route and pin access included, took about 30
+minutes. That copy is not the flow's database, because its rules were
+removed by hand. The flow now builds the tree with ``-apply_ndr none``
+(``flow/cts.tcl``) and routes again from the tree.
+
+Not done in this record: fill and GDS on the flow's own routed database,
+the slice views from it, and every layout and timing check of the sign-off
+command.
