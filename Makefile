@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture clean layout signoff flat-timing level-figures
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed clean layout signoff flat-timing level-figures
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -75,3 +75,13 @@ picture: slice-place
 	    PICTURE_STAGE=6_place PICTURE=$(CURDIR)/build/picture/slice.png \
 	    xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 	convert build/picture/slice.png -resize 560x -colors 64 doc/images/slice_placed.png
+
+# doc/images/slice_routed.png is made by this target from the routed slice
+picture-routed:
+	$(MAKE) -C flow slice-final
+	mkdir -p build/picture
+	cd build/picture && ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow THREADS=4 FLOW_HOME=/opt/orfs/flow \
+	    BLOCK_DIR=$(CURDIR)/build/flow/pbc_slice DESIGN=pbc_slice OUT=$(CURDIR)/build/flow/pbc_slice \
+	    PICTURE_STAGE=6_final PICTURE=$(CURDIR)/build/picture/slice_routed.png \
+	    xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	convert build/picture/slice_routed.png -resize 560x -colors 64 doc/images/slice_routed.png
