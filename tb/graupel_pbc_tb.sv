@@ -1889,7 +1889,8 @@ module graupel_pbc_tb;
     // PLANTED FAULT
     localparam int    FAULT_SLICE = 5;
     localparam int    FAULT_MEMORY = 2;
-    localparam string FAULT_PATH = "g_slice[5].u_slice.g_context[2].u_sram";
+    // A pattern, "*" for any text: a netlist's flattening may prefix levels
+    localparam string FAULT_PATH = "g_slice[5].u_slice.*g_context[2].u_sram";
 
     task automatic test_bist_fault();
         logic [39:0] want;

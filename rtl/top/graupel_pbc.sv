@@ -574,8 +574,21 @@ module graupel_pbc (
     logic [17:0] patch_slice;
     logic        accepted_free;
     logic [17:0] accepted_patch;
+    // The checks start once a power-on reset has lasted eight cycles: from an
+    // unknown start the synchronizers and the reset register can show a reset
+    // for three cycles at most, and the state before a real one means nothing.
+    logic [3:0]  reset_cycles = 4'd0;
+    logic        checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
+        if (!power_on_reset) begin
+            reset_cycles <= 4'd0;
+        end else if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_cycles + 4'd1;
+        end
+        if (reset_cycles == 4'd8) begin
+            checks_armed <= 1'b1;
+        end
         single_plan <= take & ~walk_more;
         single_lane <= single_plan;
         single_stage <= single_lane;
@@ -586,7 +599,7 @@ module graupel_pbc (
         patch_slice <= patch_stage;
         accepted_free <= patch_valid & patch_ready & (~head_valid | take);
         accepted_patch <= patch_data[17:0];
-        if (core_rst_n) begin
+        if (checks_armed && core_rst_n) begin
             a_accept_to_head: assert (!accepted_free || (head_valid && head_record[17:0] == accepted_patch));
             if (single_slice) begin
                 a_patch_at_slices: assert (slice_entry_valid == expect_slice);

@@ -100,6 +100,11 @@ module pbc_axi_wr #(
     logic        data_held;
     logic [31:0] address_last;
     logic [63:0] data_last;
+    // The checks start once a power-on reset has lasted eight cycles: from an
+    // unknown start the synchronizers and the reset register can show a reset
+    // for three cycles at most, and the state before a real one means nothing.
+    logic [3:0]  reset_cycles = 4'd0;
+    logic        checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
         address_held <= awvalid & ~awready & ~power_on_reset;
@@ -107,6 +112,14 @@ module pbc_axi_wr #(
         address_last <= awaddr;
         data_last <= wdata;
         if (!power_on_reset) begin
+            reset_cycles <= 4'd0;
+        end else if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_cycles + 4'd1;
+        end
+        if (reset_cycles == 4'd8) begin
+            checks_armed <= 1'b1;
+        end
+        if (checks_armed && !power_on_reset) begin
             a_awvalid_held: assert (!address_held || (awvalid && awaddr == address_last));
             a_wvalid_held: assert (!data_held || (wvalid && wdata == data_last));
             a_address_bank: assert (!awvalid || awaddr[7:6] == BANK);
