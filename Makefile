@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed clean layout signoff flat-timing level-figures
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff flat-timing level-figures
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -75,6 +75,16 @@ picture: slice-place
 	    PICTURE_STAGE=6_place PICTURE=$(CURDIR)/build/picture/slice.png \
 	    xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 	convert build/picture/slice.png -resize 560x -colors 64 doc/images/slice_placed.png
+
+# doc/images/top_routed.png is made by this target from the routed top
+picture-top:
+	$(MAKE) -C flow top-final
+	mkdir -p build/picture
+	cd build/picture && ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow THREADS=4 FLOW_HOME=/opt/orfs/flow \
+	    BLOCK_DIR=$(CURDIR)/build/flow/pbc_slice DESIGN=graupel_pbc OUT=$(CURDIR)/build/flow/graupel_pbc \
+	    PICTURE_STAGE=6_final PICTURE=$(CURDIR)/build/picture/top_routed.png PICTURE_PIXELS=3000 \
+	    xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/picture.tcl
+	convert build/picture/top_routed.png -resize 800x -colors 64 doc/images/top_routed.png
 
 # doc/images/slice_routed.png is made by this target from the routed slice
 picture-routed:

@@ -36,12 +36,14 @@ set place_density 0.55
 # CLOCK TREE
 # An own trunk and spine tree to the slices' pins and four register roots,
 # whose trees the tree builder expands. BUFx16f drives each trunk segment
-# of up to about 120 um and a tap's two slice pins.
+# of up to about 120 um and a tap's two slice pins. With LVT buffers the
+# slices' registers sat at about 617 ps, over the 595 ps flat insertion
+# limit (runs/cts_top.rst), so the trunk and the trees are SLVT.
 set clock_script top_clock.tcl
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set register_root_buffer BUFx12f_ASAP7_75t_L
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set register_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_tree_options {}

@@ -28,11 +28,14 @@ set supply_pin_layer M6
 set place_density 0.62
 
 # CLOCK TREE
-# The tree builder places the whole slice tree from the clk pin. LVT
-# buffers keep insertion inside the slice's 220 ps budget.
+# The tree builder places the whole slice tree from the clk pin. With LVT
+# buffers the routed tree's mean register arrival was 246.7 ps at sign-off's
+# slow corner, over the slice's 220 ps budget (runs/signoff_slice.rst), so
+# the tree is built of SLVT buffers: about 200 cells, well inside the SLVT
+# share.
 set clock_script ""
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_tree_options {}

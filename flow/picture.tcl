@@ -3,9 +3,15 @@ read_views
 read_db $out/$::env(PICTURE_STAGE).odb
 
 # LAYOUT PICTURE
-# About 1,000 pixels across whatever the die size
+# About 1,000 pixels across whatever the die size, or PICTURE_PIXELS. The
+# viewer leaves out cells drawn smaller than about a pixel, so the top, at
+# about 0.5 um a pixel, is drawn at 3,000 and scaled down afterwards.
+set pixels 1000
+if {[info exists ::env(PICTURE_PIXELS)]} {
+    set pixels $::env(PICTURE_PIXELS)
+}
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-set ::picture_resolution [expr {$width / 1000.0}]
+set ::picture_resolution [expr {$width / double($pixels)}]
 gui::show {
     gui::fit
     gui::set_display_controls "*" visible false

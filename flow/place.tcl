@@ -41,6 +41,14 @@ foreach port {scan_mode scan_enable} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# TIE CELLS
+# Synthesis maps each constant to one tie cell per module, which then drives
+# every pin of that constant (262 loads on one at the slice). Each load gets a
+# tie cell of its own here, placed next to it by global placement.
+foreach tie [list $tie_low $tie_high] {
+    repair_tie_fanout [join $tie /]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 report_stage 5_placed

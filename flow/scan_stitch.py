@@ -21,6 +21,7 @@ block = design.getBlock()
 database = block.getDataBase()
 dbu = block.getDbUnitsPerMicron()
 lockup_master = database.findMaster("DLLx1_ASAP7_75t_R")
+port_buffer_master = database.findMaster("BUFx4_ASAP7_75t_R")
 failures = []
 
 
@@ -285,6 +286,19 @@ def add_lockup(name, launch, net):
     return latched
 
 
+# The slice's scan outputs leave through a port buffer, as every other output
+# does after placement, so that the lockup latch drives one short wire and the
+# top's load is the buffer's.
+def port_buffer(name, net, point):
+    buffer = odb.dbInst.create(block, port_buffer_master, name)
+    buffer.findITerm("A").connect(net)
+    buffered = odb.dbNet.create(block, f"{name}_y")
+    buffer.findITerm("Y").connect(buffered)
+    buffer.setLocation(int(point[0]), int(point[1]))
+    buffer.setPlacementStatus("PLACED")
+    return buffered
+
+
 # Stitch one segment from a net to a sink (a port or a slice pin), with a
 # lockup wherever the clock changes and, if asked, before the sink.
 def stitch(ordered, net, label, lockup_at_end):
@@ -362,7 +376,7 @@ if not hard_blocks:
         end = center(scan_out[k].getBBox())
         ordered = order_segment(halves[k], start, end)
         net, entries = stitch(ordered, input_net(scan_in[k]), f"segment{k}", True)
-        scan_out[k].connect(net)
+        scan_out[k].connect(port_buffer(f"scan_out_{k}_buffer", net, end))
         segment = {"segment": k, "scan_in": f"scan_in[{k}]", "scan_out": f"scan_out[{k}]", **describe(entries)}
         segments.append(segment)
     chains_json["segments"] = segments
@@ -458,7 +472,7 @@ chained = []
 if not hard_blocks:
     for segment in chains_json["segments"]:
         port = block.findBTerm(segment["scan_out"])
-        visited, reached = walk(input_net(block.findBTerm(segment["scan_in"])), lambda net: port in net.getBTerms())
+        visited, reached = walk(input_net(block.findBTerm(segment["scan_in"])), lambda net: port in through_buffers(net).getBTerms())
         if not reached or visited != segment["elements"]:
             fail(f"segment {segment['segment']} does not trace from {segment['scan_in']} to {segment['scan_out']} as ordered")
         chained += [name for name in visited if not name.startswith("scan_lockup_")]
