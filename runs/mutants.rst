@@ -51,3 +51,62 @@ entry to the same tile queued behind it (``runs/coverage.rst``). It catches
 the pipeline-idle mutant, drawn as 102 after the bench change. The mutants
 check then passed with 28 of 30 and 18 of 20 caught, and 0, 3, 104 and 105
 survived, the four argued above (105 and 106 there).
+
+Slice mutants after the rebuild
+===============================
+
+The slice's whole sign-off run at 146894b (``runs/signoff_slice.rst``)
+caught 26 of 30 and 18 of 20. Survivors 4, 7, 18, 22, 94 and 105 were then
+read against the RTL, and each applied by hand to a scratch copy of its
+file for a bench run.
+
+- 4 (``pbc_vlc_encode.sv:43``, ``distance[11]`` stuck at 0 in
+  ``distance_tiny``) is caught now. Two entries to one tile 2,049 to 2,052
+  patches apart with one domain range are coded as class 0 instead of
+  class 3. The hazards run gained ``distance_sweep``: sixteen rows of eight
+  tiles, each with two entries 2^k + 1 to 2^k + 4 patches apart for k = 2 to
+  17, so every distance bit stands alone at a class limit (32 patches). With
+  the mutant applied by hand the hazards run fails in the stream decode::
+
+      [3495000] CHECK FAIL: slice 0 tile 68 entry 3 of 4: decoded class 0 patch 2893 first 314 count 23, want class 3 patch 4941 first 314 count 23
+
+  and the other eleven runs pass. A mutants run with the new test caught
+  27 of 30 and 18 of 20 (survivors 7, 18, 22; 94, 105).
+
+Argued unobservable at the top's ports, by reading the RTL (not proved):
+
+- 7 (``pbc_clock_gate.sv:15``, ``~rst_n`` stuck at 0 in
+  ``u_ctx_pipe.u_pack_gate``): the flops behind this gate have no reset, and
+  every reader of them is qualified by ``pack_valid``, which is reset on the
+  free clock and set on the edge that loads them.
+- 18 (the same term in ``u_word_buffer.g_slot[7].u_gate``): a slot is read
+  only when ``send_valid`` is set, and the crossbar grants only against the
+  slice's word requests, which both sides drop together across a core reset
+  (``pbc_slice_port`` delays ``slice_rst_n`` by one cycle). Every slot sent
+  was pushed after the reset. At the slice's own ports, where a grant can
+  come without a request, it would show.
+- 22 (``pbc_word_buffer.sv:81``, ``push_valid`` stuck at 1 in slot 4's gate
+  enable): slot 4 also loads while it is the lowest free slot, and a free
+  slot is never read.
+- 94 (``pbc_frame_ctl.sv:176``, ``walk_head_enable`` stuck at 1): the extra
+  accesses are reads of the row that the flush walk holds, which nothing
+  writes during the walk, so the memory output is the same in every cycle.
+  Only the memory's enable and clock pins differ.
+
+Survivor 105 (``pbc_mbist_march.sv:67``, the head engine never sets
+``gap``) is observable only as a BIST run that ends 5 cycles earlier (of
+about 2,565). The single-port engine needs no gap, because an element's last
+write lands one edge before the next element's first read, so the result is
+unchanged and every BIST check passes with the mutant. The specification
+gives the run length only as about 2,600 cycles, and a test that fixes the
+exact count would stand on the current implementation alone, so none was
+added.
+
+The two clock-gate survivors show that the gate's ``~rst_n`` term does no
+work for gates whose flops have no reset. That is listed as a weakness, not
+changed after the freeze.
+
+The bench's twelve runs took 30.7 to 42.8 s together in these runs on a
+loaded machine (load average 6 to 9), against the 40 s guideline; the new
+sweep adds under 0.1 s to the hazards run, and ``reset_min`` (15 to 19 s)
+is most of the time.

@@ -1,5 +1,72 @@
-Slice sign-off, first whole run
-===============================
+Slice sign-off
+==============
+
+Second whole run: signed off
+----------------------------
+
+``signoff run signoff/pbc_slice.toml -j 4`` on the slice rebuilt from
+synthesis at commit 146894b (one tie cell per constant load, a port buffer
+after each scan segment's lockup latch, SLVT clock buffers) with the RTL and
+bench of 9c8af32 (``runs/gatesim_slice.rst``). Detailed routing ended at 0
+violations in 998 s on four threads. A run just before it, with
+``--record``, wrote ``runs/signoff.csv`` and failed only on the two pending
+rows (electrical, record) that no longer failed, which were then removed.
+
+.. code-block:: text
+
+    SIGNOFF PASS pbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (ba17e4a)
+     - Second run (146894b)
+   * - Setup WNS, func and bist, SS
+     - +80.9 ps
+     - +65.7 ps
+   * - Hold WNS, FF (every mode)
+     - +7.5 ps
+     - +11.4 ps
+   * - Clock latency, SS (mean)
+     - 246.7 ps
+     - 210.9 ps
+   * - Clock skew
+     - 60.2 ps
+     - 51.1 ps
+   * - Port register skew
+     - 33.2 ps
+     - 26.2 ps
+   * - Clock slew at typical
+     - 35.2 ps
+     - 32.7 ps
+   * - Static IR drop (limit 0.6%)
+     - 0.47% (3.26 mV)
+     - 0.47% (3.26 mV)
+   * - Power, workload
+     - 27.5 mW
+     - 27.7 mW, of it 22.2 mW memories (estimate)
+   * - Utilization after routing
+     - 58.0%
+     - 58.0%
+   * - Die area (goal 9,070 um2)
+     - 9,069.9 um2
+     - 9,069.9 um2
+   * - Mutants caught
+     - 
+     - 26 of 30, 18 of 20
+
+The earlier setup margin went to the faster tree: the port budgets count
+from the registers' mean clock arrival, which moved 36 ps earlier. The tie
+repair added 291 ``TIELOx1`` and 311 ``TIEHIx1`` cells, 256 of them on the
+register files' write-mask pins in the memory channels, and routing still
+converged. The electrical check reads no slew over the limit.
+
+Mutants that survived the run: 4, 7, 18, 22 (all modules) and 94, 105
+(control). They are answered in ``runs/mutants.rst``.
+
+First whole run
+---------------
 
 ``signoff run signoff/pbc_slice.toml -j 8 --out build/signoff/pbc_slice``
 on the slice routed by the flow at commit ba17e4a (tree built with

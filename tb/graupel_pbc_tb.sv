@@ -925,6 +925,24 @@ module graupel_pbc_tb;
             end
     endtask
 
+    // Each row of eight tiles takes two entries with one domain range, a patch
+    // distance of 2^k + 1 to 2^k + 4 apart for k = 2 to 17, so that every distance
+    // bit alone meets the class limits. The first entries go in falling k, so the
+    // second ones come in rising patch order.
+    task automatic distance_sweep(int x0, int y0);
+        int base;
+        base = next_patch;
+        step_domain(100);
+        for (int k = 17; k >= 2; k--) begin
+            next_patch = base + 17 - k;
+            queue_patch(x0, y0 + k - 2, x0 + 7, y0 + k - 2, domain_first, domain_count);
+        end
+        for (int k = 2; k <= 17; k++) begin
+            next_patch = base + 17 - k + (1 << k) + 1 + k % 4;
+            queue_patch(x0, y0 + k - 2, x0 + 7, y0 + k - 2, domain_first, domain_count);
+        end
+    endtask
+
     task automatic test_hazards();
         int xs [4];
         int ys [4];
@@ -1000,6 +1018,9 @@ module graupel_pbc_tb;
             if (i % 4 == 3)
                 same_tile_run(random.range(0, 39), random.range(0, 19), 8);
         end
+
+        // Patch distances at each power of two
+        distance_sweep(random.range(0, 32), random.range(0, 4));
 
         wait_source_idle(20000);
         $display("acceptance timing: %0d patches, %0d misses, %0d taken before the previous walk ended",
