@@ -46,3 +46,15 @@ failed on both netlists (the model's first fix had only dropped escapes).
 Third run, pattern match: 24 of 24 items pass, and the check asks for the
 pending row to be removed. The RTL bench (``--only bench`` on the top)
 passes 17 of 17 items after the change.
+
+Icarus and the model
+--------------------
+
+The scan shift simulation of the rebuilt slice then ended without a line of
+output, and ``scripts/scan_shift_sim.py`` failed it (exit 1). Icarus 13.0
+crashed in its first cycle (``vvp`` signal 11, in ``of_LOAD_DAR_STR``) on
+the memory model's path function, which appended a ``string'`` cast of one
+character. The function now appends ``text.substr(i, i)``, which Icarus and
+Verilator both take. The scan shift simulation then passed on both chains
+(2,008 shift cycles each, 0 errors) and the four-state run on 25 signals,
+both on the routed slice of 146894b.

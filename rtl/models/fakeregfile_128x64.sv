@@ -28,7 +28,7 @@ module fakeregfile_128x64 (
             if (text[i] == "/") begin
                 plain = {plain, "."};
             end else if (text[i] != "\\" && text[i] != " ") begin
-                plain = {plain, string'(text[i])};
+                plain = {plain, text.substr(i, i)};
             end
         end
         return plain;
