@@ -81,9 +81,9 @@ $(1)-detail: $(1)-route
 	    $$(ROUTE_OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
 
 $(1)-final: $(1)-detail $(7)
-	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/gds.py $(8),\
+	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/gds.py $(8) $$($(1)_final_inputs),\
 	    6_final.odb 6_final.def 6_final.v 6_final.gds,\
-	    sh -c "$$(OPENROAD) $$(FLOW_DIR)/final.tcl && \
+	    sh -c "$$($(1)_final_views) && \
 	    LEF_FILES='$$(call level_lefs,$(1))' GDS_FILES='$$(call level_gds,$(1))' PLATFORM_DIR=$$(PLATFORM_DIR) \
 	    klayout -zz -r $$(FLOW_DIR)/gds.py")
 
@@ -93,6 +93,14 @@ $(1)-check: $(1)-place
 	    sh -c "$$(OPENROAD_PYTHON) $$(FLOW_DIR)/check_floorplan.py \
 	    && for mode in $$($(1)_modes); do MODE=\$$$$mode $$(OPENROAD) $$(FLOW_DIR)/check_constraints.tcl || exit 1; done")
 endef
+
+# FINAL VIEWS
+# The top's final stage first repairs what its routed database misses on
+# extracted parasitics, as an ECO on the routed wires.
+slice_final_views = $(OPENROAD) $(FLOW_DIR)/final.tcl
+top_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
+    ECO_STEP=repair $(ROUTE_OPENROAD) $(FLOW_DIR)/eco_top.tcl
+top_final_inputs = $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/paths_by_unit.tcl
 
 slice_modes := func shift bist
 top_modes := func shift bist tap

@@ -1,5 +1,8 @@
 include = "signoff/graupel_pbc.limits.toml"
 design = "designs/graupel_pbc.json"
+# Eight slices and about 39,000 top cells, flat: every tool gets three times
+# its time-out
+patience = 3
 
 [files]
 synth = "build/flow/graupel_pbc/1_synth.v"
