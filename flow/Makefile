@@ -96,10 +96,12 @@ endef
 
 # FINAL VIEWS
 # The top's final stage first repairs what its routed database misses on
-# extracted parasitics, as an ECO on the routed wires.
+# extracted parasitics, as an ECO on the routed wires: shift-mode hold, then
+# the mission mode's slew, setup and hold.
 slice_final_views = $(OPENROAD) $(FLOW_DIR)/final.tcl
 top_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
-    ECO_STEP=repair $(ROUTE_OPENROAD) $(FLOW_DIR)/eco_top.tcl
+    ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
+    ECO_STEP=mission $(ROUTE_OPENROAD) $(FLOW_DIR)/eco_top.tcl
 top_final_inputs = $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/paths_by_unit.tcl
 
 slice_modes := func shift bist

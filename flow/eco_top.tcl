@@ -1,12 +1,24 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/paths_by_unit.tcl
-load_stage_corners 9_route
+set step $::env(ECO_STEP)
+load_stage_corners [dict get {extract 9_route shift 9_route mission 9_eco_shift} $step]
 set ::clock_tree_built 1
-read_flow_constraints
+read_flow_constraints [expr {$step eq "shift" ? "shift" : "func"}]
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set step $::env(ECO_STEP)
+
+# NET NAMES
+# The trunk's nets carry the names of the buffers that drive them, which a
+# Verilog netlist and a SPEF cannot hold, so they take a suffix before
+# anything is extracted or written.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "ECO net $name renamed ${name}_net"
+    }
+}
 
 proc report_eco_stage {name} {
     global out
@@ -17,7 +29,6 @@ proc report_eco_stage {name} {
     puts [format "ECO %s worst setup slack %.1f ps TNS %.1f ps worst hold slack %.1f ps failing endpoints %d" $name \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]] $failing]
-    return $failing
 }
 
 # EXTRACTION
@@ -36,7 +47,7 @@ set_wire_rc -clock -layer M5
 foreach corner {slow fast} {
     read_spef -corner $corner $out/9_route.spef
 }
-set failing [report_eco_stage 9_eco_before]
+report_eco_stage 9_eco_${step}_before
 
 # Each net as its pins with their cells' places and masters
 proc net_signatures {} {
@@ -53,78 +64,128 @@ proc net_signatures {} {
     return $signatures
 }
 
-# REPAIR ON EXTRACTED PARASITICS
-# Only the cells that the repair adds or resizes move, and only the nets
-# whose pins changed are routed again. Every other wire stays as routed.
-set eco_setup_margin 5
-set eco_hold_margin 5
-if {$failing > 0 || [sta::worst_slack_cmd min] < 0} {
-    set nets_before [net_signatures]
-    set masters_before {}
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-
-    remove_fillers
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-                && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# CLOCK SINK SLEW
+# Repair on global routes buffered some long clock wires of the pclk tree,
+# whose last stages then reach their sinks at up to 145 ps. Every clock net
+# with a sink over the limit (slow corner) gets a buffer for each 15 um
+# square of its loads that holds a slow sink, placed at their centre.
+proc split_slow_clock_loads {limit} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set slow {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] > $limit} {
+            dict lappend slow [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set nets_after [net_signatures]
-    set rerouted 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+    set index 0
+    dict for {net_name pins} $slow {
+        set groups {}
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend groups [list [expr {int($x / $dbu / 15)}] [expr {int($y / $dbu / 15)}]] $iterm
             }
-            incr rerouted
+        }
+        dict for {square iterms} $groups {
+            set names [lmap iterm $iterms {set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            if {![llength [lmap name $names {expr {$name in $pins ? $name : [continue]}}]]} {
+                continue
+            }
+            set x 0.0
+            set y 0.0
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+                set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
+            }
+            insert_buffer -load_pins [get_pins $names] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+                -buffer_name clk_slew_buffer_$index -net_name clk_slew_net_$index
+            incr index
         }
     }
-    puts "ECO cells free to move: [expr {[llength [$block getInsts]] - [llength $locked]}], nets routed again: $rerouted"
-
-    global_route -end_incremental
-    detailed_route -output_drc $out/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-    set fill_cells {}
-    foreach vt $vt_tags {
-        foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill_cells ${name}_ASAP7_75t_$vt
-        }
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-
-    set violations 0
-    if {[file exists $out/9_eco_drc.rpt]} {
-        set report [open $out/9_eco_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
-    }
-    puts "ECO detailed route violations $violations"
+    puts "ECO clock nets with sinks over $limit ps: [dict size $slow], buffers added: $index"
 }
+
+# REPAIR ON EXTRACTED PARASITICS
+# Shift hold first, in its own session because each mode is one SDC, then
+# the mission mode's slew, setup and hold. Only the cells that a repair adds
+# or resizes move, and only the nets whose pins changed lose their wires.
+# The margins cover the few picoseconds between this timing and sign-off's.
+set nets_before [net_signatures]
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
+global_route -start_incremental
+if {$step eq "shift"} {
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+} else {
+    repair_design
+    split_slow_clock_loads 50.0
+    repair_timing -setup -setup_margin 15 -repair_tns 100
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set nets_after [net_signatures]
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+global_route -end_incremental
+puts "ECO $step: cells free to move [expr {[llength [$block getInsts]] - [llength $locked]}], nets to route again $rerouted"
+if {$step eq "shift"} {
+    save_stage 9_eco_shift
+    exit
+}
+
+# ROUTING AND FILL
+detailed_route -output_drc $out/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set fill_cells {}
+foreach vt $vt_tags {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set violations 0
+if {[file exists $out/9_eco_drc.rpt]} {
+    set report [open $out/9_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "ECO detailed route violations $violations"
 
 # HAND-OFF VIEWS
 # Written before any extraction, as in the final stage of a level without

@@ -20,3 +20,5 @@ cts_top,graupel_pbc,clock tree,-36.2,-426.8,9.8,,,
 route_top,graupel_pbc,global route repaired,-71.1,-404.1,3.1,0,,78788
 signoff_slice,pbc_slice,sign-off (whole run),80.9,0.0,7.5,0,0,3136.3
 gatesim_slice,pbc_slice,gate simulation (24 of 24 items),,,,,,
+route_top,graupel_pbc,global route repaired,-27.1,-111.3,10.0,0,,
+route_top_detail,graupel_pbc,detailed route extracted (ECO input),9.6,0.0,-6.0,,0,

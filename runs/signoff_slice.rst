@@ -65,6 +65,11 @@ converged. The electrical check reads no slew over the limit.
 Mutants that survived the run: 4, 7, 18, 22 (all modules) and 94, 105
 (control). They are answered in ``runs/mutants.rst``.
 
+A third whole run (``-j 3``) on the same layout, with the bench of 2531b54
+(patch distance sweep) and the memory model of 0fc36f4, again gave
+``SIGNOFF PASS pbc_slice: 29 passed`` with the same layout figures; mutants
+now 27 of 30 and 18 of 20.
+
 First whole run
 ---------------
 
