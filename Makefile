@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff flat-timing level-figures
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff flat-spef flat-timing level-figures
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -40,18 +40,26 @@ layout:
 signoff: layout
 	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 --out $(OUT)/pbc_slice
 	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 --out $(OUT)/graupel_pbc
-	$(MAKE) flat-timing level-figures
+	$(MAKE) flat-spef flat-timing level-figures
 
 # FLAT TIMING AND LEVEL FIGURES
-# Both levels' final netlists and extracted parasitics from the sign-off
-# runs, linked flat, one mode and corner a session.
+# Both levels' final netlists and their own extraction (one set of rules
+# for both corners), linked flat, one mode and corner a session.
 flat_modes := func shift bist tap
 flat_corners := slow fast
 FLAT := build/flat
-FLAT_TOP_NETLIST = $(OUT)/graupel_pbc/layout/final.v
-FLAT_SLICE_NETLIST = $(OUT)/pbc_slice/layout/final.v
-FLAT_TOP_SPEF = $(OUT)/graupel_pbc/parasitics/$$corner.spef
-FLAT_SLICE_SPEF = $(OUT)/pbc_slice/parasitics/$$corner.spef
+FLAT_TOP_NETLIST = build/flow/graupel_pbc/6_final.v
+FLAT_SLICE_NETLIST = build/flow/pbc_slice/6_final.v
+FLAT_TOP_SPEF = $(FLAT)/graupel_pbc.spef
+FLAT_SLICE_SPEF = $(FLAT)/pbc_slice.spef
+
+flat-spef:
+	@mkdir -p $(FLAT)
+	for level in pbc_slice graupel_pbc; do \
+	    DATABASE=build/flow/$$level/6_final.odb SPEF=$(FLAT)/$$level.spef FLOW_HOME=/opt/orfs/flow \
+	    openroad -no_init -threads 4 -exit scripts/extract_spef.tcl > $(FLAT)/extract_$$level.log 2>&1 || exit 1; \
+	    grep '^EXTRACT' $(FLAT)/extract_$$level.log; \
+	done
 
 flat-timing:
 	@mkdir -p $(FLAT); status=0; \
