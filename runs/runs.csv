@@ -22,3 +22,5 @@ signoff_slice,pbc_slice,sign-off (whole run),80.9,0.0,7.5,0,0,3136.3
 gatesim_slice,pbc_slice,gate simulation (24 of 24 items),,,,,,
 route_top,graupel_pbc,global route repaired,-27.1,-111.3,10.0,0,,
 route_top_detail,graupel_pbc,detailed route extracted (ECO input),9.6,0.0,-6.0,,0,
+signoff_top,graupel_pbc,sign-off (whole run),-40.5,,-150.3,0,0,
+flat_timing,both,flat timing (func slow),-67.3,-1282.0,-14.6,,,
