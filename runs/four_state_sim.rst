@@ -311,3 +311,14 @@ Not checked
 - Data outputs are reported, not checked.
 - The register file model is the project's behavioural one and is not
   compared with the kit, which has no correct model for it.
+
+Final netlists of a05a0aa
+-------------------------
+
+``python3 scripts/four_state_sim.py graupel_pbc`` on the ECO'd top and the
+signed-off slice: ``FOUR STATE PASS 217 signals 8000 samples`` (4,000 clk
+cycles after the 64-cycle power-on reset). ``python3
+scripts/scan_shift_sim.py graupel_pbc`` on the same netlists:
+``SCAN SHIFT PASS 16 chains``, each of 2,525 shift cycles with 0 errors
+(compile 44 s, run 3,814 s). Both had failed to compile on the first top
+netlist of 4662363, whose trunk nets had their drivers' names.
