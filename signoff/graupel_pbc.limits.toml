@@ -90,3 +90,7 @@ min = 7.6                          # eight slices at one entry per cycle, 95% ov
 figure = "bench_code_bits_mean"
 min = 27.5                         # the workload runs at the 28-bit design point
 max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 113000                         # outline at RTL freeze, 466.56 x 239.76 um (1.95:1, channels 10.8 um), plus 1%

@@ -31,3 +31,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.5  # two-port SRAM estimate
 macro_mw.fakeram_256x64 = 3.0      # single-port SRAM estimate
+
+[[goal]]
+figure = "die_area_um2"
+max = 9160                           # outline at RTL freeze, 103.68 x 87.48 um (1.19:1) for 53% utilization, plus 1%
