@@ -61,7 +61,7 @@ $(1)-power: $(1)-scan
 
 $(1)-place: $(1)-power
 	$$(call stage,$(1),place,$$(BUILD)/$$($(1)_design)/power.stamp $$(call sdc_files,$$($(1)_design)) \
-	    $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/paths_by_unit.tcl,5_global.odb 6_place.odb,$$(OPENROAD) $$(FLOW_DIR)/place.tcl)
+	    $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/paths_by_unit.tcl $$(addprefix $$(FLOW_DIR)/,$$($(1)_regions)),5_global.odb 6_place.odb,$$(OPENROAD) $$(FLOW_DIR)/place.tcl)
 
 $(1)-stitch: $(1)-place $(4)
 	$$(call stage,$(1),stitch,$$(BUILD)/$$($(1)_design)/place.stamp $$(FLOW_DIR)/scan_stitch.py $(5),\
@@ -77,7 +77,7 @@ $(1)-route: $(1)-cts
 	    $$(FLOW_DIR)/route.tcl $$(FLOW_DIR)/paths_by_unit.tcl,8_groute.odb,$$(OPENROAD) $$(FLOW_DIR)/route.tcl)
 
 $(1)-detail: $(1)-route
-	$$(call stage,$(1),detail,$$(BUILD)/$$($(1)_design)/route.stamp $$(FLOW_DIR)/detail_route.tcl,9_route.odb,\
+	$$(call stage,$(1),detail,$$(BUILD)/$$($(1)_design)/route.stamp $$(FLOW_DIR)/detail_route.tcl $$(FLOW_DIR)/fill.tcl,9_route.odb,\
 	    $$(ROUTE_OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
 
 $(1)-final: $(1)-detail $(7)
@@ -102,7 +102,7 @@ slice_final_views = $(OPENROAD) $(FLOW_DIR)/final.tcl
 top_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
     ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
     ECO_STEP=mission $(ROUTE_OPENROAD) $(FLOW_DIR)/eco_top.tcl
-top_final_inputs = $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/paths_by_unit.tcl
+top_final_inputs = $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
 
 slice_modes := func shift bist
 top_modes := func shift bist tap
@@ -112,6 +112,8 @@ slice_grid := slice_grid.tcl
 top_macros := slice_placement.tcl
 top_pins := top_pins.tcl
 top_grid := top_grid.tcl
+slice_regions :=
+top_regions := top_regions.tcl
 
 # KIT VIEWS FOR THE GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -122,7 +124,7 @@ level_lefs = $(kit_lefs) $(if $(filter top,$(1)),$(BUILD)/pbc_slice/pbc_slice.le
 level_gds = $(kit_gds) $(if $(filter top,$(1)),$(BUILD)/pbc_slice/6_final.gds)
 
 $(eval $(call level,slice,,,,,,,))
-$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-stitch,$(BUILD)/pbc_slice/scan_chains.json,$(FLOW_DIR)/top_clock.tcl,slice-final,$(BUILD)/pbc_slice/final.stamp))
+$(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-stitch,$(BUILD)/pbc_slice/scan_chains.json,$(FLOW_DIR)/top_clock.tcl $(FLOW_DIR)/clock_balance.tcl,slice-final,$(BUILD)/pbc_slice/final.stamp))
 
 # SLICE ABSTRACT
 .PHONY: slice-abstract

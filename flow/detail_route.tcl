@@ -10,18 +10,7 @@ set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
 global_route -congestion_iterations 100
 detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# FILL
-# Decap first, then fillers in what is left of each row, each threshold
-# flavour with fill of its own implant, after routing.
-set fill_cells {}
-foreach vt $vt_tags {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+source $::env(FLOW_DIR)/fill.tcl
 
 set violations 0
 if {[file exists $out/9_route_drc.rpt]} {

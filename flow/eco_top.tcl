@@ -64,6 +64,8 @@ proc net_signatures {} {
     return $signatures
 }
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 # CLOCK SINK SLEW
 # Repair on global routes buffered some long clock wires of the pclk tree,
 # whose last stages then reach their sinks at up to 145 ps. Every clock net
@@ -99,7 +101,7 @@ proc split_slow_clock_loads {limit} {
                 set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
                 set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
             }
-            insert_buffer -load_pins [get_pins $names] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+            insert_buffer -load_pins [pin_objects $names] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
                 -buffer_name clk_slew_buffer_$index -net_name clk_slew_net_$index
             incr index
         }
@@ -125,7 +127,9 @@ global_route -start_incremental
 if {$step eq "shift"} {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 } else {
+    hold_clock_nets 1
     repair_design
+    hold_clock_nets 0
     split_slow_clock_loads 50.0
     repair_timing -setup -setup_margin 15 -repair_tns 100
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -169,15 +173,7 @@ if {$step eq "shift"} {
 
 # ROUTING AND FILL
 detailed_route -output_drc $out/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set fill_cells {}
-foreach vt $vt_tags {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${name}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+source $::env(FLOW_DIR)/fill.tcl
 
 set violations 0
 if {[file exists $out/9_eco_drc.rpt]} {

@@ -13,6 +13,7 @@ set edge_gap 8.64
 set core_margin 1.08
 set macro_halo 1.0
 set macro_script slice_placement.tcl
+set region_script top_regions.tcl
 set pin_script top_pins.tcl
 set grid_script top_grid.tcl
 set pin_sides {
@@ -31,7 +32,13 @@ set top_signal_layer M7
 set supply_pin_layer M9
 
 # PLACEMENT
+# The control units' region is sized for about 210 um2 of cells at a
+# quarter of its area.
 set place_density 0.55
+set control_region_width 20.0
+# Each slice's lanes and port, about 140 um2, in a band along its pin edge
+set lane_band_height 4.32
+set control_units {u_apb_regs/* u_tap/* u_mbist_ctl/* u_reset_* u_sync_presetn*}
 
 # CLOCK TREE
 # An own trunk and spine tree to the slices' pins and four register roots,
@@ -47,6 +54,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_tree_options {}
+# Early leaf groups get a BUFx4 each round; the pclk and tck roots a chain
+# of BUFx2 at RVT, about 20 ps a stage at the slow corner.
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_R
 
 # TIMING REPAIR
 set setup_margin 10

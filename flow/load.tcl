@@ -99,3 +99,26 @@ proc set_wire_rc_estimates {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# Clock nets held out of repair: the tree's own repair and the top's clock
+# scripts size them, and a wire buffer that a later repair puts into a tree
+# moves its sinks against the other trees.
+proc hold_clock_nets {hold} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        if {!$clock} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    set clock 1
+                    break
+                }
+            }
+        }
+        if {$clock} {
+            $net setDoNotTouch $hold
+            incr count
+        }
+    }
+    puts "CLOCK nets [expr {$hold ? "held" : "released"}]: $count"
+}

@@ -13,6 +13,7 @@ set core_margin 1.08
 set macro_halo 2.0
 set macro_channel 9.72
 set macro_script sram_placement.tcl
+set region_script ""
 set pin_script slice_pins.tcl
 set pin_layer M5
 set pin_sides {clk:north:0.49:0.51 *:north:0:1}

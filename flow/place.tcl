@@ -49,6 +49,12 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout [join $tie /]
 }
 
+# UNIT REGIONS
+# A level's own script can keep units that belong together in a region.
+if {$region_script ne ""} {
+    source $::env(FLOW_DIR)/$region_script
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 report_stage 5_placed

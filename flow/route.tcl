@@ -34,7 +34,9 @@ report_route_stage 8_groute
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+hold_clock_nets 1
 repair_design
+hold_clock_nets 0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement

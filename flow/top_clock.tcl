@@ -182,16 +182,28 @@ for {set column 0} {$column < 4} {incr column} {
 # SLICE LATENCY MATCH
 # After the tree is built, the register roots are delayed by buffers until
 # the top's registers meet the slices' registers, whose own tree adds the
-# latency that the slice stage measured.
-proc after_clock_tree {} {
-    global block register_root_buffer
-    set slice_latency [string trim [read [open $::env(BLOCK_DIR)/clock_latency.txt]]]
+# latency that the slice stage measured. Gated and free branches then
+# differ by up to 90 ps (runs/flat_timing.rst), so every early leaf group
+# is delayed to the same target. In shift the tester drives clk, pclk and
+# tck as one clock, so the pclk and tck trees are delayed at their ports to
+# the top's registers too.
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+proc estimate_clock_wires {} {
     estimate_parasitics -placement
+}
+
+proc after_clock_tree {} {
+    global block register_root_buffer clock_leaf_buffer clock_delay_buffer
+    set slice_latency [string trim [read [open $::env(BLOCK_DIR)/clock_latency.txt]]]
+    estimate_clock_wires
+    set targets {}
     for {set column 0} {$column < 4} {incr column} {
         set slice_arrival [slice_pin_arrival $column]
         set target [expr {$slice_arrival + $slice_latency}]
+        lappend targets $target
         for {set round 0} {$round < 12} {incr round} {
-            set register_arrival [register_arrival $column]
+            set register_arrival [mean_arrival [clock_sinks [$block findNet clk_register_$column]]]
             puts [format "CLOCK column %d: slice registers at %.1f ps, top registers at %.1f ps" \
                 $column $target $register_arrival]
             if {$register_arrival >= $target - 10.0} {
@@ -201,8 +213,13 @@ proc after_clock_tree {} {
             insert_buffer -buffer_cell $register_root_buffer -load_pins [list clk_register_root_$column/A] \
                 -location [lmap value [$root getLocation] {microns $value}] \
                 -buffer_name clk_register_delay_${column}_$round -net_name clk_register_delay_${column}_$round
-            estimate_parasitics -placement
+            estimate_clock_wires
         }
+        balance_leaves [list clk_register_$column] $target 15.0 $clock_leaf_buffer 6 column$column
+    }
+    set top_target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+    foreach port {pclk tck} {
+        delay_root $port $top_target 10.0 $clock_delay_buffer 40
     }
 }
 
@@ -215,43 +232,4 @@ proc slice_pin_arrival {column} {
         }
     }
     return $worst
-}
-
-proc register_arrival {column} {
-    set total 0.0
-    set count 0
-    set net [[ord::get_db_block] findNet clk_register_$column]
-    set sinks [clock_sinks $net]
-    foreach pin $sinks {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$count ? $total / $count : 0.0}]
-}
-
-# Register clock pins below a net, through buffers, inverters and gates
-proc clock_sinks {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-            } elseif {![$master isBlock]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $sinks
 }
