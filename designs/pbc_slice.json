@@ -1,6 +1,7 @@
 {
   "top": "pbc_slice",
   "files": [
+    "rtl/common/pbc_check_arm.sv",
     "rtl/common/pbc_clock_gate.sv",
     "rtl/common/pbc_reset_sync.sv",
     "rtl/common/pbc_sync.sv",
@@ -34,6 +35,7 @@
   "bench": {
     "top": "graupel_pbc_tb",
     "files": [
+      "rtl/common/pbc_check_arm.sv",
       "rtl/common/pbc_clock_gate.sv",
       "rtl/common/pbc_reset_sync.sv",
       "rtl/common/pbc_sync.sv",

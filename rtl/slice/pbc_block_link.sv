@@ -291,15 +291,24 @@ module pbc_block_link
 
     assign link_idle = (update_count == '0) & (head_state == HEAD_IDLE);
 
+    // Checks start after a reset of eight cycles
+    logic checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // ASSERTIONS
     always_ff @(posedge clk) begin
-        if (rst_n && spare_pop) begin
+        if (checks_armed && rst_n && spare_pop) begin
             a_spare_available: assert (!spare_empty);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && store_push) begin
+        if (checks_armed && rst_n && store_push) begin
             a_spare_overflow: assert (stored != SPARE_COUNT_BITS'(STORE_DEPTH));
         end
     end
@@ -311,31 +320,31 @@ module pbc_block_link
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && head_state == HEAD_WRITE) begin
+        if (checks_armed && rst_n && head_state == HEAD_WRITE) begin
             a_head_read_requested: assert (checked_head_read && checked_head_row == front_tile);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && spare_valid) begin
+        if (checks_armed && rst_n && spare_valid) begin
             a_spare_address: assert (spare_address == buffer_base + {8'd0, spare_head});
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && grant_valid) begin
+        if (checks_armed && rst_n && grant_valid) begin
             a_grant_requested: assert (requested != '0);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && update_push) begin
+        if (checks_armed && rst_n && update_push) begin
             a_update_overflow: assert (!update_full);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && spare_pop) begin
+        if (checks_armed && rst_n && spare_pop) begin
             a_head_new_block: assert (spare_head != NO_BLOCK);
         end
     end

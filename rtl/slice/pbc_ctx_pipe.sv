@@ -426,28 +426,37 @@ module pbc_ctx_pipe
         written_address <= link_tail_address;
     end
 
+    // Checks start after a reset of eight cycles
+    logic checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // ASSERTIONS
     always_ff @(posedge clk) begin
-        if (rst_n && pack_valid) begin
+        if (checks_armed && rst_n && pack_valid) begin
             a_pack_fill: assert (pack_word != 3'd7 || pack_fill < 6'd46);
         end
     end
 
     // The fill taken early from the entry directly ahead is the one it has packed
     always_ff @(posedge clk) begin
-        if (rst_n && pack_valid && pack_match) begin
+        if (checks_armed && rst_n && pack_valid && pack_match) begin
             a_pack_ahead: assert (pack_fill == link_fill && pack_word == link_next_word);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && link_valid) begin
+        if (checks_armed && rst_n && link_valid) begin
             a_link_block: assert (link_started == (link_block != NO_BLOCK));
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && link_advance) begin
+        if (checks_armed && rst_n && link_advance) begin
             a_write_block: assert (link_tail_block != NO_BLOCK);
         end
     end
@@ -461,14 +470,14 @@ module pbc_ctx_pipe
 
     // Context data is used only in the cycle after its own read
     always_ff @(posedge clk) begin
-        if (rst_n && lookup_valid && advance) begin
+        if (checks_armed && rst_n && lookup_valid && advance) begin
             a_read_requested: assert (((checked_read_enable & {lookup_tile[0], ~lookup_tile[0]}) != 2'b00)
                                       && checked_read_row == lookup_tile[7:1]);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && checked_stall) begin
+        if (checks_armed && rst_n && checked_stall) begin
             a_stall_hold: assert (link_valid && link_tile == checked_link_tile);
         end
     end

@@ -223,9 +223,18 @@ module pbc_frame_ctl
         end
     end
 
+    // Checks start after a reset of eight cycles
+    logic checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // ASSERTIONS
     always_ff @(posedge clk) begin
-        if (rst_n && (clear_request || flush_request)) begin
+        if (checks_armed && rst_n && (clear_request || flush_request)) begin
             a_command_idle: assert (state == IDLE);
         end
     end

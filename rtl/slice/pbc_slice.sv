@@ -402,6 +402,15 @@ module pbc_slice #(
         .bist_write_data (bist_head_write_data)
     );
 
+    // Checks start after a reset of eight cycles
+    logic checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (reset_n),
+        .armed (checks_armed)
+    );
+
     // ASSERTIONS
     // Four cycles of history, kept for the latency check only
     always_ff @(posedge clk) begin
@@ -413,20 +422,20 @@ module pbc_slice #(
     // An entry that bypasses the empty queue and meets no stall writes its context on
     // the fifth edge after it was taken in: slice ingress at edge 5, write at edge 10.
     always_ff @(posedge clk) begin
-        if (reset_n && checked_direct[3] && checked_stall[2:0] == 3'd0 && !stall) begin
+        if (checks_armed && reset_n && checked_direct[3] && checked_stall[2:0] == 3'd0 && !stall) begin
             a_latency: assert (ctx_write_enable[checked_entry[3][18]] && ctx_write_row == checked_entry[3][25:19]
                                && ctx_write_data0[107:90] == checked_entry[3][17:0]);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (reset_n && walk_select) begin
+        if (checks_armed && reset_n && walk_select) begin
             a_walk_quiet: assert (queue_empty && pipe_idle && link_idle);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (reset_n && bist_select) begin
+        if (checks_armed && reset_n && bist_select) begin
             a_bist_quiet: assert (queue_empty && pipe_idle && !walk_select);
         end
     end

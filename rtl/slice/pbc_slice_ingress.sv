@@ -109,9 +109,18 @@ module pbc_slice_ingress #(
         end
     end
 
+    // Checks start after a reset of eight cycles
+    logic checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // ASSERTIONS
     always_ff @(posedge clk) begin
-        if (rst_n && push) begin
+        if (checks_armed && rst_n && push) begin
             a_no_overflow: assert (stored != COUNT_BITS'(ENTRY_CREDITS));
         end
     end

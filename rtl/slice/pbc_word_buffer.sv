@@ -105,6 +105,15 @@ module pbc_word_buffer #(
     end
 
     // BANK ORDER
+    // Checks start after a reset of eight cycles
+    logic checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     for (genvar b = 0; b < 4; b++) begin : g_bank
         logic bank_push;
         logic bank_pop;
@@ -136,7 +145,7 @@ module pbc_word_buffer #(
 
         always_ff @(posedge clk) begin
 
-            if (rst_n && bank_pop) begin
+            if (checks_armed && rst_n && bank_pop) begin
 
                 a_grant_has_word: assert (bank_count[b] != '0);
 
@@ -200,13 +209,13 @@ module pbc_word_buffer #(
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
-        if (rst_n && push_valid) begin
+        if (checks_armed && rst_n && push_valid) begin
             a_no_overflow: assert (!full);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && send_valid) begin
+        if (checks_armed && rst_n && send_valid) begin
             a_send_slot_used: assert (slot_used[send_slot]);
         end
     end

@@ -31,39 +31,64 @@ module pbc_axi_wr #(
     logic                  address_done;
     logic                  data_done;
     logic                  finished;
+    logic                  load;
+    logic                  skid_valid;
+    logic [28:0]           skid_addr;
+    logic [63:0]           skid_data;
     logic                  response_valid;
     logic                  response_error;
     logic [COUNT_BITS-1:0] outstanding;
     logic                  count_room;
 
     // ISSUE
-    // awready and wready arrive late in the cycle, so only two gates stand
-    // between them and the load of the next write.
+    // awready and wready arrive 500 ps into the cycle at the east edge, so
+    // they reach only this master's flops. pop depends on registers alone,
+    // and a word popped while the bus is busy waits in the skid register.
     assign address_done = ~awvalid | awready;
     assign data_done = ~wvalid | wready;
     assign finished = (awvalid | wvalid) & address_done & data_done;
     assign count_room = outstanding < COUNT_BITS'(2 ** COUNT_BITS - 2);
-    assign pop = head_valid & rst_n & count_room & address_done & data_done;
+    assign pop = head_valid & rst_n & count_room & ~skid_valid;
+    assign load = ((skid_valid & rst_n) | pop) & address_done & data_done;
 
     always_ff @(posedge clk) begin
         if (power_on_reset) begin
             awvalid <= 1'b0;
             wvalid <= 1'b0;
         end else begin
-            awvalid <= pop | (awvalid & ~awready);
-            wvalid <= pop | (wvalid & ~wready);
+            awvalid <= load | (awvalid & ~awready);
+            wvalid <= load | (wvalid & ~wready);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load) begin
+            awaddr <= skid_valid ? {skid_addr, 3'b000} : {head_addr, 3'b000};
+            wdata <= skid_valid ? skid_data : head_data;
+        end
+    end
+
+    // SKID REGISTER
+    // A word not yet on the bus goes with the bank buffer on rst_n.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+        end else if (pop) begin
+            skid_valid <= ~(address_done & data_done);
+        end else if (address_done & data_done) begin
+            skid_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            skid_addr <= head_addr;
+            skid_data <= head_data;
         end
     end
 
     // Responses are always taken, also during a power-on reset
     assign bready = 1'b1;
-
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            awaddr <= {head_addr, 3'b000};
-            wdata <= head_data;
-        end
-    end
 
     // RESPONSES
     always_ff @(posedge clk) begin
@@ -82,7 +107,7 @@ module pbc_axi_wr #(
         end
     end
 
-    assign idle = ~awvalid & ~wvalid & ~response_valid & (outstanding == '0);
+    assign idle = ~awvalid & ~wvalid & ~skid_valid & ~response_valid & (outstanding == '0);
 
     // SLVERR and DECERR raise the port's sticky error bit
     pbc_event_sender u_error_send (
@@ -124,6 +149,7 @@ module pbc_axi_wr #(
             a_wvalid_held: assert (!data_held || (wvalid && wdata == data_last));
             a_address_bank: assert (!awvalid || awaddr[7:6] == BANK);
             a_no_stray_response: assert (!(response_valid && outstanding == '0 && !finished));
+            a_skid_behind_bus: assert (!skid_valid || awvalid || wvalid);
         end
     end
 

@@ -45,7 +45,6 @@ module pbc_bank_fifo #(
     end
 
     // POINTERS
-    // pop follows awready and wready from the ports, so it selects last
     logic [POINTER_BITS-1:0] write_next;
     logic [POINTER_BITS-1:0] read_next;
     logic [COUNT_BITS-1:0]   stored_push;

@@ -245,7 +245,10 @@ module pbc_distributor (
     assign more_next = walk_busy ? walk_next : head_next;
 
     // CREDITS
-    logic [3:0] credit [8];
+    // The counters are a packed vector. As an unpacked array, synthesis took
+    // them for a memory and merged the eight lanes into two 16-bit words, so
+    // no netlist register kept the name of a lane's credit bit.
+    logic [7:0][3:0] credit;        // 0 to 8 credits a lane
     logic [7:0] lane_ok;
     logic       plan_valid;
     logic       allow;

@@ -26,9 +26,12 @@ module pbc_word_xbar (
     // earlier), then the grant register (P), the slice port (P + 1), the
     // slice input register (P + 2), the word leaves the slice (P + 4), the
     // slice port (P + 5), the crossbar input (P + 6), the buffer (P + 7), the
-    // AXI payload register frees it (P + 8), and the next pick can use it on
-    // P + 9. A bank takes a word every cycle with 9 slots, 10 for banks 0
-    // and 1. Only AXI back-pressure fills them, and reservations stop there.
+    // AXI master's payload or skid register frees it (P + 8), and the next
+    // pick can use it on P + 9. The master pops on its own registers, not on
+    // the port readies, so at full rate it pops in the cycle the word reaches
+    // the head and the loop is the same. A bank takes a word every cycle with
+    // 9 slots, 10 for banks 0 and 1. Only AXI back-pressure fills them, and
+    // reservations stop there.
     localparam int FREE_BITS = 4;
 
     function automatic logic [FREE_BITS-1:0] bank_depth(input int bank);
@@ -74,7 +77,6 @@ module pbc_word_xbar (
     logic [3:0]           free_any;
     logic [3:0]           reserve;
 
-    // pop follows the port readies, so it selects last
     always_ff @(posedge clk) begin
         for (int b = 0; b < 4; b++) begin
             if (!rst_n) begin
