@@ -1,6 +1,7 @@
 {
   "top": "graupel_pbc",
   "files": [
+    "rtl/common/pbc_check_arm.sv",
     "rtl/common/pbc_clock_gate.sv",
     "rtl/common/pbc_reset_sync.sv",
     "rtl/common/pbc_sync.sv",
@@ -94,9 +95,9 @@
       "+test=reset_core",
       "+test=reset_apb_tap",
       "+test=reset_min",
-      "+test=tap_bist",
-      "+test=bist_fault",
-      "+test=random +seed=7"
+      "+test=tap_bist,bist_fault",
+      "+test=random +seed=7",
+      "+test=wready_toggle"
     ]
   },
   "spec": "doc/spec.rst",

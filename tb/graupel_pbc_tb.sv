@@ -195,6 +195,7 @@ module graupel_pbc_tb;
     bit          flush_waiting = 1'b0;
     logic [31:0] irq_enable_shadow = '0;
     longint      watchdog_ns = 200000;
+    longint      test_start_ns = 0;
 
     // Shadow of the programmed registers
     int          reg_tiles_x = 0;
@@ -260,7 +261,7 @@ module graupel_pbc_tb;
     // WATCHDOG
     initial begin
         #1;
-        while ($time < watchdog_ns)
+        while ($time < test_start_ns + watchdog_ns)
             #1000;
         fail($sformatf("watchdog: test %s still running at %0d ns", test_name, $time));
         finish_bench();
@@ -596,6 +597,8 @@ module graupel_pbc_tb;
             axi_b_latency_max[port] = 4;
             axi_error_percent[port] = 0;
             axi_okay_kind[port] = 0;
+            axi_aw_toggle[port] = -1;
+            axi_w_toggle[port] = -1;
         end
     endfunction
 
@@ -813,6 +816,9 @@ module graupel_pbc_tb;
         set_irq_enable(IRQ_FLUSH_DONE);
         configure(64, 32, 26'h004_0000, 100000, 18'h00800);
         start_frame();
+        while (patch_ready !== 1'b1)
+            @(posedge clk);
+        source.check_timing = 1'b1;
 
         for (int t = 0; t < ALL_TILES; t++) begin
             shadow_started[t] = 1'b0;
@@ -901,6 +907,9 @@ module graupel_pbc_tb;
         $display("FIGURE code_bits_mean %0.3f", real'(model.stat_code_bits) / real'(model.stat_entries));
         $display("FIGURE workload_window_start_ns %0d", window_start_ns);
         $display("FIGURE workload_window_end_ns %0d", window_end_ns);
+        $display("entry latency: wait in the input register measured at the ports, plus %0d pipeline edges",
+                 source.PIPELINE_EDGES);
+        $display("FIGURE entry_latency_max_cycles %0d", source.latency_max);
     endtask
 
     // HAZARDS
@@ -1978,120 +1987,248 @@ module graupel_pbc_tb;
         run_model_case("shape32x64");
     endtask
 
+    // WREADY TOGGLING
+    // Rows and columns of eight tiles on a 16 x 16 screen keep every bank busy,
+    // first with wready toggling every cycle, then with awready toggling too,
+    // in antiphase on ports 0 and 1 and in phase on ports 2 and 3.
+    task automatic toggle_phase(string what, int cycles);
+        longint writes_before [4];
+        longint busy_before [4];
+        longint writes;
+        longint busy;
+        for (int port = 0; port < 4; port++) begin
+            writes_before[port] = axi_writes[port];
+            busy_before[port] = axi_busy_cycles[port];
+        end
+        clk_cycles(cycles);
+        for (int port = 0; port < 4; port++) begin
+            writes = axi_writes[port] - writes_before[port];
+            busy = axi_busy_cycles[port] - busy_before[port];
+            $display("%s: port %0d wrote %0d words and held a write %0d of %0d cycles", what, port,
+                     writes, busy, cycles);
+            if (busy * 10 < longint'(cycles) * 9)
+                fail($sformatf("%s: port %0d held a write only %0d of %0d cycles, traffic not sustained",
+                               what, port, busy, cycles));
+        end
+    endtask
+
+    task automatic test_wready_toggle();
+        localparam int PATCHES = 1800;
+        int x0;
+        int y0;
+
+        watchdog_ns = 60000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(16, 16, 26'h0B0_0000, 20000, 18'h0D000);
+        for (int port = 0; port < 4; port++)
+            axi_w_toggle[port] = 0;
+        start_frame();
+
+        for (int i = 0; i < PATCHES; i++) begin
+            step_domain(10);
+            if (random.chance(50)) begin
+                x0 = 8 * random.range(0, 1);
+                y0 = random.range(0, 15);
+                queue_patch(x0, y0, x0 + 7, y0, domain_first, domain_count);
+            end else begin
+                x0 = random.range(0, 15);
+                y0 = 8 * random.range(0, 1);
+                queue_patch(x0, y0, x0, y0 + 7, domain_first, domain_count);
+            end
+        end
+        while (source.accepted < 100)
+            @(posedge clk);
+        clk_cycles(200);
+        toggle_phase("wready toggling", 700);
+
+        for (int port = 0; port < 4; port++)
+            axi_aw_toggle[port] = (port < 2) ? 1 : 0;
+        clk_cycles(20);
+        toggle_phase("awready and wready toggling", 700);
+        if (source.idle())
+            fail("toggling test ran out of traffic before the end of its phases");
+        wait_source_idle(20000);
+        flush_frame();
+        l2_ideal();
+    endtask
+
     // TEST SELECTION
     // Each test runs in a process of its own, so that its generated code
     // stays in a function of its own.
-    bit test_go = 1'b0;
+    // A run can take several tests, separated by commas, one after another.
+    bit    test_go = 1'b0;
+    string test_list [$];
+    int    test_step = 0;
 
     initial begin
+        int start;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "random";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         random = new(seed);
         source.random = new(seed + 17);
-        if (!(test_name inside {"workload", "hazards", "rowsweep", "allocator", "backpressure", "frame",
-                                "reset_core", "reset_apb_tap", "reset_min", "tap_bist", "bist_fault", "random"})) begin
-            fail($sformatf("unknown test %s", test_name));
-            finish_bench();
-        end
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                test_list.push_back(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
+        foreach (test_list[step])
+            if (!(test_list[step] inside {"workload", "hazards", "rowsweep", "allocator", "backpressure",
+                                          "frame", "reset_core", "reset_apb_tap", "reset_min", "tap_bist",
+                                          "bist_fault", "random", "wready_toggle"})) begin
+                fail($sformatf("unknown test %s", test_list[step]));
+                finish_bench();
+            end
         test_go = 1'b1;
+        wait (test_step == test_list.size());
+        finish_bench();
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "workload") begin
-            test_workload();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "workload") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_workload();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "hazards") begin
-            test_hazards();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "hazards") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_hazards();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "rowsweep") begin
-            test_rowsweep();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "rowsweep") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_rowsweep();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "allocator") begin
-            test_allocator();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "allocator") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_allocator();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "backpressure") begin
-            test_backpressure();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "backpressure") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_backpressure();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "frame") begin
-            test_frame();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "frame") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_frame();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "reset_core") begin
-            test_reset_core();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "reset_core") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_reset_core();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "reset_apb_tap") begin
-            test_reset_apb_tap();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "reset_apb_tap") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_reset_apb_tap();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "reset_min") begin
-            test_reset_min();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "reset_min") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_reset_min();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "tap_bist") begin
-            test_tap_bist();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "tap_bist") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_tap_bist();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "bist_fault") begin
-            test_bist_fault();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "bist_fault") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_bist_fault();
+                test_step++;
+            end
     end
 
     initial begin
         wait (test_go);
-        if (test_name == "random") begin
-            test_random();
-            finish_bench();
-        end
+        foreach (test_list[step])
+            if (test_list[step] == "random") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_random();
+                test_step++;
+            end
+    end
+
+    initial begin
+        wait (test_go);
+        foreach (test_list[step])
+            if (test_list[step] == "wready_toggle") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_wready_toggle();
+                test_step++;
+            end
     end
 
 endmodule

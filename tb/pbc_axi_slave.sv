@@ -84,6 +84,8 @@ module pbc_axi_slave #(
         end else begin
             address_fire = awvalid === 1'b1 && awready;
             data_fire = wvalid === 1'b1 && wready;
+            if (awvalid === 1'b1 || wvalid === 1'b1)
+                axi_busy_cycles[PORT]++;
 
             // PROTOCOL CHECKS
             if ($isunknown(awvalid) || $isunknown(wvalid))
@@ -168,10 +170,17 @@ module pbc_axi_slave #(
             end
 
             // READY PATTERNS
-            awready <= #(clk_drive_delay) !stalled(axi_aw_stall_from[PORT], axi_aw_stall_to[PORT]) &&
-                       random.chance(axi_aw_ready_percent[PORT]);
-            wready <= #(clk_drive_delay) !stalled(axi_w_stall_from[PORT], axi_w_stall_to[PORT]) &&
-                      random.chance(axi_w_ready_percent[PORT]);
+            // A toggling ready takes the parity of the cycle that this edge starts.
+            if (axi_aw_toggle[PORT] >= 0)
+                awready <= #(clk_drive_delay) int'((cycle + 1) % 2) == axi_aw_toggle[PORT];
+            else
+                awready <= #(clk_drive_delay) !stalled(axi_aw_stall_from[PORT], axi_aw_stall_to[PORT]) &&
+                           random.chance(axi_aw_ready_percent[PORT]);
+            if (axi_w_toggle[PORT] >= 0)
+                wready <= #(clk_drive_delay) int'((cycle + 1) % 2) == axi_w_toggle[PORT];
+            else
+                wready <= #(clk_drive_delay) !stalled(axi_w_stall_from[PORT], axi_w_stall_to[PORT]) &&
+                          random.chance(axi_w_ready_percent[PORT]);
         end
     end
 

@@ -182,12 +182,15 @@ package pbc_bench_pkg;
     int          axi_b_latency_max [4] = '{1, 1, 1, 1};
     int          axi_error_percent [4] = '{0, 0, 0, 0};
     int          axi_okay_kind [4] = '{0, 0, 0, 0};      // 0 OKAY, 1 EXOKAY, 2 random mix
+    int          axi_aw_toggle [4] = '{-1, -1, -1, -1};  // ready in cycles of this parity, -1 off
+    int          axi_w_toggle [4] = '{-1, -1, -1, -1};
 
     // AXI SLAVE STATE
     int          axi_outstanding [4] = '{0, 0, 0, 0};   // writes accepted, response not yet sent
     int          axi_half_pending [4] = '{0, 0, 0, 0};  // one half accepted
     int          axi_errors_sent [4] = '{0, 0, 0, 0};
     longint      axi_writes [4] = '{0, 0, 0, 0};
+    longint      axi_busy_cycles [4] = '{0, 0, 0, 0};  // cycles with awvalid or wvalid high
     longint      axi_last_response_cycle = 0;
     bit          axi_checks_on = 1'b0;                  // off until a power-on reset has acted
     bit          axi_power_reset = 1'b0;                // L2 side reset with the power-on reset
@@ -228,6 +231,13 @@ package pbc_bench_pkg;
         int          debug_dumps = 2;
         bit          block_seen [int];
 
+        // Order of merges per slice, writes per port, and what the decoder read
+        int          merge_order [SLICES][$];
+        logic [28:0] write_order [4][$];
+        int          tile_blocks [ALL_TILES][$];
+        int          block_owner [int];
+        bit          word_read [logic [28:0]];
+
         function void begin_frame(int tiles_x, int tiles_y, logic [25:0] buffer_base,
                                             logic [17:0] dir_base, int limit);
             frame_tiles_x = tiles_x;
@@ -246,6 +256,10 @@ package pbc_bench_pkg;
                 tile_prev_count[t] = 0;
             end
             image.delete();
+            for (int slice = 0; slice < SLICES; slice++)
+                merge_order[slice].delete();
+            for (int port = 0; port < 4; port++)
+                write_order[port].delete();
         endfunction
 
         function int tile_key(int x, int y);
@@ -279,6 +293,7 @@ package pbc_bench_pkg;
             for (int y = int'(record[75:70]); y <= int'(record[87:82]); y++)
                 for (int x = int'(record[69:64]); x <= int'(record[81:76]); x++) begin
                     key = tile_key(x, y);
+                    merge_order[slice_of(x, y)].push_back(key);
                     entry.patch = patch[17:0];
                     entry.first = first[9:0];
                     entry.count = count[9:0];
@@ -327,6 +342,7 @@ package pbc_bench_pkg;
             logic [28:0] address;
             address = block_word_address(read_block, read_word);
             read_loaded = 1'b1;
+            word_read[address] = 1'b1;
             if (!image.exists(address)) begin
                 fail($sformatf("stream word never written: %s (address 0x%08h)",
                                read_where(), {address, 3'b000}));
@@ -351,6 +367,8 @@ package pbc_bench_pkg;
                 read_ok = 1'b0;
             end else begin
                 block_seen[block] = 1'b1;
+                block_owner[block] = read_slice * TILES_PER_SLICE + read_tile;
+                tile_blocks[read_slice * TILES_PER_SLICE + read_tile].push_back(block);
             end
         endfunction
 
@@ -446,6 +464,7 @@ package pbc_bench_pkg;
                 return;
             end
             directory = image[address];
+            word_read[address] = 1'b1;
             head = int'(directory[17:0]);
             count = int'(directory[35:18]);
             tail_word = int'(directory[38:36]);
@@ -571,9 +590,18 @@ package pbc_bench_pkg;
             int errors_before;
             errors_before = error_count;
             block_seen.delete();
+            block_owner.delete();
+            word_read.delete();
+            for (int t = 0; t < ALL_TILES; t++)
+                tile_blocks[t].delete();
             for (int slice = 0; slice < SLICES; slice++)
                 for (int local_tile = 0; local_tile < TILES_PER_SLICE; local_tile++)
                     check_tile(slice, local_tile);
+            // Stray words and bank order are judged only on streams that decoded
+            if (error_count == errors_before) begin
+                check_stray_words();
+                check_bank_order();
+            end
             foreach (block_seen[block])
                 if (block >= blocks_used)
                     fail($sformatf("block %0d is linked but BLOCKS_USED reads %0d", block, blocks_used));
@@ -584,6 +612,148 @@ package pbc_bench_pkg;
             $display("[%0t] frame %0d decoded: %0d patches, %0d tiles with entries, %0d blocks linked, %0d errors",
                      $time, frame_epoch, frame_patches, tiles_with_entries(), block_seen.size(),
                      error_count - errors_before);
+        endfunction
+
+        // Every written word must belong to a stream or be a directory entry
+        function void check_stray_words();
+            int strays;
+            strays = 0;
+            foreach (image[address])
+                if (!word_read.exists(address)) begin
+                    strays++;
+                    if (strays <= 4)
+                        fail($sformatf("word 0x%016h written at 0x%08h is in no stream and no directory entry",
+                                       image[address], {address, 3'b000}));
+                end
+            if (strays > 4)
+                fail($sformatf("%0d stray words in all", strays));
+        endfunction
+
+        // Within one slice and one bank, words must leave in the order in which
+        // they entered the slice's word buffer. A word enters when the entry
+        // that completes it merges, so the order is rebuilt from the merge
+        // order, the code lengths and the decoded blocks. The flush walk then
+        // adds each tile's partial word and its directory entry, tile by tile.
+        // The ports do not show which of a tile's two flush words enters first,
+        // so a pair in one bank may leave in either order.
+        logic [28:0] order_want [SLICES][4][$];
+        bit          order_pair [SLICES][4][$];
+
+        function void check_bank_order();
+            int fill [TILES_PER_SLICE];
+            int word [TILES_PER_SLICE];
+            int block_index [TILES_PER_SLICE];
+            int next_entry [TILES_PER_SLICE];
+            int position [SLICES][4];
+            bit reported [SLICES][4];
+            int key;
+            int local_tile;
+            int length;
+            int capacity;
+            int slice;
+            int block;
+            int index;
+            bit partial;
+            logic [28:0] address;
+            logic [28:0] partial_address;
+            logic [28:0] directory_low;
+
+            for (slice = 0; slice < SLICES; slice++) begin
+                for (int bank = 0; bank < 4; bank++) begin
+                    order_want[slice][bank].delete();
+                    order_pair[slice][bank].delete();
+                    position[slice][bank] = 0;
+                    reported[slice][bank] = 1'b0;
+                end
+                for (int t = 0; t < TILES_PER_SLICE; t++) begin
+                    fill[t] = 8 * (t % 8);
+                    word[t] = 0;
+                    block_index[t] = 0;
+                    next_entry[t] = 0;
+                end
+
+                // Words completed by merges
+                foreach (merge_order[slice][i]) begin
+                    key = merge_order[slice][i];
+                    local_tile = key % TILES_PER_SLICE;
+                    length = code_length(int'(expected[key][next_entry[local_tile]].code_class));
+                    next_entry[local_tile]++;
+                    capacity = (word[local_tile] == 7) ? 46 : 64;
+                    if (fill[local_tile] + length < capacity) begin
+                        fill[local_tile] += length;
+                    end else begin
+                        if (block_index[local_tile] >= tile_blocks[key].size()) begin
+                            fail($sformatf("bank order: slice %0d tile %0d fills more blocks than it links",
+                                           slice, local_tile));
+                            return;
+                        end
+                        address = block_word_address(tile_blocks[key][block_index[local_tile]],
+                                                     word[local_tile]);
+                        order_want[slice][address[4:3]].push_back(address);
+                        order_pair[slice][address[4:3]].push_back(1'b0);
+                        fill[local_tile] += length - capacity;
+                        word[local_tile] = (word[local_tile] + 1) % 8;
+                        if (word[local_tile] == 0)
+                            block_index[local_tile]++;
+                    end
+                end
+
+                // Flush walk
+                for (local_tile = 0; local_tile < TILES_PER_SLICE; local_tile++) begin
+                    key = slice * TILES_PER_SLICE + local_tile;
+                    partial = 1'b0;
+                    if (expected[key].size() > 0 && fill[local_tile] > 0) begin
+                        partial = 1'b1;
+                        partial_address = block_word_address(tile_blocks[key][block_index[local_tile]],
+                                                             word[local_tile]);
+                        order_want[slice][partial_address[4:3]].push_back(partial_address);
+                        order_pair[slice][partial_address[4:3]].push_back(1'b0);
+                    end
+                    address = directory_address(slice, local_tile);
+                    if (partial && partial_address[4:3] == address[4:3])
+                        order_pair[slice][address[4:3]][order_pair[slice][address[4:3]].size() - 1] = 1'b1;
+                    order_want[slice][address[4:3]].push_back(address);
+                    order_pair[slice][address[4:3]].push_back(1'b0);
+                end
+            end
+
+            // Writes as each port completed them, split by slice
+            directory_low = {frame_dir_base, 11'd0};
+            for (int port = 0; port < 4; port++)
+                foreach (write_order[port][i]) begin
+                    address = write_order[port][i];
+                    if (address >= directory_low && address < directory_low + 29'd2048) begin
+                        slice = int'(address[10:8]);
+                    end else begin
+                        block = int'(address[28:3] - frame_buffer_base);
+                        if (!block_owner.exists(block))
+                            continue;
+                        slice = block_owner[block] / TILES_PER_SLICE;
+                    end
+                    if (reported[slice][port])
+                        continue;
+                    index = position[slice][port];
+                    if (index + 1 < order_want[slice][port].size() && order_pair[slice][port][index] &&
+                        order_want[slice][port][index] != address &&
+                        order_want[slice][port][index + 1] == address) begin
+                        order_want[slice][port][index + 1] = order_want[slice][port][index];
+                        order_want[slice][port][index] = address;
+                    end
+                    if (position[slice][port] >= order_want[slice][port].size() ||
+                        order_want[slice][port][position[slice][port]] != address) begin
+                        fail($sformatf("bank %0d: write %0d of slice %0d is 0x%08h, want 0x%08h in word buffer order",
+                                       port, position[slice][port], slice, {address, 3'b000},
+                                       (position[slice][port] < order_want[slice][port].size()) ?
+                                       {order_want[slice][port][position[slice][port]], 3'b000} : 32'h0));
+                        reported[slice][port] = 1'b1;
+                    end
+                    position[slice][port]++;
+                end
+            for (slice = 0; slice < SLICES; slice++)
+                for (int port = 0; port < 4; port++)
+                    if (!reported[slice][port] && position[slice][port] != order_want[slice][port].size())
+                        fail($sformatf("bank %0d: %0d writes of slice %0d, want %0d", port,
+                                       position[slice][port], slice, order_want[slice][port].size()));
         endfunction
 
         function int tiles_with_entries();
@@ -622,6 +792,7 @@ package pbc_bench_pkg;
                 fail($sformatf("port %0d writes 0x%08h a second time in frame %0d", port, address,
                                frame_epoch));
             image[word_address] = data;
+            write_order[port].push_back(word_address);
         endfunction
 
     endclass

@@ -29,6 +29,14 @@ module pbc_patch_source (
     longint timing_misses = 0;
     longint early_accepts = 0;            // taken before the previous walk ended, within the bound
 
+    // MERGE LATENCY
+    // The merge is not visible at the ports, so the latency of a walk cycle is
+    // its wait in the input register, measured here, plus the ten pipeline
+    // edges of the latency table, which the ports cannot show.
+    localparam int PIPELINE_EDGES = 10;
+    localparam int LATENCY_LIMIT = 12;
+    int     latency_max = 0;
+
     // STEADY WINDOW COUNTERS
     bit     window_open = 1'b0;
     longint window_cycles = 0;
@@ -57,7 +65,7 @@ module pbc_patch_source (
 
     always @(posedge clk) begin
         bit     fire;
-        longint due;
+        int     latency;
 
         fire = patch_valid && patch_ready === 1'b1;
 
@@ -72,15 +80,17 @@ module pbc_patch_source (
 
         // The distributor walks one patch at a time, so a patch is due once the
         // walks of the patches before it have ended (walk_free, in acceptance
-        // edges). A patch taken earlier waits in the input register. The merge
-        // cannot be seen at the ports, but with 10 of the 12 cycles in the
-        // pipeline a wait of more than 2 cycles breaks the bound.
+        // edges). A patch taken earlier waits in the input register, and each
+        // of its walk cycles waits as long, counted from that cycle.
         if (fire) begin
-            if (check_timing && walk_free >= 0) begin
-                if (cycle < walk_free - 2) begin
-                    fail($sformatf("patch %0d accepted %0d cycles after patch %0d (%0d walk cycles), %0d cycles before the walks ahead of it end",
+            if (check_timing) begin
+                latency = PIPELINE_EDGES + ((walk_free > cycle) ? int'(walk_free - cycle) : 0);
+                if (latency > latency_max)
+                    latency_max = latency;
+                if (latency > LATENCY_LIMIT) begin
+                    fail($sformatf("patch %0d accepted %0d cycles after patch %0d (%0d walk cycles), %0d cycles before the walks ahead of it end: merge after %0d cycles",
                                    patch_data[17:0], cycle - last_accept_cycle, last_index, last_walk,
-                                   walk_free - cycle));
+                                   walk_free - cycle, latency));
                     timing_misses++;
                 end
                 if (cycle < walk_free)
