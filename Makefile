@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff flat-spef flat-timing level-figures
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff flat-spef flat-timing level-figures handoff
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -73,6 +73,38 @@ flat-timing:
 
 level-figures:
 	openroad -no_init -threads 4 -python -exit scripts/level_figures.py
+
+# HAND-OFF VIEWS
+# Each level's views from its final database, one corner a session. FLOW_OUT
+# and HANDOFF_LEVELS point the target at a copy of the flow's databases.
+FLOW_OUT ?= build/flow
+HANDOFF ?= build/handoff
+HANDOFF_LEVELS ?= pbc_slice graupel_pbc
+
+handoff:
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	    dir=$(HANDOFF)/$$level; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    cp $(FLOW_OUT)/$$level/6_final.gds $$dir/$$level.gds || status=1; \
+	    cp $(FLOW_OUT)/$$level/6_final.v $$dir/$$level.v || status=1; \
+	    cp constraints/$$level.*.sdc $$dir/ || status=1; \
+	    for corner in slow typ fast; do \
+	        ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=/opt/orfs/flow THREADS=4 DESIGN=$$level CORNER=$$corner \
+	        OUT=$(abspath $(FLOW_OUT))/$$level BLOCK_DIR=$(abspath $(FLOW_OUT))/pbc_slice HANDOFF_DIR=$(abspath $(HANDOFF))/$$level \
+	        openroad -no_init -threads 4 -exit scripts/handoff.tcl > $$dir/$$corner.log 2>&1 \
+	            || { status=1; tail -3 $$dir/$$corner.log; }; \
+	        grep '^HANDOFF' $$dir/$$corner.log; \
+	    done; \
+	    files="$$level.gds $$level.lef $$level.v"; \
+	    for corner in slow typ fast; do files="$$files $${level}_$$corner.lib $${level}_$$corner.spef"; done; \
+	    for sdc in constraints/$$level.*.sdc; do files="$$files `basename $$sdc`"; done; \
+	    for file in $$files; do \
+	        if [ ! -s $$dir/$$file ]; then echo "HANDOFF missing $$dir/$$file"; status=1; fi; \
+	    done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "HANDOFF complete in $(HANDOFF)"; fi; \
+	exit $$status
 
 # LAYOUT PICTURE
 # doc/images/slice_placed.png is made by this target from the placed slice

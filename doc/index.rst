@@ -12,4 +12,5 @@ result of the design review.
    spec
    interface
    tap
+   integration
    design_review
