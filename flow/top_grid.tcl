@@ -7,15 +7,20 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails under the spine's and channels' rows rise through M5 and M6 straps
 # to M7, which also crosses the slices. M8 and M9 form the mesh under the
-# bumps, 50 um apart for each rail, and M9 holds the supply pins.
+# bumps, 50 um apart for each rail, and M9 holds the supply pins. Each slice
+# draws about 40 mA through the M7, M8 and M9 straps above it, and with M7
+# every 10.8 um, M8 every 25 um at 1.6 um and M9 at 1.6 um the top read 3.8
+# to 4.9% of drop against its 1.8% (runs/ir_top.rst). M7 now stands every
+# 5.4 um, M8 at its widest (2.0 um) every 10.8 um, and the bumped M9 straps
+# are 6 um wide.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 12.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

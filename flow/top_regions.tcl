@@ -49,10 +49,11 @@ foreach inst [$block getInsts] {
     }
     set slice_name [$inst getName]
     set prefix [string range $slice_name 0 end-[string length u_slice]]
-    set region [odb::dbRegion_create $block lane_$prefix]
+    set index [regsub -all {[^0-9]} $prefix ""]
+    set region [odb::dbRegion_create $block lane_$index]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [$box xMin] $band_bottom [$box xMax] [expr {$band_bottom + $band}]
-    set group [odb::dbGroup_create $region lane_$prefix]
+    set group [odb::dbGroup_create $region lane_$index]
     set members 0
     foreach cell [$block getInsts] {
         set name [$cell getName]

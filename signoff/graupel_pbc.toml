@@ -41,98 +41,268 @@ model = ["rtl/models/pbc_tb_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 
 # POWER SOURCES
-# Bumps at 50 um pitch per rail on the M9 straps, five feed points across
+# Bumps at 50 um pitch per rail on the M9 straps, fifteen feed points under
 # each bump's pad. Written by flow/bump_sources.py from the top's power grid
 # (build/flow/graupel_pbc/4_power.odb).
 [power]
 sources.VDD = [
+    ["M9", 36.080, 18.071], ["M9", 36.080, 22.071], ["M9", 36.080, 26.071], ["M9", 36.080, 30.071], ["M9", 36.080, 34.071],
+    ["M9", 36.080, 68.071], ["M9", 36.080, 72.071], ["M9", 36.080, 76.071], ["M9", 36.080, 80.071], ["M9", 36.080, 84.071],
+    ["M9", 36.080, 118.071], ["M9", 36.080, 122.071], ["M9", 36.080, 126.071], ["M9", 36.080, 130.071], ["M9", 36.080, 134.071],
+    ["M9", 36.080, 168.071], ["M9", 36.080, 172.071], ["M9", 36.080, 176.071], ["M9", 36.080, 180.071], ["M9", 36.080, 184.071],
+    ["M9", 36.080, 218.071], ["M9", 36.080, 222.071], ["M9", 36.080, 226.071], ["M9", 36.080, 230.071], ["M9", 36.080, 234.071],
     ["M9", 38.080, 18.071], ["M9", 38.080, 22.071], ["M9", 38.080, 26.071], ["M9", 38.080, 30.071], ["M9", 38.080, 34.071],
     ["M9", 38.080, 68.071], ["M9", 38.080, 72.071], ["M9", 38.080, 76.071], ["M9", 38.080, 80.071], ["M9", 38.080, 84.071],
     ["M9", 38.080, 118.071], ["M9", 38.080, 122.071], ["M9", 38.080, 126.071], ["M9", 38.080, 130.071], ["M9", 38.080, 134.071],
     ["M9", 38.080, 168.071], ["M9", 38.080, 172.071], ["M9", 38.080, 176.071], ["M9", 38.080, 180.071], ["M9", 38.080, 184.071],
     ["M9", 38.080, 218.071], ["M9", 38.080, 222.071], ["M9", 38.080, 226.071], ["M9", 38.080, 230.071], ["M9", 38.080, 234.071],
+    ["M9", 40.080, 18.071], ["M9", 40.080, 22.071], ["M9", 40.080, 26.071], ["M9", 40.080, 30.071], ["M9", 40.080, 34.071],
+    ["M9", 40.080, 68.071], ["M9", 40.080, 72.071], ["M9", 40.080, 76.071], ["M9", 40.080, 80.071], ["M9", 40.080, 84.071],
+    ["M9", 40.080, 118.071], ["M9", 40.080, 122.071], ["M9", 40.080, 126.071], ["M9", 40.080, 130.071], ["M9", 40.080, 134.071],
+    ["M9", 40.080, 168.071], ["M9", 40.080, 172.071], ["M9", 40.080, 176.071], ["M9", 40.080, 180.071], ["M9", 40.080, 184.071],
+    ["M9", 40.080, 218.071], ["M9", 40.080, 222.071], ["M9", 40.080, 226.071], ["M9", 40.080, 230.071], ["M9", 40.080, 234.071],
+    ["M9", 86.080, 18.071], ["M9", 86.080, 22.071], ["M9", 86.080, 26.071], ["M9", 86.080, 30.071], ["M9", 86.080, 34.071],
+    ["M9", 86.080, 68.071], ["M9", 86.080, 72.071], ["M9", 86.080, 76.071], ["M9", 86.080, 80.071], ["M9", 86.080, 84.071],
+    ["M9", 86.080, 118.071], ["M9", 86.080, 122.071], ["M9", 86.080, 126.071], ["M9", 86.080, 130.071], ["M9", 86.080, 134.071],
+    ["M9", 86.080, 168.071], ["M9", 86.080, 172.071], ["M9", 86.080, 176.071], ["M9", 86.080, 180.071], ["M9", 86.080, 184.071],
+    ["M9", 86.080, 218.071], ["M9", 86.080, 222.071], ["M9", 86.080, 226.071], ["M9", 86.080, 230.071], ["M9", 86.080, 234.071],
     ["M9", 88.080, 18.071], ["M9", 88.080, 22.071], ["M9", 88.080, 26.071], ["M9", 88.080, 30.071], ["M9", 88.080, 34.071],
     ["M9", 88.080, 68.071], ["M9", 88.080, 72.071], ["M9", 88.080, 76.071], ["M9", 88.080, 80.071], ["M9", 88.080, 84.071],
     ["M9", 88.080, 118.071], ["M9", 88.080, 122.071], ["M9", 88.080, 126.071], ["M9", 88.080, 130.071], ["M9", 88.080, 134.071],
     ["M9", 88.080, 168.071], ["M9", 88.080, 172.071], ["M9", 88.080, 176.071], ["M9", 88.080, 180.071], ["M9", 88.080, 184.071],
     ["M9", 88.080, 218.071], ["M9", 88.080, 222.071], ["M9", 88.080, 226.071], ["M9", 88.080, 230.071], ["M9", 88.080, 234.071],
+    ["M9", 90.080, 18.071], ["M9", 90.080, 22.071], ["M9", 90.080, 26.071], ["M9", 90.080, 30.071], ["M9", 90.080, 34.071],
+    ["M9", 90.080, 68.071], ["M9", 90.080, 72.071], ["M9", 90.080, 76.071], ["M9", 90.080, 80.071], ["M9", 90.080, 84.071],
+    ["M9", 90.080, 118.071], ["M9", 90.080, 122.071], ["M9", 90.080, 126.071], ["M9", 90.080, 130.071], ["M9", 90.080, 134.071],
+    ["M9", 90.080, 168.071], ["M9", 90.080, 172.071], ["M9", 90.080, 176.071], ["M9", 90.080, 180.071], ["M9", 90.080, 184.071],
+    ["M9", 90.080, 218.071], ["M9", 90.080, 222.071], ["M9", 90.080, 226.071], ["M9", 90.080, 230.071], ["M9", 90.080, 234.071],
+    ["M9", 136.080, 18.071], ["M9", 136.080, 22.071], ["M9", 136.080, 26.071], ["M9", 136.080, 30.071], ["M9", 136.080, 34.071],
+    ["M9", 136.080, 68.071], ["M9", 136.080, 72.071], ["M9", 136.080, 76.071], ["M9", 136.080, 80.071], ["M9", 136.080, 84.071],
+    ["M9", 136.080, 118.071], ["M9", 136.080, 122.071], ["M9", 136.080, 126.071], ["M9", 136.080, 130.071], ["M9", 136.080, 134.071],
+    ["M9", 136.080, 168.071], ["M9", 136.080, 172.071], ["M9", 136.080, 176.071], ["M9", 136.080, 180.071], ["M9", 136.080, 184.071],
+    ["M9", 136.080, 218.071], ["M9", 136.080, 222.071], ["M9", 136.080, 226.071], ["M9", 136.080, 230.071], ["M9", 136.080, 234.071],
     ["M9", 138.080, 18.071], ["M9", 138.080, 22.071], ["M9", 138.080, 26.071], ["M9", 138.080, 30.071], ["M9", 138.080, 34.071],
     ["M9", 138.080, 68.071], ["M9", 138.080, 72.071], ["M9", 138.080, 76.071], ["M9", 138.080, 80.071], ["M9", 138.080, 84.071],
     ["M9", 138.080, 118.071], ["M9", 138.080, 122.071], ["M9", 138.080, 126.071], ["M9", 138.080, 130.071], ["M9", 138.080, 134.071],
     ["M9", 138.080, 168.071], ["M9", 138.080, 172.071], ["M9", 138.080, 176.071], ["M9", 138.080, 180.071], ["M9", 138.080, 184.071],
     ["M9", 138.080, 218.071], ["M9", 138.080, 222.071], ["M9", 138.080, 226.071], ["M9", 138.080, 230.071], ["M9", 138.080, 234.071],
+    ["M9", 140.080, 18.071], ["M9", 140.080, 22.071], ["M9", 140.080, 26.071], ["M9", 140.080, 30.071], ["M9", 140.080, 34.071],
+    ["M9", 140.080, 68.071], ["M9", 140.080, 72.071], ["M9", 140.080, 76.071], ["M9", 140.080, 80.071], ["M9", 140.080, 84.071],
+    ["M9", 140.080, 118.071], ["M9", 140.080, 122.071], ["M9", 140.080, 126.071], ["M9", 140.080, 130.071], ["M9", 140.080, 134.071],
+    ["M9", 140.080, 168.071], ["M9", 140.080, 172.071], ["M9", 140.080, 176.071], ["M9", 140.080, 180.071], ["M9", 140.080, 184.071],
+    ["M9", 140.080, 218.071], ["M9", 140.080, 222.071], ["M9", 140.080, 226.071], ["M9", 140.080, 230.071], ["M9", 140.080, 234.071],
+    ["M9", 186.080, 18.071], ["M9", 186.080, 22.071], ["M9", 186.080, 26.071], ["M9", 186.080, 30.071], ["M9", 186.080, 34.071],
+    ["M9", 186.080, 68.071], ["M9", 186.080, 72.071], ["M9", 186.080, 76.071], ["M9", 186.080, 80.071], ["M9", 186.080, 84.071],
+    ["M9", 186.080, 118.071], ["M9", 186.080, 122.071], ["M9", 186.080, 126.071], ["M9", 186.080, 130.071], ["M9", 186.080, 134.071],
+    ["M9", 186.080, 168.071], ["M9", 186.080, 172.071], ["M9", 186.080, 176.071], ["M9", 186.080, 180.071], ["M9", 186.080, 184.071],
+    ["M9", 186.080, 218.071], ["M9", 186.080, 222.071], ["M9", 186.080, 226.071], ["M9", 186.080, 230.071], ["M9", 186.080, 234.071],
     ["M9", 188.080, 18.071], ["M9", 188.080, 22.071], ["M9", 188.080, 26.071], ["M9", 188.080, 30.071], ["M9", 188.080, 34.071],
     ["M9", 188.080, 68.071], ["M9", 188.080, 72.071], ["M9", 188.080, 76.071], ["M9", 188.080, 80.071], ["M9", 188.080, 84.071],
     ["M9", 188.080, 118.071], ["M9", 188.080, 122.071], ["M9", 188.080, 126.071], ["M9", 188.080, 130.071], ["M9", 188.080, 134.071],
     ["M9", 188.080, 168.071], ["M9", 188.080, 172.071], ["M9", 188.080, 176.071], ["M9", 188.080, 180.071], ["M9", 188.080, 184.071],
     ["M9", 188.080, 218.071], ["M9", 188.080, 222.071], ["M9", 188.080, 226.071], ["M9", 188.080, 230.071], ["M9", 188.080, 234.071],
+    ["M9", 190.080, 18.071], ["M9", 190.080, 22.071], ["M9", 190.080, 26.071], ["M9", 190.080, 30.071], ["M9", 190.080, 34.071],
+    ["M9", 190.080, 68.071], ["M9", 190.080, 72.071], ["M9", 190.080, 76.071], ["M9", 190.080, 80.071], ["M9", 190.080, 84.071],
+    ["M9", 190.080, 118.071], ["M9", 190.080, 122.071], ["M9", 190.080, 126.071], ["M9", 190.080, 130.071], ["M9", 190.080, 134.071],
+    ["M9", 190.080, 168.071], ["M9", 190.080, 172.071], ["M9", 190.080, 176.071], ["M9", 190.080, 180.071], ["M9", 190.080, 184.071],
+    ["M9", 190.080, 218.071], ["M9", 190.080, 222.071], ["M9", 190.080, 226.071], ["M9", 190.080, 230.071], ["M9", 190.080, 234.071],
+    ["M9", 236.080, 18.071], ["M9", 236.080, 22.071], ["M9", 236.080, 26.071], ["M9", 236.080, 30.071], ["M9", 236.080, 34.071],
+    ["M9", 236.080, 68.071], ["M9", 236.080, 72.071], ["M9", 236.080, 76.071], ["M9", 236.080, 80.071], ["M9", 236.080, 84.071],
+    ["M9", 236.080, 118.071], ["M9", 236.080, 122.071], ["M9", 236.080, 126.071], ["M9", 236.080, 130.071], ["M9", 236.080, 134.071],
+    ["M9", 236.080, 168.071], ["M9", 236.080, 172.071], ["M9", 236.080, 176.071], ["M9", 236.080, 180.071], ["M9", 236.080, 184.071],
+    ["M9", 236.080, 218.071], ["M9", 236.080, 222.071], ["M9", 236.080, 226.071], ["M9", 236.080, 230.071], ["M9", 236.080, 234.071],
     ["M9", 238.080, 18.071], ["M9", 238.080, 22.071], ["M9", 238.080, 26.071], ["M9", 238.080, 30.071], ["M9", 238.080, 34.071],
     ["M9", 238.080, 68.071], ["M9", 238.080, 72.071], ["M9", 238.080, 76.071], ["M9", 238.080, 80.071], ["M9", 238.080, 84.071],
     ["M9", 238.080, 118.071], ["M9", 238.080, 122.071], ["M9", 238.080, 126.071], ["M9", 238.080, 130.071], ["M9", 238.080, 134.071],
     ["M9", 238.080, 168.071], ["M9", 238.080, 172.071], ["M9", 238.080, 176.071], ["M9", 238.080, 180.071], ["M9", 238.080, 184.071],
     ["M9", 238.080, 218.071], ["M9", 238.080, 222.071], ["M9", 238.080, 226.071], ["M9", 238.080, 230.071], ["M9", 238.080, 234.071],
+    ["M9", 240.080, 18.071], ["M9", 240.080, 22.071], ["M9", 240.080, 26.071], ["M9", 240.080, 30.071], ["M9", 240.080, 34.071],
+    ["M9", 240.080, 68.071], ["M9", 240.080, 72.071], ["M9", 240.080, 76.071], ["M9", 240.080, 80.071], ["M9", 240.080, 84.071],
+    ["M9", 240.080, 118.071], ["M9", 240.080, 122.071], ["M9", 240.080, 126.071], ["M9", 240.080, 130.071], ["M9", 240.080, 134.071],
+    ["M9", 240.080, 168.071], ["M9", 240.080, 172.071], ["M9", 240.080, 176.071], ["M9", 240.080, 180.071], ["M9", 240.080, 184.071],
+    ["M9", 240.080, 218.071], ["M9", 240.080, 222.071], ["M9", 240.080, 226.071], ["M9", 240.080, 230.071], ["M9", 240.080, 234.071],
+    ["M9", 286.080, 18.071], ["M9", 286.080, 22.071], ["M9", 286.080, 26.071], ["M9", 286.080, 30.071], ["M9", 286.080, 34.071],
+    ["M9", 286.080, 68.071], ["M9", 286.080, 72.071], ["M9", 286.080, 76.071], ["M9", 286.080, 80.071], ["M9", 286.080, 84.071],
+    ["M9", 286.080, 118.071], ["M9", 286.080, 122.071], ["M9", 286.080, 126.071], ["M9", 286.080, 130.071], ["M9", 286.080, 134.071],
+    ["M9", 286.080, 168.071], ["M9", 286.080, 172.071], ["M9", 286.080, 176.071], ["M9", 286.080, 180.071], ["M9", 286.080, 184.071],
+    ["M9", 286.080, 218.071], ["M9", 286.080, 222.071], ["M9", 286.080, 226.071], ["M9", 286.080, 230.071], ["M9", 286.080, 234.071],
     ["M9", 288.080, 18.071], ["M9", 288.080, 22.071], ["M9", 288.080, 26.071], ["M9", 288.080, 30.071], ["M9", 288.080, 34.071],
     ["M9", 288.080, 68.071], ["M9", 288.080, 72.071], ["M9", 288.080, 76.071], ["M9", 288.080, 80.071], ["M9", 288.080, 84.071],
     ["M9", 288.080, 118.071], ["M9", 288.080, 122.071], ["M9", 288.080, 126.071], ["M9", 288.080, 130.071], ["M9", 288.080, 134.071],
     ["M9", 288.080, 168.071], ["M9", 288.080, 172.071], ["M9", 288.080, 176.071], ["M9", 288.080, 180.071], ["M9", 288.080, 184.071],
     ["M9", 288.080, 218.071], ["M9", 288.080, 222.071], ["M9", 288.080, 226.071], ["M9", 288.080, 230.071], ["M9", 288.080, 234.071],
+    ["M9", 290.080, 18.071], ["M9", 290.080, 22.071], ["M9", 290.080, 26.071], ["M9", 290.080, 30.071], ["M9", 290.080, 34.071],
+    ["M9", 290.080, 68.071], ["M9", 290.080, 72.071], ["M9", 290.080, 76.071], ["M9", 290.080, 80.071], ["M9", 290.080, 84.071],
+    ["M9", 290.080, 118.071], ["M9", 290.080, 122.071], ["M9", 290.080, 126.071], ["M9", 290.080, 130.071], ["M9", 290.080, 134.071],
+    ["M9", 290.080, 168.071], ["M9", 290.080, 172.071], ["M9", 290.080, 176.071], ["M9", 290.080, 180.071], ["M9", 290.080, 184.071],
+    ["M9", 290.080, 218.071], ["M9", 290.080, 222.071], ["M9", 290.080, 226.071], ["M9", 290.080, 230.071], ["M9", 290.080, 234.071],
+    ["M9", 336.080, 18.071], ["M9", 336.080, 22.071], ["M9", 336.080, 26.071], ["M9", 336.080, 30.071], ["M9", 336.080, 34.071],
+    ["M9", 336.080, 68.071], ["M9", 336.080, 72.071], ["M9", 336.080, 76.071], ["M9", 336.080, 80.071], ["M9", 336.080, 84.071],
+    ["M9", 336.080, 118.071], ["M9", 336.080, 122.071], ["M9", 336.080, 126.071], ["M9", 336.080, 130.071], ["M9", 336.080, 134.071],
+    ["M9", 336.080, 168.071], ["M9", 336.080, 172.071], ["M9", 336.080, 176.071], ["M9", 336.080, 180.071], ["M9", 336.080, 184.071],
+    ["M9", 336.080, 218.071], ["M9", 336.080, 222.071], ["M9", 336.080, 226.071], ["M9", 336.080, 230.071], ["M9", 336.080, 234.071],
     ["M9", 338.080, 18.071], ["M9", 338.080, 22.071], ["M9", 338.080, 26.071], ["M9", 338.080, 30.071], ["M9", 338.080, 34.071],
     ["M9", 338.080, 68.071], ["M9", 338.080, 72.071], ["M9", 338.080, 76.071], ["M9", 338.080, 80.071], ["M9", 338.080, 84.071],
     ["M9", 338.080, 118.071], ["M9", 338.080, 122.071], ["M9", 338.080, 126.071], ["M9", 338.080, 130.071], ["M9", 338.080, 134.071],
     ["M9", 338.080, 168.071], ["M9", 338.080, 172.071], ["M9", 338.080, 176.071], ["M9", 338.080, 180.071], ["M9", 338.080, 184.071],
     ["M9", 338.080, 218.071], ["M9", 338.080, 222.071], ["M9", 338.080, 226.071], ["M9", 338.080, 230.071], ["M9", 338.080, 234.071],
+    ["M9", 340.080, 18.071], ["M9", 340.080, 22.071], ["M9", 340.080, 26.071], ["M9", 340.080, 30.071], ["M9", 340.080, 34.071],
+    ["M9", 340.080, 68.071], ["M9", 340.080, 72.071], ["M9", 340.080, 76.071], ["M9", 340.080, 80.071], ["M9", 340.080, 84.071],
+    ["M9", 340.080, 118.071], ["M9", 340.080, 122.071], ["M9", 340.080, 126.071], ["M9", 340.080, 130.071], ["M9", 340.080, 134.071],
+    ["M9", 340.080, 168.071], ["M9", 340.080, 172.071], ["M9", 340.080, 176.071], ["M9", 340.080, 180.071], ["M9", 340.080, 184.071],
+    ["M9", 340.080, 218.071], ["M9", 340.080, 222.071], ["M9", 340.080, 226.071], ["M9", 340.080, 230.071], ["M9", 340.080, 234.071],
+    ["M9", 386.080, 18.071], ["M9", 386.080, 22.071], ["M9", 386.080, 26.071], ["M9", 386.080, 30.071], ["M9", 386.080, 34.071],
+    ["M9", 386.080, 68.071], ["M9", 386.080, 72.071], ["M9", 386.080, 76.071], ["M9", 386.080, 80.071], ["M9", 386.080, 84.071],
+    ["M9", 386.080, 118.071], ["M9", 386.080, 122.071], ["M9", 386.080, 126.071], ["M9", 386.080, 130.071], ["M9", 386.080, 134.071],
+    ["M9", 386.080, 168.071], ["M9", 386.080, 172.071], ["M9", 386.080, 176.071], ["M9", 386.080, 180.071], ["M9", 386.080, 184.071],
+    ["M9", 386.080, 218.071], ["M9", 386.080, 222.071], ["M9", 386.080, 226.071], ["M9", 386.080, 230.071], ["M9", 386.080, 234.071],
     ["M9", 388.080, 18.071], ["M9", 388.080, 22.071], ["M9", 388.080, 26.071], ["M9", 388.080, 30.071], ["M9", 388.080, 34.071],
     ["M9", 388.080, 68.071], ["M9", 388.080, 72.071], ["M9", 388.080, 76.071], ["M9", 388.080, 80.071], ["M9", 388.080, 84.071],
     ["M9", 388.080, 118.071], ["M9", 388.080, 122.071], ["M9", 388.080, 126.071], ["M9", 388.080, 130.071], ["M9", 388.080, 134.071],
     ["M9", 388.080, 168.071], ["M9", 388.080, 172.071], ["M9", 388.080, 176.071], ["M9", 388.080, 180.071], ["M9", 388.080, 184.071],
     ["M9", 388.080, 218.071], ["M9", 388.080, 222.071], ["M9", 388.080, 226.071], ["M9", 388.080, 230.071], ["M9", 388.080, 234.071],
+    ["M9", 390.080, 18.071], ["M9", 390.080, 22.071], ["M9", 390.080, 26.071], ["M9", 390.080, 30.071], ["M9", 390.080, 34.071],
+    ["M9", 390.080, 68.071], ["M9", 390.080, 72.071], ["M9", 390.080, 76.071], ["M9", 390.080, 80.071], ["M9", 390.080, 84.071],
+    ["M9", 390.080, 118.071], ["M9", 390.080, 122.071], ["M9", 390.080, 126.071], ["M9", 390.080, 130.071], ["M9", 390.080, 134.071],
+    ["M9", 390.080, 168.071], ["M9", 390.080, 172.071], ["M9", 390.080, 176.071], ["M9", 390.080, 180.071], ["M9", 390.080, 184.071],
+    ["M9", 390.080, 218.071], ["M9", 390.080, 222.071], ["M9", 390.080, 226.071], ["M9", 390.080, 230.071], ["M9", 390.080, 234.071],
+    ["M9", 436.080, 18.071], ["M9", 436.080, 22.071], ["M9", 436.080, 26.071], ["M9", 436.080, 30.071], ["M9", 436.080, 34.071],
+    ["M9", 436.080, 68.071], ["M9", 436.080, 72.071], ["M9", 436.080, 76.071], ["M9", 436.080, 80.071], ["M9", 436.080, 84.071],
+    ["M9", 436.080, 118.071], ["M9", 436.080, 122.071], ["M9", 436.080, 126.071], ["M9", 436.080, 130.071], ["M9", 436.080, 134.071],
+    ["M9", 436.080, 168.071], ["M9", 436.080, 172.071], ["M9", 436.080, 176.071], ["M9", 436.080, 180.071], ["M9", 436.080, 184.071],
+    ["M9", 436.080, 218.071], ["M9", 436.080, 222.071], ["M9", 436.080, 226.071], ["M9", 436.080, 230.071], ["M9", 436.080, 234.071],
     ["M9", 438.080, 18.071], ["M9", 438.080, 22.071], ["M9", 438.080, 26.071], ["M9", 438.080, 30.071], ["M9", 438.080, 34.071],
     ["M9", 438.080, 68.071], ["M9", 438.080, 72.071], ["M9", 438.080, 76.071], ["M9", 438.080, 80.071], ["M9", 438.080, 84.071],
     ["M9", 438.080, 118.071], ["M9", 438.080, 122.071], ["M9", 438.080, 126.071], ["M9", 438.080, 130.071], ["M9", 438.080, 134.071],
     ["M9", 438.080, 168.071], ["M9", 438.080, 172.071], ["M9", 438.080, 176.071], ["M9", 438.080, 180.071], ["M9", 438.080, 184.071],
     ["M9", 438.080, 218.071], ["M9", 438.080, 222.071], ["M9", 438.080, 226.071], ["M9", 438.080, 230.071], ["M9", 438.080, 234.071],
+    ["M9", 440.080, 18.071], ["M9", 440.080, 22.071], ["M9", 440.080, 26.071], ["M9", 440.080, 30.071], ["M9", 440.080, 34.071],
+    ["M9", 440.080, 68.071], ["M9", 440.080, 72.071], ["M9", 440.080, 76.071], ["M9", 440.080, 80.071], ["M9", 440.080, 84.071],
+    ["M9", 440.080, 118.071], ["M9", 440.080, 122.071], ["M9", 440.080, 126.071], ["M9", 440.080, 130.071], ["M9", 440.080, 134.071],
+    ["M9", 440.080, 168.071], ["M9", 440.080, 172.071], ["M9", 440.080, 176.071], ["M9", 440.080, 180.071], ["M9", 440.080, 184.071],
+    ["M9", 440.080, 218.071], ["M9", 440.080, 222.071], ["M9", 440.080, 226.071], ["M9", 440.080, 230.071], ["M9", 440.080, 234.071],
 ]
 sources.VSS = [
+    ["M9", 11.080, 43.071], ["M9", 11.080, 47.071], ["M9", 11.080, 51.071], ["M9", 11.080, 55.071], ["M9", 11.080, 59.071],
+    ["M9", 11.080, 93.071], ["M9", 11.080, 97.071], ["M9", 11.080, 101.071], ["M9", 11.080, 105.071], ["M9", 11.080, 109.071],
+    ["M9", 11.080, 143.071], ["M9", 11.080, 147.071], ["M9", 11.080, 151.071], ["M9", 11.080, 155.071], ["M9", 11.080, 159.071],
+    ["M9", 11.080, 193.071], ["M9", 11.080, 197.071], ["M9", 11.080, 201.071], ["M9", 11.080, 205.071], ["M9", 11.080, 209.071],
     ["M9", 13.080, 43.071], ["M9", 13.080, 47.071], ["M9", 13.080, 51.071], ["M9", 13.080, 55.071], ["M9", 13.080, 59.071],
     ["M9", 13.080, 93.071], ["M9", 13.080, 97.071], ["M9", 13.080, 101.071], ["M9", 13.080, 105.071], ["M9", 13.080, 109.071],
     ["M9", 13.080, 143.071], ["M9", 13.080, 147.071], ["M9", 13.080, 151.071], ["M9", 13.080, 155.071], ["M9", 13.080, 159.071],
     ["M9", 13.080, 193.071], ["M9", 13.080, 197.071], ["M9", 13.080, 201.071], ["M9", 13.080, 205.071], ["M9", 13.080, 209.071],
+    ["M9", 15.080, 43.071], ["M9", 15.080, 47.071], ["M9", 15.080, 51.071], ["M9", 15.080, 55.071], ["M9", 15.080, 59.071],
+    ["M9", 15.080, 93.071], ["M9", 15.080, 97.071], ["M9", 15.080, 101.071], ["M9", 15.080, 105.071], ["M9", 15.080, 109.071],
+    ["M9", 15.080, 143.071], ["M9", 15.080, 147.071], ["M9", 15.080, 151.071], ["M9", 15.080, 155.071], ["M9", 15.080, 159.071],
+    ["M9", 15.080, 193.071], ["M9", 15.080, 197.071], ["M9", 15.080, 201.071], ["M9", 15.080, 205.071], ["M9", 15.080, 209.071],
+    ["M9", 61.080, 43.071], ["M9", 61.080, 47.071], ["M9", 61.080, 51.071], ["M9", 61.080, 55.071], ["M9", 61.080, 59.071],
+    ["M9", 61.080, 93.071], ["M9", 61.080, 97.071], ["M9", 61.080, 101.071], ["M9", 61.080, 105.071], ["M9", 61.080, 109.071],
+    ["M9", 61.080, 143.071], ["M9", 61.080, 147.071], ["M9", 61.080, 151.071], ["M9", 61.080, 155.071], ["M9", 61.080, 159.071],
+    ["M9", 61.080, 193.071], ["M9", 61.080, 197.071], ["M9", 61.080, 201.071], ["M9", 61.080, 205.071], ["M9", 61.080, 209.071],
     ["M9", 63.080, 43.071], ["M9", 63.080, 47.071], ["M9", 63.080, 51.071], ["M9", 63.080, 55.071], ["M9", 63.080, 59.071],
     ["M9", 63.080, 93.071], ["M9", 63.080, 97.071], ["M9", 63.080, 101.071], ["M9", 63.080, 105.071], ["M9", 63.080, 109.071],
     ["M9", 63.080, 143.071], ["M9", 63.080, 147.071], ["M9", 63.080, 151.071], ["M9", 63.080, 155.071], ["M9", 63.080, 159.071],
     ["M9", 63.080, 193.071], ["M9", 63.080, 197.071], ["M9", 63.080, 201.071], ["M9", 63.080, 205.071], ["M9", 63.080, 209.071],
+    ["M9", 65.080, 43.071], ["M9", 65.080, 47.071], ["M9", 65.080, 51.071], ["M9", 65.080, 55.071], ["M9", 65.080, 59.071],
+    ["M9", 65.080, 93.071], ["M9", 65.080, 97.071], ["M9", 65.080, 101.071], ["M9", 65.080, 105.071], ["M9", 65.080, 109.071],
+    ["M9", 65.080, 143.071], ["M9", 65.080, 147.071], ["M9", 65.080, 151.071], ["M9", 65.080, 155.071], ["M9", 65.080, 159.071],
+    ["M9", 65.080, 193.071], ["M9", 65.080, 197.071], ["M9", 65.080, 201.071], ["M9", 65.080, 205.071], ["M9", 65.080, 209.071],
+    ["M9", 111.080, 43.071], ["M9", 111.080, 47.071], ["M9", 111.080, 51.071], ["M9", 111.080, 55.071], ["M9", 111.080, 59.071],
+    ["M9", 111.080, 93.071], ["M9", 111.080, 97.071], ["M9", 111.080, 101.071], ["M9", 111.080, 105.071], ["M9", 111.080, 109.071],
+    ["M9", 111.080, 143.071], ["M9", 111.080, 147.071], ["M9", 111.080, 151.071], ["M9", 111.080, 155.071], ["M9", 111.080, 159.071],
+    ["M9", 111.080, 193.071], ["M9", 111.080, 197.071], ["M9", 111.080, 201.071], ["M9", 111.080, 205.071], ["M9", 111.080, 209.071],
     ["M9", 113.080, 43.071], ["M9", 113.080, 47.071], ["M9", 113.080, 51.071], ["M9", 113.080, 55.071], ["M9", 113.080, 59.071],
     ["M9", 113.080, 93.071], ["M9", 113.080, 97.071], ["M9", 113.080, 101.071], ["M9", 113.080, 105.071], ["M9", 113.080, 109.071],
     ["M9", 113.080, 143.071], ["M9", 113.080, 147.071], ["M9", 113.080, 151.071], ["M9", 113.080, 155.071], ["M9", 113.080, 159.071],
     ["M9", 113.080, 193.071], ["M9", 113.080, 197.071], ["M9", 113.080, 201.071], ["M9", 113.080, 205.071], ["M9", 113.080, 209.071],
+    ["M9", 115.080, 43.071], ["M9", 115.080, 47.071], ["M9", 115.080, 51.071], ["M9", 115.080, 55.071], ["M9", 115.080, 59.071],
+    ["M9", 115.080, 93.071], ["M9", 115.080, 97.071], ["M9", 115.080, 101.071], ["M9", 115.080, 105.071], ["M9", 115.080, 109.071],
+    ["M9", 115.080, 143.071], ["M9", 115.080, 147.071], ["M9", 115.080, 151.071], ["M9", 115.080, 155.071], ["M9", 115.080, 159.071],
+    ["M9", 115.080, 193.071], ["M9", 115.080, 197.071], ["M9", 115.080, 201.071], ["M9", 115.080, 205.071], ["M9", 115.080, 209.071],
+    ["M9", 161.080, 43.071], ["M9", 161.080, 47.071], ["M9", 161.080, 51.071], ["M9", 161.080, 55.071], ["M9", 161.080, 59.071],
+    ["M9", 161.080, 93.071], ["M9", 161.080, 97.071], ["M9", 161.080, 101.071], ["M9", 161.080, 105.071], ["M9", 161.080, 109.071],
+    ["M9", 161.080, 143.071], ["M9", 161.080, 147.071], ["M9", 161.080, 151.071], ["M9", 161.080, 155.071], ["M9", 161.080, 159.071],
+    ["M9", 161.080, 193.071], ["M9", 161.080, 197.071], ["M9", 161.080, 201.071], ["M9", 161.080, 205.071], ["M9", 161.080, 209.071],
     ["M9", 163.080, 43.071], ["M9", 163.080, 47.071], ["M9", 163.080, 51.071], ["M9", 163.080, 55.071], ["M9", 163.080, 59.071],
     ["M9", 163.080, 93.071], ["M9", 163.080, 97.071], ["M9", 163.080, 101.071], ["M9", 163.080, 105.071], ["M9", 163.080, 109.071],
     ["M9", 163.080, 143.071], ["M9", 163.080, 147.071], ["M9", 163.080, 151.071], ["M9", 163.080, 155.071], ["M9", 163.080, 159.071],
     ["M9", 163.080, 193.071], ["M9", 163.080, 197.071], ["M9", 163.080, 201.071], ["M9", 163.080, 205.071], ["M9", 163.080, 209.071],
+    ["M9", 165.080, 43.071], ["M9", 165.080, 47.071], ["M9", 165.080, 51.071], ["M9", 165.080, 55.071], ["M9", 165.080, 59.071],
+    ["M9", 165.080, 93.071], ["M9", 165.080, 97.071], ["M9", 165.080, 101.071], ["M9", 165.080, 105.071], ["M9", 165.080, 109.071],
+    ["M9", 165.080, 143.071], ["M9", 165.080, 147.071], ["M9", 165.080, 151.071], ["M9", 165.080, 155.071], ["M9", 165.080, 159.071],
+    ["M9", 165.080, 193.071], ["M9", 165.080, 197.071], ["M9", 165.080, 201.071], ["M9", 165.080, 205.071], ["M9", 165.080, 209.071],
+    ["M9", 211.080, 43.071], ["M9", 211.080, 47.071], ["M9", 211.080, 51.071], ["M9", 211.080, 55.071], ["M9", 211.080, 59.071],
+    ["M9", 211.080, 93.071], ["M9", 211.080, 97.071], ["M9", 211.080, 101.071], ["M9", 211.080, 105.071], ["M9", 211.080, 109.071],
+    ["M9", 211.080, 143.071], ["M9", 211.080, 147.071], ["M9", 211.080, 151.071], ["M9", 211.080, 155.071], ["M9", 211.080, 159.071],
+    ["M9", 211.080, 193.071], ["M9", 211.080, 197.071], ["M9", 211.080, 201.071], ["M9", 211.080, 205.071], ["M9", 211.080, 209.071],
     ["M9", 213.080, 43.071], ["M9", 213.080, 47.071], ["M9", 213.080, 51.071], ["M9", 213.080, 55.071], ["M9", 213.080, 59.071],
     ["M9", 213.080, 93.071], ["M9", 213.080, 97.071], ["M9", 213.080, 101.071], ["M9", 213.080, 105.071], ["M9", 213.080, 109.071],
     ["M9", 213.080, 143.071], ["M9", 213.080, 147.071], ["M9", 213.080, 151.071], ["M9", 213.080, 155.071], ["M9", 213.080, 159.071],
     ["M9", 213.080, 193.071], ["M9", 213.080, 197.071], ["M9", 213.080, 201.071], ["M9", 213.080, 205.071], ["M9", 213.080, 209.071],
+    ["M9", 215.080, 43.071], ["M9", 215.080, 47.071], ["M9", 215.080, 51.071], ["M9", 215.080, 55.071], ["M9", 215.080, 59.071],
+    ["M9", 215.080, 93.071], ["M9", 215.080, 97.071], ["M9", 215.080, 101.071], ["M9", 215.080, 105.071], ["M9", 215.080, 109.071],
+    ["M9", 215.080, 143.071], ["M9", 215.080, 147.071], ["M9", 215.080, 151.071], ["M9", 215.080, 155.071], ["M9", 215.080, 159.071],
+    ["M9", 215.080, 193.071], ["M9", 215.080, 197.071], ["M9", 215.080, 201.071], ["M9", 215.080, 205.071], ["M9", 215.080, 209.071],
+    ["M9", 261.080, 43.071], ["M9", 261.080, 47.071], ["M9", 261.080, 51.071], ["M9", 261.080, 55.071], ["M9", 261.080, 59.071],
+    ["M9", 261.080, 93.071], ["M9", 261.080, 97.071], ["M9", 261.080, 101.071], ["M9", 261.080, 105.071], ["M9", 261.080, 109.071],
+    ["M9", 261.080, 143.071], ["M9", 261.080, 147.071], ["M9", 261.080, 151.071], ["M9", 261.080, 155.071], ["M9", 261.080, 159.071],
+    ["M9", 261.080, 193.071], ["M9", 261.080, 197.071], ["M9", 261.080, 201.071], ["M9", 261.080, 205.071], ["M9", 261.080, 209.071],
     ["M9", 263.080, 43.071], ["M9", 263.080, 47.071], ["M9", 263.080, 51.071], ["M9", 263.080, 55.071], ["M9", 263.080, 59.071],
     ["M9", 263.080, 93.071], ["M9", 263.080, 97.071], ["M9", 263.080, 101.071], ["M9", 263.080, 105.071], ["M9", 263.080, 109.071],
     ["M9", 263.080, 143.071], ["M9", 263.080, 147.071], ["M9", 263.080, 151.071], ["M9", 263.080, 155.071], ["M9", 263.080, 159.071],
     ["M9", 263.080, 193.071], ["M9", 263.080, 197.071], ["M9", 263.080, 201.071], ["M9", 263.080, 205.071], ["M9", 263.080, 209.071],
+    ["M9", 265.080, 43.071], ["M9", 265.080, 47.071], ["M9", 265.080, 51.071], ["M9", 265.080, 55.071], ["M9", 265.080, 59.071],
+    ["M9", 265.080, 93.071], ["M9", 265.080, 97.071], ["M9", 265.080, 101.071], ["M9", 265.080, 105.071], ["M9", 265.080, 109.071],
+    ["M9", 265.080, 143.071], ["M9", 265.080, 147.071], ["M9", 265.080, 151.071], ["M9", 265.080, 155.071], ["M9", 265.080, 159.071],
+    ["M9", 265.080, 193.071], ["M9", 265.080, 197.071], ["M9", 265.080, 201.071], ["M9", 265.080, 205.071], ["M9", 265.080, 209.071],
+    ["M9", 311.080, 43.071], ["M9", 311.080, 47.071], ["M9", 311.080, 51.071], ["M9", 311.080, 55.071], ["M9", 311.080, 59.071],
+    ["M9", 311.080, 93.071], ["M9", 311.080, 97.071], ["M9", 311.080, 101.071], ["M9", 311.080, 105.071], ["M9", 311.080, 109.071],
+    ["M9", 311.080, 143.071], ["M9", 311.080, 147.071], ["M9", 311.080, 151.071], ["M9", 311.080, 155.071], ["M9", 311.080, 159.071],
+    ["M9", 311.080, 193.071], ["M9", 311.080, 197.071], ["M9", 311.080, 201.071], ["M9", 311.080, 205.071], ["M9", 311.080, 209.071],
     ["M9", 313.080, 43.071], ["M9", 313.080, 47.071], ["M9", 313.080, 51.071], ["M9", 313.080, 55.071], ["M9", 313.080, 59.071],
     ["M9", 313.080, 93.071], ["M9", 313.080, 97.071], ["M9", 313.080, 101.071], ["M9", 313.080, 105.071], ["M9", 313.080, 109.071],
     ["M9", 313.080, 143.071], ["M9", 313.080, 147.071], ["M9", 313.080, 151.071], ["M9", 313.080, 155.071], ["M9", 313.080, 159.071],
     ["M9", 313.080, 193.071], ["M9", 313.080, 197.071], ["M9", 313.080, 201.071], ["M9", 313.080, 205.071], ["M9", 313.080, 209.071],
+    ["M9", 315.080, 43.071], ["M9", 315.080, 47.071], ["M9", 315.080, 51.071], ["M9", 315.080, 55.071], ["M9", 315.080, 59.071],
+    ["M9", 315.080, 93.071], ["M9", 315.080, 97.071], ["M9", 315.080, 101.071], ["M9", 315.080, 105.071], ["M9", 315.080, 109.071],
+    ["M9", 315.080, 143.071], ["M9", 315.080, 147.071], ["M9", 315.080, 151.071], ["M9", 315.080, 155.071], ["M9", 315.080, 159.071],
+    ["M9", 315.080, 193.071], ["M9", 315.080, 197.071], ["M9", 315.080, 201.071], ["M9", 315.080, 205.071], ["M9", 315.080, 209.071],
+    ["M9", 361.080, 43.071], ["M9", 361.080, 47.071], ["M9", 361.080, 51.071], ["M9", 361.080, 55.071], ["M9", 361.080, 59.071],
+    ["M9", 361.080, 93.071], ["M9", 361.080, 97.071], ["M9", 361.080, 101.071], ["M9", 361.080, 105.071], ["M9", 361.080, 109.071],
+    ["M9", 361.080, 143.071], ["M9", 361.080, 147.071], ["M9", 361.080, 151.071], ["M9", 361.080, 155.071], ["M9", 361.080, 159.071],
+    ["M9", 361.080, 193.071], ["M9", 361.080, 197.071], ["M9", 361.080, 201.071], ["M9", 361.080, 205.071], ["M9", 361.080, 209.071],
     ["M9", 363.080, 43.071], ["M9", 363.080, 47.071], ["M9", 363.080, 51.071], ["M9", 363.080, 55.071], ["M9", 363.080, 59.071],
     ["M9", 363.080, 93.071], ["M9", 363.080, 97.071], ["M9", 363.080, 101.071], ["M9", 363.080, 105.071], ["M9", 363.080, 109.071],
     ["M9", 363.080, 143.071], ["M9", 363.080, 147.071], ["M9", 363.080, 151.071], ["M9", 363.080, 155.071], ["M9", 363.080, 159.071],
     ["M9", 363.080, 193.071], ["M9", 363.080, 197.071], ["M9", 363.080, 201.071], ["M9", 363.080, 205.071], ["M9", 363.080, 209.071],
+    ["M9", 365.080, 43.071], ["M9", 365.080, 47.071], ["M9", 365.080, 51.071], ["M9", 365.080, 55.071], ["M9", 365.080, 59.071],
+    ["M9", 365.080, 93.071], ["M9", 365.080, 97.071], ["M9", 365.080, 101.071], ["M9", 365.080, 105.071], ["M9", 365.080, 109.071],
+    ["M9", 365.080, 143.071], ["M9", 365.080, 147.071], ["M9", 365.080, 151.071], ["M9", 365.080, 155.071], ["M9", 365.080, 159.071],
+    ["M9", 365.080, 193.071], ["M9", 365.080, 197.071], ["M9", 365.080, 201.071], ["M9", 365.080, 205.071], ["M9", 365.080, 209.071],
+    ["M9", 411.080, 43.071], ["M9", 411.080, 47.071], ["M9", 411.080, 51.071], ["M9", 411.080, 55.071], ["M9", 411.080, 59.071],
+    ["M9", 411.080, 93.071], ["M9", 411.080, 97.071], ["M9", 411.080, 101.071], ["M9", 411.080, 105.071], ["M9", 411.080, 109.071],
+    ["M9", 411.080, 143.071], ["M9", 411.080, 147.071], ["M9", 411.080, 151.071], ["M9", 411.080, 155.071], ["M9", 411.080, 159.071],
+    ["M9", 411.080, 193.071], ["M9", 411.080, 197.071], ["M9", 411.080, 201.071], ["M9", 411.080, 205.071], ["M9", 411.080, 209.071],
     ["M9", 413.080, 43.071], ["M9", 413.080, 47.071], ["M9", 413.080, 51.071], ["M9", 413.080, 55.071], ["M9", 413.080, 59.071],
     ["M9", 413.080, 93.071], ["M9", 413.080, 97.071], ["M9", 413.080, 101.071], ["M9", 413.080, 105.071], ["M9", 413.080, 109.071],
     ["M9", 413.080, 143.071], ["M9", 413.080, 147.071], ["M9", 413.080, 151.071], ["M9", 413.080, 155.071], ["M9", 413.080, 159.071],
     ["M9", 413.080, 193.071], ["M9", 413.080, 197.071], ["M9", 413.080, 201.071], ["M9", 413.080, 205.071], ["M9", 413.080, 209.071],
+    ["M9", 415.080, 43.071], ["M9", 415.080, 47.071], ["M9", 415.080, 51.071], ["M9", 415.080, 55.071], ["M9", 415.080, 59.071],
+    ["M9", 415.080, 93.071], ["M9", 415.080, 97.071], ["M9", 415.080, 101.071], ["M9", 415.080, 105.071], ["M9", 415.080, 109.071],
+    ["M9", 415.080, 143.071], ["M9", 415.080, 147.071], ["M9", 415.080, 151.071], ["M9", 415.080, 155.071], ["M9", 415.080, 159.071],
+    ["M9", 415.080, 193.071], ["M9", 415.080, 197.071], ["M9", 415.080, 201.071], ["M9", 415.080, 205.071], ["M9", 415.080, 209.071],
+    ["M9", 461.080, 43.071], ["M9", 461.080, 47.071], ["M9", 461.080, 51.071], ["M9", 461.080, 55.071], ["M9", 461.080, 59.071],
+    ["M9", 461.080, 93.071], ["M9", 461.080, 97.071], ["M9", 461.080, 101.071], ["M9", 461.080, 105.071], ["M9", 461.080, 109.071],
+    ["M9", 461.080, 143.071], ["M9", 461.080, 147.071], ["M9", 461.080, 151.071], ["M9", 461.080, 155.071], ["M9", 461.080, 159.071],
+    ["M9", 461.080, 193.071], ["M9", 461.080, 197.071], ["M9", 461.080, 201.071], ["M9", 461.080, 205.071], ["M9", 461.080, 209.071],
     ["M9", 463.080, 43.071], ["M9", 463.080, 47.071], ["M9", 463.080, 51.071], ["M9", 463.080, 55.071], ["M9", 463.080, 59.071],
     ["M9", 463.080, 93.071], ["M9", 463.080, 97.071], ["M9", 463.080, 101.071], ["M9", 463.080, 105.071], ["M9", 463.080, 109.071],
     ["M9", 463.080, 143.071], ["M9", 463.080, 147.071], ["M9", 463.080, 151.071], ["M9", 463.080, 155.071], ["M9", 463.080, 159.071],
     ["M9", 463.080, 193.071], ["M9", 463.080, 197.071], ["M9", 463.080, 201.071], ["M9", 463.080, 205.071], ["M9", 463.080, 209.071],
+    ["M9", 465.080, 43.071], ["M9", 465.080, 47.071], ["M9", 465.080, 51.071], ["M9", 465.080, 55.071], ["M9", 465.080, 59.071],
+    ["M9", 465.080, 93.071], ["M9", 465.080, 97.071], ["M9", 465.080, 101.071], ["M9", 465.080, 105.071], ["M9", 465.080, 109.071],
+    ["M9", 465.080, 143.071], ["M9", 465.080, 147.071], ["M9", 465.080, 151.071], ["M9", 465.080, 155.071], ["M9", 465.080, 159.071],
+    ["M9", 465.080, 193.071], ["M9", 465.080, 197.071], ["M9", 465.080, 201.071], ["M9", 465.080, 205.071], ["M9", 465.080, 209.071],
 ]
 
 # COVERAGE
