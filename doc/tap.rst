@@ -27,8 +27,11 @@ Instructions
      - ``MBIST_CTRL``
      - start
      - 1
-     - Capture-DR loads 0. Update-DR with 1 starts March C- on all 40 SRAMs
-       through a handshake into ``clk``. Update-DR with 0 does nothing.
+     - Capture-DR loads 0. Update-DR with 1 sends a start to the core
+       through a handshake into ``clk``. The core runs March C- on all 40
+       SRAMs if it is idle with no frame open, and drops the start otherwise
+       (Graupel-PBC interface, section "TAP and APB access during BIST").
+       Update-DR with 0 does nothing.
    * - 1001
      - ``MBIST_STATUS``
      - BIST status
