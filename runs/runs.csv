@@ -24,3 +24,8 @@ route_top,graupel_pbc,global route repaired,-27.1,-111.3,10.0,0,,
 route_top_detail,graupel_pbc,detailed route extracted (ECO input),9.6,0.0,-6.0,,0,
 signoff_top,graupel_pbc,sign-off (whole run),-40.5,,-150.3,0,0,
 flat_timing,both,flat timing (func slow),-67.3,-1282.0,-14.6,,,
+signoff_slice_rebuild,pbc_slice,sign-off (whole run; electrical and record fail),88.8,,10.8,0,0,3131.4
+closure_top_rebuild1,graupel_pbc,detailed placement,1.2,0.0,28.3,,,
+closure_top_rebuild1,graupel_pbc,clock tree repaired,10.6,0.0,9.7,,,
+closure_top_rebuild1,graupel_pbc,global route,-71.3,-831.3,-1.6,0,,
+closure_top_rebuild1,graupel_pbc,global route repaired,-3.5,-3.5,9.8,0,,78937

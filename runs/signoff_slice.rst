@@ -1,6 +1,38 @@
 Slice sign-off
 ==============
 
+Fourth whole run: the rebuild for the top's closure
+----------------------------------------------------
+
+``signoff run signoff/pbc_slice.toml -j 6`` on the slice rebuilt from
+synthesis at commit 2ea939b with the RTL of 4f61ac6 (assertions armed after
+eight reset cycles, which synthesis removes: the netlist has no register of
+``pbc_check_arm``) and the flow changes that both levels share (clock nets
+held out of the repair on global routes, one fill script). Synthesis gave
+18,163 cells. Detailed routing ended at 0 violations. The mean register
+clock arrival that the abstract measures fell from 167.7 to 161.7 ps.
+
+.. code-block:: text
+
+    FAIL  electrical   16 of 19 items passed, 222 s
+            fail slew/func/FF: 14 pins over; worst u_ctx_pipe/_4845_/A1 0.3305 ns (at most 0.32)
+    FAIL  record       18 of 20 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_entry_latency_max_cycles
+            fail setup_slack_ns: 0.088786, recorded as 0.065749 (within 0.02)
+    SIGNOFF FAIL pbc_slice (not signed off): 27 passed; failed: electrical, record
+
+Every other check passed, gatesim (24 items), rtl, equiv, drc, lvs, ir and
+mutants among them. Setup WNS is +88.8 ps, hold WNS +10.8 ps, power 27.6 mW.
+
+The 14 slow pins are loads of one net, ``u_ctx_pipe/net1779``: a BUFx10 at
+LVT that the placement repair put in drives 77 AO21 inputs over about 30 um,
+and its slew reads 320 to 330 ps at the fast corner on the extracted wires.
+The previous layout had no such net. The fix is a slew repair on the routed
+slice's extracted parasitics (an ECO stage like the top's), or a tighter
+fanout for the repair at placement; neither has run yet, so the slice is not
+signed off on this layout. ``record`` fails until a passing run is recorded
+with ``--record``.
+
 Second whole run: signed off
 ----------------------------
 
