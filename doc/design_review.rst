@@ -213,3 +213,114 @@ Candidates that did not hold
   unchecked, because capture is not a signed-off mode. The scan flop's data
   arcs do not depend on scan enable, so ``shift`` mode, which times the three
   clocks as one, checks those paths for hold too.
+
+Reset cases
+-----------
+The requirements ask for each reset alone in mid-traffic, an access in the
+first cycle after each reset ends, each reset at its minimum length alone and
+together from a random start state, and each reset asserted in each cycle of
+every transfer between clocks. The minimum lengths are the specification's
+(section "Resets", "Minimum lengths"): ``rst_n`` 16 ``clk`` cycles, 64 when
+asserted with ``trst_n``; ``presetn`` 8 ``pclk`` cycles; ``trst_n`` 4 ``tck``
+cycles. The crossings are those of the specification's "Crossings" table.
+
+We read the bench's runs as they stand at commit 77d2a05, and all of them
+pass in the sign-off bench check of that commit. "Partly" means that the run covers the case in
+the way given and not in the way named after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Covered / not run
+   * - ``rst_n`` alone in mid-traffic, writes pending in every order (AW
+       first, W first, neither, responses due with errors)
+     - ``test=reset_core`` (90 cycles, then 16 cycles in traffic),
+       ``test=reset_min`` (16 cycles from traffic)
+     - covered
+   * - ``presetn`` alone in mid-traffic
+     - ``test=reset_apb_tap`` (12 cycles, patch traffic running; 800 cycles
+       across the end of a flush), ``test=reset_min`` (8 cycles)
+     - partly: patch and AXI traffic run, but no APB transfer is in progress
+       when ``presetn`` falls
+   * - ``trst_n`` alone in mid-traffic
+     - ``test=reset_apb_tap`` (patch traffic, and a BIST run),
+       ``test=reset_min`` (each ``tck`` cycle of an MBIST start)
+     - partly: never in the middle of an IR or DR shift
+   * - Access in the first cycle after ``rst_n``
+     - ``test=reset_core`` (patch offered and ``STATUS`` read from the first
+       cycle after the release)
+     - covered for the patch input and APB; no AXI response is placed in
+       the first cycle on purpose
+   * - Access in the first cycle after ``presetn``
+     - ``test=reset_apb_tap`` (``ID`` read, ``apb_pready`` must hold it)
+     - covered
+   * - Access in the first cycle after ``trst_n``
+     - ``test=reset_apb_tap``, ``test=reset_min`` (``tms`` high on the first
+       ``tck`` edges, then a DR scan)
+     - partly: ``tms`` low in the first cycle, which must be ignored, is not
+       run
+   * - ``rst_n`` alone at 16 cycles
+     - ``test=reset_core``, ``test=reset_min``
+     - covered
+   * - ``presetn`` alone at 8 cycles
+     - ``test=reset_min``, ``test=reset_apb_tap`` (in a BIST run)
+     - covered
+   * - ``trst_n`` alone at 4 cycles
+     - ``test=reset_min``, ``test=reset_apb_tap``
+     - covered
+   * - All three together at their minimum lengths (``rst_n`` 64)
+     - ``test=reset_min``
+     - covered, from a traffic state
+   * - Two of the three together at their minimum lengths (``rst_n`` with
+       ``presetn``, ``rst_n`` with ``trst_n``, ``presetn`` with ``trst_n``)
+     - none
+     - not run
+   * - Minimum lengths from a random start state
+     - ``test=reset_min`` (random amount of traffic and random wait before
+       each case)
+     - partly: from random register contents only in the gate simulation
+       check (three random starts), which was not part of this run, and
+       there the power-on reset lasts 100 cycles, not the minimum
+   * - ``rst_n`` in each ``clk`` cycle of a ``START`` crossing
+     - ``test=reset_min`` (offsets 0 to 25)
+     - covered
+   * - ``presetn`` in each ``pclk`` cycle of a ``START`` crossing
+     - ``test=reset_min`` (offsets 0 to 7)
+     - covered
+   * - ``rst_n`` or ``presetn`` in each cycle of a ``FLUSH`` or ``ABORT``
+       crossing
+     - none
+     - not run
+   * - ``rst_n`` or ``presetn`` in each cycle of the configuration reload
+       after ``rst_n``, or of a ``BUFFER_LIMIT`` crossing
+     - none
+     - not run
+   * - ``rst_n`` or ``presetn`` in each cycle of an event crossing
+       (``FLUSH_DONE``, ``OVERFLOW``, ``AXI_ERROR``)
+     - ``test=reset_apb_tap`` (one ``presetn`` across the end of a flush)
+     - partly: one placement, not each cycle
+   * - ``rst_n`` or ``presetn`` across the level crossings and the
+       ``BLOCKS_USED`` snapshot
+     - none
+     - not run
+   * - ``presetn`` level into ``clk`` (power-on condition) in each cycle
+     - none
+     - not run
+   * - ``rst_n`` in each ``clk`` cycle of an MBIST start crossing
+     - ``test=reset_min`` (each cycle from 0 to 32 after Update-DR, then
+       every fourth up to 108)
+     - partly: every fourth cycle in the acknowledge's return through
+       ``tck``
+   * - ``trst_n`` in each ``tck`` cycle of an MBIST start crossing
+     - ``test=reset_min`` (offsets 0 to 7)
+     - covered
+   * - ``rst_n`` or ``trst_n`` in each cycle of the BIST done and fail
+       bits into ``tck``
+     - ``test=reset_apb_tap`` (``trst_n`` once during a run)
+     - partly: not at the end of a run, not each cycle
+
+No run was added for the cases that are not run. The bench is at the sign-off
+command's limit of twelve runs, and the twelve runs together already take
+about 37 s of simulation.
