@@ -128,22 +128,19 @@ module pbc_axi_wr #(
     // The checks start once a power-on reset has lasted eight cycles: from an
     // unknown start the synchronizers and the reset register can show a reset
     // for three cycles at most, and the state before a real one means nothing.
-    logic [3:0]  reset_cycles = 4'd0;
-    logic        checks_armed = 1'b0;
+    logic        checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (~power_on_reset),
+        .armed (checks_armed)
+    );
 
     always_ff @(posedge clk) begin
         address_held <= awvalid & ~awready & ~power_on_reset;
         data_held <= wvalid & ~wready & ~power_on_reset;
         address_last <= awaddr;
         data_last <= wdata;
-        if (!power_on_reset) begin
-            reset_cycles <= 4'd0;
-        end else if (reset_cycles != 4'd8) begin
-            reset_cycles <= reset_cycles + 4'd1;
-        end
-        if (reset_cycles == 4'd8) begin
-            checks_armed <= 1'b1;
-        end
         if (checks_armed && !power_on_reset) begin
             a_awvalid_held: assert (!address_held || (awvalid && awaddr == address_last));
             a_wvalid_held: assert (!data_held || (wvalid && wdata == data_last));
