@@ -81,7 +81,7 @@ $(1)-detail: $(1)-route
 	    $$(ROUTE_OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
 
 $(1)-final: $(1)-detail $(7)
-	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/final.tcl $$(FLOW_DIR)/gds.py $(8) $$($(1)_final_inputs),\
+	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/gds.py $(8) $$($(1)_final_inputs),\
 	    6_final.odb 6_final.def 6_final.v 6_final.gds,\
 	    sh -c "$$($(1)_final_views) && \
 	    LEF_FILES='$$(call level_lefs,$(1))' GDS_FILES='$$(call level_gds,$(1))' PLATFORM_DIR=$$(PLATFORM_DIR) \
@@ -95,14 +95,19 @@ $(1)-check: $(1)-place
 endef
 
 # FINAL VIEWS
-# The top's final stage first repairs what its routed database misses on
+# Each level's final stage first repairs what its routed database misses on
 # extracted parasitics, as an ECO on the routed wires: shift-mode hold, then
-# the mission mode's slew, setup and hold.
-slice_final_views = $(OPENROAD) $(FLOW_DIR)/final.tcl
-top_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
-    ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco_top.tcl && \
-    ECO_STEP=mission $(ROUTE_OPENROAD) $(FLOW_DIR)/eco_top.tcl
-top_final_inputs = $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
+# the mission mode's slew, setup and hold. The slice needs it too: one of its
+# nets read 266 ps of slew at the fast corner on global routes and 330 ps on
+# the extracted wires, over the 320 ps limit (runs/signoff_slice.rst).
+eco_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
+    ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
+    ECO_STEP=mission $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl
+eco_final_inputs = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
+slice_final_views = $(eco_final_views)
+slice_final_inputs = $(eco_final_inputs)
+top_final_views = $(eco_final_views)
+top_final_inputs = $(eco_final_inputs)
 
 slice_modes := func shift bist
 top_modes := func shift bist tap
@@ -136,7 +141,7 @@ export ABSTRACT_STAGE
 abstract_from := $(or $(filter place cts,$(patsubst 6_%,%,$(patsubst 7_%,%,$(ABSTRACT_STAGE)))),final)
 slice-abstract: slice-$(abstract_from)
 	$(call stage,slice,abstract,$(BUILD)/pbc_slice/$(abstract_from).stamp $(ROOT)/constraints/pbc_slice.func.sdc \
-	    $(ROOT)/constraints/pbc_slice.ports.sdc $(FLOW_DIR)/abstract.tcl,\
+	    $(ROOT)/constraints/pbc_slice.ports.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/model_sdc.tcl,\
 	    pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib clock_latency.txt,\
 	    sh -c "for corner in slow fast typ; do CORNER=\$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
 

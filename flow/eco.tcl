@@ -1,3 +1,8 @@
+# The final stage of each level: repair on the routed database's extracted
+# parasitics, in three sessions (ECO_STEP extract, shift, mission), then the
+# hand-off views. Repair on global routes leaves what only the extracted
+# wires show: the top's shift hold and slew, and at the slice a 77-load net
+# whose fast-corner slew read 266 ps on global routes and 330 ps extracted.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/paths_by_unit.tcl
 set step $::env(ECO_STEP)
@@ -77,7 +82,8 @@ proc split_slow_clock_loads {limit} {
     set slow {}
     foreach pin [sta::all_registers -clock_pins] {
         if {[get_property $pin slew_max_rise] > $limit} {
-            dict lappend slow [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend slow [[$iterm getNet] getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
     set index 0
