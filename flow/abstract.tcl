@@ -4,22 +4,9 @@ set stage $::env(ABSTRACT_STAGE)
 load_stage $stage $corner
 
 # CONSTRAINTS FOR THE VIEWS
-# write_timing_model counts the input driver into every arc, so the views
-# are written from a copy of the SDC without set_driving_cell. Case analysis
-# goes too, so one view serves every mode of the top.
+source $::env(FLOW_DIR)/model_sdc.tcl
 set copies $out/abstract_sdc
-file mkdir $copies
-foreach name [list $::env(DESIGN).func.sdc $::env(DESIGN).ports.sdc] {
-    set source [open $root/constraints/$name]
-    set copy [open $copies/$name w]
-    foreach line [split [read $source] \n] {
-        if {![regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
-            puts $copy $line
-        }
-    }
-    close $source
-    close $copy
-}
+write_model_constraints $::env(DESIGN) $copies
 
 # PARASITICS
 # The routed slice is extracted. Before routing the wires are estimated:

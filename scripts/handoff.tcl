@@ -5,22 +5,9 @@ set handoff $::env(HANDOFF_DIR)
 load_stage 6_final $corner
 
 # CONSTRAINTS FOR THE VIEWS
-# write_timing_model counts the input driver into every arc, so the model is
-# written from copies of the level's SDC without set_driving_cell. Case
-# analysis goes too, so one model serves every mode.
+source $::env(FLOW_DIR)/model_sdc.tcl
 set copies $handoff/model_sdc
-file mkdir $copies
-foreach name [glob -tails -directory $root/constraints $design.*.sdc] {
-    set source [open $root/constraints/$name]
-    set copy [open $copies/$name w]
-    foreach line [split [read $source] \n] {
-        if {![regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
-            puts $copy $line
-        }
-    }
-    close $source
-    close $copy
-}
+write_model_constraints $design $copies
 set ::clock_tree_built 1
 read_sdc $copies/$design.func.sdc
 set_propagated_clock [all_clocks]
