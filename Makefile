@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff flat-spef flat-timing level-figures handoff
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice flat-spef flat-timing level-figures handoff
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -32,15 +32,23 @@ clean:
 	rm -rf build/flow build/signoff
 
 # SIGN-OFF
-# Both levels to GDS, the slice first because the top reads its views, then
-# the sign-off command at each level and the project's own scripts.
+# Both levels to GDS, the slice first because the top reads its views. The
+# slice's sign-off runs while the top is laid out, then the top's, then the
+# project's own scripts. Every step runs whatever the verdict before it, and
+# the target fails if any of them failed.
 layout:
 	$(MAKE) -C flow top-final
 
-signoff: layout
+signoff-slice:
 	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 --out $(OUT)/pbc_slice
-	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 --out $(OUT)/graupel_pbc
-	$(MAKE) flat-spef flat-timing level-figures
+
+signoff:
+	$(MAKE) -C flow slice-abstract
+	status=0; \
+	$(MAKE) -k -j 2 signoff-slice layout || status=1; \
+	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 --out $(OUT)/graupel_pbc || status=1; \
+	$(MAKE) -k flat-spef flat-timing level-figures || status=1; \
+	exit $$status
 
 # FLAT TIMING AND LEVEL FIGURES
 # Both levels' final netlists and their own extraction (one set of rules
