@@ -1,8 +1,56 @@
 Slice sign-off
 ==============
 
+Fifth whole run: the slice ECO
+------------------------------
+
+The slice's final stage now runs the same ECO as the top's
+(``flow/eco.tcl``): extraction of the routed slice, shift-mode hold repair,
+then slew, setup and hold repair in the mission mode on the extracted
+wires, incremental routing of the changed nets and fill. On the layout of the
+fourth run it read the same slack as sign-off (setup +88.8 ps, hold +10.8 ps),
+found the one slew miss and buffered it, split five clock nets whose sinks
+exceeded 50 ps of slew at the slow corner, and rerouted 12 nets with 0
+violations (16.6 minutes). The slice's mean register clock arrival stayed at
+161.7 ps.
+
+``signoff run signoff/pbc_slice.toml -j 6`` on that layout (flow of commit
+36580cf):
+
+.. code-block:: text
+
+    FAIL  electrical   19 of 20 items passed, 281 s
+            fail pending/*: nothing fails under the pending row pbc_slice:electrical: remove the row
+    OPEN  record       18 of 20 items passed, 0 s
+    SIGNOFF FAIL pbc_slice (not signed off): 27 passed; failed: electrical; open: record
+
+Every check passed but the stale pending row. The rows
+``pbc_slice:electrical`` and ``pbc_slice:record`` were removed, and the
+changed figures were written with ``--record`` from a run of the checks that
+give them (lock, design, bench, size, placement, routing, parasitics, slack,
+power; all passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+     - Fifth run
+   * - worst slew at FF
+     - 330.5 ps (limit 320)
+     - within limit
+   * - setup WNS
+     - +88.8 ps
+     - +88.8 ps
+   * - hold WNS
+     - +10.8 ps
+     - +10.8 ps
+   * - power
+     - 27.6 mW
+     - 27.6 mW
+
 Fourth whole run: the rebuild for the top's closure
-----------------------------------------------------
+---------------------------------------------------
 
 ``signoff run signoff/pbc_slice.toml -j 6`` on the slice rebuilt from
 synthesis at commit 2ea939b with the RTL of 4f61ac6 (assertions armed after
