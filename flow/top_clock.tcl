@@ -183,7 +183,8 @@ for {set column 0} {$column < 4} {incr column} {
 # After the tree is built, the register roots are delayed by buffers until
 # the top's registers meet the slices' registers, whose own tree adds the
 # latency that the slice stage measured. Gated and free branches then
-# differ by up to 90 ps (runs/flat_timing.rst), so every early leaf group
+# differ by up to 90 ps (runs/flat_timing.rst): clock gates whose registers
+# arrive late are fed from higher up their tree, and every early leaf group
 # is delayed to the same target. In shift the tester drives clk, pclk and
 # tck as one clock, so the pclk and tck trees are delayed at their ports to
 # the top's registers too.
@@ -215,6 +216,8 @@ proc after_clock_tree {} {
                 -buffer_name clk_register_delay_${column}_$round -net_name clk_register_delay_${column}_$round
             estimate_clock_wires
         }
+        feed_gates_early clk_register_$column clk_tap_$column $target 15.0 $clock_leaf_buffer 20.0 column$column
+        estimate_clock_wires
         balance_leaves [list clk_register_$column] $target 15.0 $clock_leaf_buffer 6 column$column
     }
     set top_target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
