@@ -110,3 +110,169 @@ The bench's twelve runs took 30.7 to 42.8 s together in these runs on a
 loaded machine (load average 6 to 9), against the 40 s guideline; the new
 sweep adds under 0.1 s to the hazards run, and ``reset_min`` (15 to 19 s)
 is most of the time.
+
+Survivors answered by proof
+===========================
+
+We ran the mutants check again at f9f8907, at both levels, with
+``-j 4``:
+
+.. code-block:: text
+
+   signoff run signoff/graupel_pbc.toml --only design,bench,mutants -j 4
+   signoff run signoff/pbc_slice.toml --only design,mutants -j 4
+
+Both passed, with the same survivors as before at the top and at the slice::
+
+    PASS  mutants      2 of 2 items passed, 989 s
+        note: survivor 0 (all): rtl/top/pbc_lane_stage.sv:56: g_slice[1].u_lane.prefix_table[17] stuck at 0 (Yosys's $dff, pin Q, bit 17 of 48)
+        note: survivor 3 (all): rtl/slice/pbc_mbist.sv:113: the value after 'if (bist_select && !rf_running && !head_running) begin' inverted, in the logic of g_slice[3].u_slice.u_mbist.mbist_done
+        note: survivor 104 (control): rtl/top/pbc_word_xbar.sv:134: 'pointer_mask[b] <= 8'hFF' inverted, in the logic of u_word_xbar.pointer_mask
+        note: survivor 105 (control): rtl/top/pbc_word_xbar.sv:60: u_word_xbar.g_bank[0].u_fifo.g_slot[0].u_slot_gate.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_word_xbar.waiting_any
+
+    PASS  mutants      2 of 2 items passed, 468 s
+        note: survivor 7 (all): rtl/common/pbc_clock_gate.sv:15: '~rst_n' stuck at 0, in the logic of u_ctx_pipe.u_pack_gate.cell_enable
+        note: survivor 18 (all): rtl/common/pbc_clock_gate.sv:15: '~rst_n' stuck at 0 in 'enable | ~rst_n', in the logic of u_word_buffer.g_slot[7].u_gate.cell_enable
+        note: survivor 22 (all): rtl/slice/pbc_word_buffer.sv:81: u_word_buffer.push_valid stuck at 1 in 'push_valid & (free_slot == SLOT_BITS'(i))', in the logic of u_word_buffer.g_slot[4].u_gate.enable
+        note: survivor 94 (control): rtl/slice/pbc_frame_ctl.sv:176: 'state == FLUSH_READ' stuck at 1, in the logic of u_frame_ctl.walk_head_enable
+        note: survivor 105 (control): rtl/slice/pbc_mbist_march.sv:67: the value after 'gap <= 1'b0;' stuck at 0, in the logic of u_mbist.u_head_march.gap
+
+The bench's twelve runs took 44 s together, on a machine with a load
+average of 4 to 8.
+
+None of the nine can be caught by a bench test that the specification
+supports, so no test was added. Each mutant was read in the check's
+mutated netlist (``mutants/mutated.v`` of the run), not only in its
+one-line description, and written by hand into a copy of its file.
+``tests/equivalence/prove_mutants.py`` builds that copy from
+``tests/cases/mutant_proofs.toml``, which holds each edit with the text
+that the line must contain, puts it beside the RTL in a miter or in a
+harness from ``tests/cases/``, and runs ABC's ``dprove`` (induction,
+interpolation and PDR) on it:
+
+.. code-block:: text
+
+   python3 tests/equivalence/prove_mutants.py [NAME ...]
+
+Both copies start from all zeros, as the check's own proofs do, and every
+input, the clock included, is free in every step (``clk2fflogic``). The
+kit's clock gates are modelled as a latch and an AND gate
+(``tests/cases/icg_model.v``). Undefined constants that the front end
+leaves in unused multiplexer arms are set to 0 in both copies. A harness
+encodes its rules as a monitor: once a rule is broken, nothing more is
+compared. Each harness has a control mutant that the proof must find
+different, to show that the harness sees a real change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Result
+   * - top 0, bit 17 of slice 1's prefix table read as 0
+     - ``top_0``: ``pbc_lane_stage`` with ``SLICE = 1`` against its mutant,
+       both fed by one ``pbc_core_ctl`` in func mode (scan inputs 0). Rules:
+       ``config_data[68:62]`` (``TILES.X``) is at most 64, and no entry is
+       issued while ``table_step`` is high. Compared in every cycle: valid,
+       patch, domain, frame and BIST controls, credits, and the tile index
+       whenever the entry is valid. Unbounded
+     - ``Networks are equivalent.`` Control ``control_lane_table`` (bit 16,
+       which a 64-tile row reaches): ``Networks are NOT EQUIVALENT.``
+   * - top 104, bank 1's pointer reset write enabled outside reset instead
+       of in it
+     - ``top_104``: ``pbc_word_xbar`` against its mutant at all its ports,
+       no rules
+     - expected and found different (below)
+   * - top 105, slice 6's bank 2 request flag written by a pick during
+       reset
+     - ``top_105``: ``pbc_word_xbar`` against its mutant. Rules: every core
+       reset lasts at least 4 ``clk`` edges (the specification's minimum
+       and ABORT give 16), and ``word_req`` is 0 from the second reset edge
+       on, as the slice ports clear it. Every output compared in every
+       cycle with ``rst_n`` high. Unbounded
+     - ``Networks are equivalent.`` Control ``control_xbar_reset`` (every
+       request flag set by the reset): ``Networks are NOT EQUIVALENT.``
+
+All five proofs ran in 12 minutes on one core::
+
+    PASS  top_104: Networks are NOT EQUIVALENT after simulation.   Time =    58.31 sec  (expected different)
+    PASS  top_105: Networks are equivalent.  Time =   219.79 sec  (expected equivalent)
+    PASS  control_xbar_reset: Networks are NOT EQUIVALENT.  Time =   307.03 sec  (expected different)
+    PASS  top_0: Networks are equivalent.  Time =    38.31 sec  (expected equivalent)
+    PASS  control_lane_table: Networks are NOT EQUIVALENT.  Time =    34.77 sec  (expected different)
+
+The two proofs hold at a sub-module under rules that the rest of the top
+keeps, so neither is full equivalence at the top's ports. By reading,
+mutant 0 can differ at the lane's ports in the index of an entry offered
+while the tables refill (an old entry of 32 or more passes bit 17 on its
+way out), and mutant 105 at the crossbar's ports during a reset. The rules
+are read from the RTL and the specification: ``TILES.X`` is 1 to 64
+(interface, APB registers); the tables fill only on ``START`` or on the
+first transfer after a core reset, and the frame opens only after the fill
+(core control, ``CLEARING`` waits for ``tables_busy`` low); and
+``pbc_slice_port`` resets ``word_req_out`` with the core.
+
+Two of the earlier readings were wrong. Mutant 104 does not reset the
+pointer to zero: it inverts the enable of the reset write of bank 1's
+pointer, so that pointer is set to all ones in every cycle out of reset in
+which bank 1 grants nothing, and is left unchanged by a reset. Bank 1 then
+grants from slice 0 upward after every idle cycle instead of going round.
+Only the order of bank 1's grants changes, and ``top_104`` confirms that
+the crossbar's ports see it. The specification leaves that order free and
+asks only that no slice starve, without a bound. With the mutant a high
+slice can wait for bank 1 as long as lower slices keep words for bank 1
+waiting and bank 1 grants in every other cycle only (for example while its
+buffer is full), and it is granted when they run out, at the latest when
+the traffic stops. The bench has no check of how long a word may wait for
+its grant, and the specification would need such a bound before a test
+could judge it, so this survivor stays open. Mutant 3 does not raise slice 3's
+done early. It makes the flag's next value ``~(mbist_done | end)``, so the
+flag toggles while the engine is idle or running and is 0 on the edge after
+the run ends. The AND of the eight done flags in the core control then
+rises one ``clk`` cycle after the run ends instead of on it, so the BIST
+run and ``STATUS.BUSY`` end one cycle later. A test of that would fix the
+exact length of a run, which the specification gives only as about 2,600
+cycles.
+
+The five slice survivors stay open for the reasons already given above:
+7, 18 and 22 leave a slot or a pack register with content that only a grant
+without a request, or a reader not qualified by its valid bit, could see,
+and the top gives neither; 94 adds head memory reads of the row that the
+flush walk holds; 105 shortens the BIST run by 5 cycles. 7, 18, 22 and 94
+are argued by reading, not proved. A proof of 18 and 22 at the slice's
+ports needs the crossbar's rule (a grant only for a word requested and not
+yet granted) and an invariant that ties the bank order queues to the used
+slots, and none was attempted.
+
+The bench, the RTL and the draw are unchanged, so the reruns of both checks
+at the end (``-j 3``) gave the same result: the top 28 of 30 and 18 of 20
+(1,255 s, bench runs 43 s together), the slice 27 of 30 and 18 of 20
+(559 s), with the same survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught, all modules
+     - Caught, control logic
+     - Survivors
+     - Proved under rules
+     - Open
+   * - top, before
+     - 28 of 30
+     - 18 of 20
+     - 0, 3, 104, 105
+     - none
+     - 4, argued by reading
+   * - top, after
+     - 28 of 30
+     - 18 of 20
+     - 0, 3, 104, 105
+     - 0, 105
+     - 3 and 104 (timing and grant order only)
+   * - slice, before and after
+     - 27 of 30
+     - 18 of 20
+     - 7, 18, 22, 94, 105
+     - none
+     - 5
