@@ -8,12 +8,11 @@ routed levels", level figures). It is built in ASAP7 for 1.0 GHz at SS
 only. It has no pads, and
 its TAP is reached through the chip's own test access.
 
-The top is not signed off. Its last whole sign-off run, on the layout of
-commit a05a0aa, ended in SIGNOFF FAIL with 23 checks passing (run record
-"Top sign-off"). The slice is signed off, SIGNOFF PASS with 29
-checks on the layout of 146894b (run record "Slice sign-off"). Views built
-from the top's present database therefore carry the open figures listed at
-the end of this note.
+The top is not signed off. These notes describe release 1.0 (commit
+e60a643, run record "Release 1.0"). The slice is signed off there, SIGNOFF
+PASS with 29 checks. The top's sign-off fails on hold, slew, port register
+skew, IR drop and the rtl check, so views built from its database carry the
+open figures listed at the end of this note.
 
 Hand-off views
 --------------
@@ -123,7 +122,7 @@ shift the three clocks must be one tester clock. The lockup latches carry
 the skew between the three trees, and they hold for half a shift period.
 
 The block's own tree, flat across both levels, at SS in the mission mode
-(run record "Flat timing on the routed levels"):
+(run record "Release 1.0", flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -132,30 +131,27 @@ The block's own tree, flat across both levels, at SS in the mission mode
      - Measured
      - Limit or budget
    * - insertion to the latest register
-     - 526.7 ps
+     - 593.9 ps
      - 595 ps
    * - earliest register
-     - 402.0 ps
+     - 417.8 ps
      -
-   * - skew over 40,169 clock pins
-     - 124.6 ps
+   * - skew over 40,545 clock pins
+     - 176.1 ps
      - 100 ps
-   * - pins arriving between 480 and 520 ps
-     - 34,775 of 40,169
-     -
    * - port to a slice pin
-     - 299.3 ps
+     - 284.6 ps
      - 350 ps
    * - inside a slice
-     - 227.2 ps
+     - 220.9 ps
      - 220 ps
 
 The chip's tree should treat the ``clk`` pin as a sink with about 500 ps of
-insertion, the middle of the band that holds most of the registers. The
-mean arrival at the top's own registers is 438.8 ps (run record "Top
-sign-off"). The early group of about 1,500 top registers
-(402 to 440 ps) is an open item of this block, not something for the chip
-to balance. No insertion figure of ``pclk`` or ``tck`` has been recorded.
+insertion, the middle of the band between the slices' registers and the
+top's gated ones. The latest registers, the AXI masters' gated payload
+registers, and the earliest top registers are an open item of this block,
+not something for the chip to balance. No insertion figure of ``pclk`` or
+``tck`` has been recorded.
 
 Resets
 ------
@@ -322,7 +318,8 @@ slice's SPEF once for each of the eight instances.
 Open items
 ----------
 
-Each stands in the sign-off pending list with its figure.
+Each stands in the sign-off pending list with its figure. All figures are
+from release 1.0 (run record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -330,77 +327,48 @@ Each stands in the sign-off pending list with its figure.
    * - Item
      - Figure
      - Limit
-     - Record
    * - top sign-off
-     - SIGNOFF FAIL with 23 checks passing. The rtl, ir, slack, clocks,
-       electrical and record checks fail and gatesim is open.
+     - SIGNOFF FAIL: slack, electrical, clocks, ir and rtl fail; gatesim
+       fails only on its stale pending row
      - SIGNOFF PASS
-     - Top sign-off
-   * - setup, mission, SS
-     - -40.5 ps on 20 endpoints from ``axi0_wready`` and ``axi1_wready``
-     - 0
-     - Top sign-off
-   * - hold, mission, FF
-     - -14.6 ps inside the APB registers (``pclk``)
-     - 0
-     - Top sign-off
    * - hold, shift
-     - -150.3 ps on 91 endpoints across the ``clk``, ``pclk`` and ``tck``
-       trees, and -35.0 ps output hold on ``apb_prdata``
+     - -71.1 ps at FF (84 endpoints), -32.9 ps at TT, -10.9 ps at SS,
+       between the ``pclk`` and ``clk`` trees
      - 0
-     - Top sign-off
-   * - slew, SS
-     - 16 pins over, worst 386 ps
+   * - hold, mission
+     - -10.5 ps at FF (7 endpoints, AXI skid scan inputs), -2.1 ps at TT
+       from ``apb_pwdata``
+     - 0
+   * - slew
+     - 13 pins at SS, worst 442 ps at the ``apb_prdata`` port buffers
      - 320 ps
-     - Top sign-off
-   * - clock slew, TT
-     - 144.0 ps on 22 ``pclk`` sinks
-     - 60 ps
-     - Top sign-off
    * - port register skew, SS
-     - 65.2 ps, 75 of 603 registers
+     - 71.8 ps, 15 of 551 registers (AXI master 0's address registers)
      - 50 ps
-     - Top sign-off
    * - static IR drop
-     - 4.89% (VSS), 3.84% (VDD)
+     - 1.86% (VSS), VDD met
      - 1.8%
-     - Top sign-off
    * - RTL against netlist
-     - 253 of 8,211 registers not proved, all in ``u_distributor``
+     - 38 registers whose next state differs (crossbar bank 1, allocator)
      - all proved
-     - Top sign-off
-   * - gate simulation, top
-     - fails in the first cycle: the slices' assertions fire before the
-       top's reset chain has acted
-     - every run passes
-     - Top sign-off
    * - flat clock skew
-     - 124.6 ps
+     - 176.1 ps (417.8 to 593.9 ps)
      - 100 ps
-     - Flat timing on the routed levels
    * - flat timing
-     - setup -67.3 ps (53 endpoints), hold -14.6 ps (mission, FF), shift
-       hold -1.4 ps (FF)
+     - setup -1.5 ps (1 endpoint), hold -11.0 ps (mission, fast), shift
+       hold -1.5 ps (fast)
      - 0
-     - Flat timing on the routed levels
    * - clock inside a slice, flat
-     - 227.2 ps to the latest register
+     - 220.9 ps to the latest register
      - 220 ps budget
-     - Flat timing on the routed levels
-   * - top scan shift simulation
-     - passes, but takes 64 minutes and is not in CI
-     -
-     - Four-state reset simulation and gate-level scan shift
    * - mutant survivors
-     - 4 at the top and 5 in the slice, argued unobservable but not proved
-     - 26 of 30 and 14 of 20 caught, met at both levels
-     - First mutant run
+     - top 2 and slice 5 open, top 2 proved equivalent at a sub-module
+     - 28 of 30 and 18 of 20 (top), 27 of 30 and 18 of 20 (slice) caught,
+       met at both levels
    * - cell counts
      - slice 18,144, top 30,918 at first synthesis
      - about 25,000 and 16,000 (estimates), plan corrected in the
        specification, section "Size"
-     - First synthesis counts
    * - sign-off record
      - no top figures recorded
      - recorded after a passing run
-     - Top sign-off

@@ -141,6 +141,37 @@ read yet. The equiv check, which compares the final netlist with the
 synthesized one, passes, so the difference lies between the RTL as the
 check reads it and synthesis.
 
+Tests on the final netlists
+---------------------------
+
+The gatesim check ran the bench's twelve runs from four starts each on the
+final netlists (48 runs). Each passes, among them ``tap_bist,bist_fault``
+(March C- on all 40 SRAMs started and read through the TAP, then a planted
+fault in one memory of each type):
+
+.. code-block:: text
+
+    [42045000] test tap_bist,bist_fault: 42045 clk cycles, 500 patches accepted, 3129 entries, 0 checks failed
+    BENCH PASS
+
+The bench prints only its summary, so the memories, ports and status words
+it checked are not in the log. ``scripts/scan_shift_sim.py graupel_pbc``
+shifted all 16 chains through the final netlists of both levels in Icarus
+(5,162 shift cycles, 80 minutes on a loaded machine), and the copy with the
+scan input of ``g_axi[0].u_axi/wdata[34]_reg`` opened (``--cut 5``) fails
+that chain only:
+
+.. code-block:: text
+
+    CHAIN 0 cycles 2549 parity 1 checked 2613 errors 0 pass
+    CHAIN 8 cycles 2547 parity 0 checked 2615 errors 0 pass
+    CHAIN 15 cycles 2548 parity 0 checked 2614 errors 0 pass
+    SCAN SHIFT PASS 16 chains
+    (--cut 5) CHAIN 5 cycles 2549 parity 1 checked 2613 errors 2613 FAIL
+    (--cut 5) SCAN SHIFT FAIL 1 of 16 chains
+
+Chains 0 to 7 invert (parity 1), chains 8 to 15 do not.
+
 Flat timing and level figures
 -----------------------------
 
