@@ -11,7 +11,7 @@ its TAP is reached through the chip's own test access.
 The top is not signed off. These notes describe release 1.0 (commit
 e60a643, run record "Release 1.0"). The slice is signed off there, SIGNOFF
 PASS with 29 checks. The top's sign-off fails on hold, slew, port register
-skew, IR drop and the rtl check, so views built from its database carry the
+skew, IR drop, M9 width and the rtl check, so views built from its database carry the
 open figures listed at the end of this note.
 
 Hand-off views
@@ -328,8 +328,8 @@ from release 1.0 (run record "Release 1.0").
      - Figure
      - Limit
    * - top sign-off
-     - SIGNOFF FAIL: slack, electrical, clocks, ir and rtl fail; gatesim
-       fails only on its stale pending row
+     - SIGNOFF FAIL: slack, electrical, clocks, ir, drc and rtl fail;
+       gatesim fails only on its stale pending row
      - SIGNOFF PASS
    * - hold, shift
      - -71.1 ps at FF (84 endpoints), -32.9 ps at TT, -10.9 ps at SS,
@@ -348,6 +348,9 @@ from release 1.0 (run record "Release 1.0").
    * - static IR drop
      - 1.86% (VSS), VDD met
      - 1.8%
+   * - M9 strap width (drc)
+     - 6.0 um bumped straps, 19 markers in the sampled windows
+     - 2.0 um
    * - RTL against netlist
      - 38 registers whose next state differs (crossbar bank 1, allocator)
      - all proved

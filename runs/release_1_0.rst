@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 is commit e60a643, tagged ``v1.0``. The slice is signed off.
-The top is not: its sign-off fails on hold, slew, port register skew, IR drop
-and the rtl check, and flat timing misses skew, setup by 1.5 ps and fast-corner
+The top is not: its sign-off fails on hold, slew, port register skew, IR drop,
+M9 width (drc) and the rtl check, and flat timing misses skew, setup by 1.5 ps and fast-corner
 hold. The open classes are listed at the end.
 
 Runs
@@ -71,7 +71,7 @@ Top
 ``signoff run signoff/graupel_pbc.toml --release -j 6`` on the copy. Every
 other check passed (lock, size, placement, design, structure, grid,
 crossings, equiv, macros, coverage, lvs, parasitics, corners, power,
-routing, bench, exceptions, constrained, sdc):
+routing, bench, exceptions, constrained, sdc, mutants, levels, goals):
 
 .. code-block:: text
 
@@ -92,6 +92,10 @@ routing, bench, exceptions, constrained, sdc):
             fail pending/*: nothing fails under the pending row graupel_pbc:gatesim: remove the row
     FAIL  rtl          5 of 6 items passed
             fail registers: 38 of 8616 registers' next states differ from the RTL: u_allocator.pending_nonzero[1], u_word_xbar.waiting[1][0], ...
+    FAIL  drc          3 of 4 items passed
+            fail rule/M9.W.5: 19 of 'Max. width of M9 : 2000nm' at (338.08, 119.88) in graupel_pbc, (313.08, 119.88) in graupel_pbc, (288.08, 119.88) in graupel_pbc and 16 more; stock blocks have none
+            note: the deck ran on 226 of the die's 1128 windows; --seed draws others
+    SIGNOFF FAIL graupel_pbc (not signed off): 22 passed; failed: gatesim, rtl, ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 Setup passes in every mode at every corner; the wready path of a05a0aa
 (-40.5 ps) is gone with the AXI skid register. Against a05a0aa:
@@ -133,6 +137,12 @@ Setup passes in every mode at every corner; the wready path of a05a0aa
        lists 23 points that differ (20 bits of the crossbar's bank 1
        ``waiting`` vector, two bits of the allocator's ``pending``,
        ``pending_nonzero[1]``), 15 unmatched and 4 undecided
+
+The drc miss comes from the grid redesign of 7d7b26e: its bumped M9 straps
+are 6.0 um wide, and the deck allows 2.0 um on M9. The deck ran on a sample
+of windows, so the 19 markers are not the whole count. Every bumped strap
+is affected, and the IR figure above rests on those straps. With
+``--release`` every pending item fails too, record among them.
 
 The gatesim check fails only because its pending row is still listed: every
 one of its 24 runs passes, the March C- BIST through the TAP on the final
@@ -215,7 +225,9 @@ Open classes
 - Port register skew and flat skew: the AXI masters' gated registers. The
   gate feed of commit 8a0af27 (run record "Late gated branches in the top's
   register trees") is not in this release.
-- IR drop on VSS 1.86% against 1.8%, under slice 2.
+- IR drop on VSS 1.86% against 1.8%, under slice 2, and the M9 straps
+  over the deck's 2.0 um width limit (``flow/top_grid.tcl`` draws 6.0 um).
+  Split straps of at most 2.0 um must carry the same current.
 - rtl: 38 registers whose next state differs, not yet read.
 - Flat setup -1.5 ps (func, one endpoint) and the slice's tree 0.9 ps over
   its 220 ps budget in flat timing.
