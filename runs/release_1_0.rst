@@ -208,6 +208,26 @@ The bist and tap modes read the same as func. The flat skew grew from
 gated payload registers, behind the 102 clock slew buffers that the ECO
 added. The earliest are top registers at 418 ps.
 
+Hand-off views
+--------------
+
+``make handoff`` on the copy's databases (the same as the release run's)
+wrote every file of both levels in 7 minutes: GDS, LEF, Liberty and SPEF at
+the slow, typical and fast corners, the netlist and every mode's SDC.
+
+.. code-block:: text
+
+    HANDOFF pbc_slice slow written to /work/main/build/handoff/pbc_slice
+    HANDOFF graupel_pbc fast written to /work/main/build/handoff/graupel_pbc
+    HANDOFF complete in build/handoff
+
+The release run itself had finished both layouts and the slice's sign-off
+when this record was written. Its top sign-off had reached the same
+results as the copy for every check that had ended: electrical, slack,
+clocks, ir and rtl open on their pending rows, gatesim failing on its stale
+row, and the other 19 passing. Its mutants and drc checks, flat timing and
+hand-off steps had not ended, so their figures here come from the copy.
+
 Open classes
 ------------
 
