@@ -28,7 +28,7 @@ threads (4 for detailed routing). Stage times come from the stamps:
      - synthesis to routed layout and ECO (detailed route 58 minutes, 0
        violations; ECO 8 shift hold endpoints, 13 slew nets, 102 clock slew
        buffers, 76 hold endpoints, 311 nets routed again, 0 violations)
-     - 32,660 cells at synthesis (Yosys count)
+     - 32,652 cells at synthesis (sign-off's count)
 
 A second copy of the same commit (a clone of e60a643 with the slice of the
 same inputs) ran ahead of the release run. Its slice ``9_route.odb`` and its
@@ -97,7 +97,7 @@ routing, bench, exceptions, constrained, sdc, mutants, levels, goals):
             note: the deck ran on 226 of the die's 1128 windows; --seed draws others
     SIGNOFF FAIL graupel_pbc (not signed off): 22 passed; failed: gatesim, rtl, ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-Setup passes in every mode at every corner; the wready path of a05a0aa
+Setup WNS is +10.0 ps, hold WNS -71.1 ps, power 238.2 mW. Setup passes in every mode at every corner; the wready path of a05a0aa
 (-40.5 ps) is gone with the AXI skid register. Against a05a0aa:
 
 .. list-table::

@@ -32,3 +32,5 @@ closure_top_rebuild1,graupel_pbc,global route repaired,-3.5,-3.5,9.8,0,,78937
 closure_slice_eco,pbc_slice,final ECO,88.8,0.0,10.8,,0,
 clock_gates_top,graupel_pbc,clock tree repaired (AXI regions),-16.9,-24.8,9.1,,,
 clock_gates_top,graupel_pbc,clock tree repaired (gates fed early),10.2,0.0,9.4,,,
+release_1_0,pbc_slice,sign-off,88.8,0.0,10.8,,0,3133.1
+release_1_0,graupel_pbc,sign-off,10.0,0.0,-71.1,,19,6229.0
