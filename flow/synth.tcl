@@ -32,7 +32,36 @@ hierarchy -check -top $top_module
 foreach unit [tee -q -s result.string select -list-mod $top_module/* %M =A:blackbox %d] {
     setattr -mod -set keep_hierarchy 1 $unit
 }
-synth -top $top_module -flatten -run :fine
+# The coarse steps of synth run one by one, without memory_bmux2rom and
+# opt_mem_widen, so that registers keep the names that the RTL comparison
+# looks for. The first turns a constant table read through registers into a
+# ROM with output flops of its own, and the second folds a register array
+# that is written whole every cycle into a few wide words.
+synth -top $top_module -flatten -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+opt_mem
+opt_mem_priority
+opt_mem_feedback
+memory_dff
+opt_clean
+memory_share
+opt_clean
+memory_collect
+opt_clean
 
 # CLOCK GATES
 # A flop group whose reset comes before its enable gets an enable that reset
