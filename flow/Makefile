@@ -107,7 +107,7 @@ eco_final_inputs = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)
 slice_final_views = $(eco_final_views)
 slice_final_inputs = $(eco_final_inputs)
 top_final_views = $(eco_final_views)
-top_final_inputs = $(eco_final_inputs)
+top_final_inputs = $(eco_final_inputs) $(FLOW_DIR)/top_eco.tcl
 
 slice_modes := func shift bist
 top_modes := func shift bist tap

@@ -11,6 +11,19 @@ set ::clock_tree_built 1
 read_flow_constraints [expr {$step eq "shift" ? "shift" : "func"}]
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
+
+# LEVEL SETTINGS
+# A level's own ECO script may change the limits below and define
+# eco_constraints, called once the SDC is read, and eco_before_repair,
+# called ahead of the mission repair.
+set eco_clock_slew_limit 50.0
+set eco_hold_margin 5
+if {[info exists eco_script]} {
+    source $::env(FLOW_DIR)/$eco_script
+}
+if {[info commands eco_constraints] ne ""} {
+    eco_constraints $step
+}
 set block [ord::get_db_block]
 
 # NET NAMES
@@ -134,11 +147,14 @@ if {$step eq "shift"} {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 } else {
     hold_clock_nets 1
+    if {[info commands eco_before_repair] ne ""} {
+        eco_before_repair
+    }
     repair_design
     hold_clock_nets 0
-    split_slow_clock_loads 50.0
+    split_slow_clock_loads $eco_clock_slew_limit
     repair_timing -setup -setup_margin 15 -repair_tns 100
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 }
 
 set locked {}

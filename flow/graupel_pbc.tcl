@@ -54,10 +54,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_tree_options {}
-# Early leaf groups get a BUFx4 each round; the pclk and tck roots a chain
-# of BUFx2 at RVT, about 20 ps a stage at the slow corner.
+# Early leaf groups get a BUFx4 each round, and the pclk and tck roots a
+# chain of BUFx2. The chain is SLVT like the clk tree it is matched to. An
+# RVT chain met clk at SS and was 63 ps early on average at FF, where it is
+# more than twice as fast (runs/hold_shift_top.rst).
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
-set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
 
 # TIMING REPAIR
 set setup_margin 10
@@ -67,3 +69,6 @@ set hold_margin 10
 # Flops that stay without a scan mux: the reset synchronizers, whose output
 # the tester bypasses, and the TAP controller's state and instruction.
 set plain_flops {u_reset_core/stage* u_reset_apb/stage* u_reset_tap/stage* u_tap/state* u_tap/instruction*}
+
+# FINAL ECO
+set eco_script top_eco.tcl
