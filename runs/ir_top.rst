@@ -106,3 +106,70 @@ An own analysis of grid variants on the placed database (pdngen again, then
 the solver with the sign-off run's instance powers and bump points)
 did not reproduce the sign-off figure on the unchanged grid (15.7% against
 3.84%), so its results were not used for any decision.
+
+M9 split and denser M8
+----------------------
+
+The redesign's bumped M9 straps were 6.0 um wide, and the deck allows M9 at
+most 2.0 um (M9.W.5), so the drc check of release 1.0 failed with 19
+markers. Each bump now lands on a group of five M9 straps, 1.8 um wide and
+1.2 um apart. A group is 13.8 um across, so the 16 um pad covers it, and its
+middle strap stands where the single strap stood. The deck wants 1.0 um
+between M9 edges longer than 1 um (M9.S.8). Drawn with one
+``add_pdn_stripe`` per strap, pdngen dropped every second strap of a group
+without a message, because it keeps about 2 um between straps of separate
+commands, so one command now draws a rail's whole group. The sign-off
+sources are five points along every strap of a group, 25 under each bump,
+regenerated from the new grid by ``flow/bump_sources.py``.
+
+The split alone brought VSS to 1.71%. The worst node stayed at the centre
+of slice 2, midway between two VSS bump columns, where the current runs
+along M8. The M8 straps (still 2.0 um) therefore stand every 7.2 um a rail
+instead of every 10.8 um, 1.6 um from the other rail's strap, which adds
+half again of the M8 copper.
+
+We measured on the routed database of release 1.0 (e60a643). Its M9
+straps, supply pins and M8 to M9 vias were replaced by those that pdngen
+drew on the release's scan database with the new grid, and for the last row
+also its M8 straps and M7 to M8 vias. M8 and M9 carry no signal wire. The
+copy was then judged by ``signoff run signoff/graupel_pbc.toml --only ir``,
+with the release's netlist, slice views and slice sign-off report beside
+it. The first row is the same check on the unchanged database, and it
+reads the release figure again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VSS
+     - VDD
+   * - release 1.0 (M9 6.0 um, M8 every 10.8 um)
+     - 1.86% (13.0 mV), slice 2
+     - 1.78% (12.4 mV), slice 0
+   * - M9 split, M8 every 10.8 um
+     - 1.71% (12.0 mV), slice 2
+     - 1.66% (11.6 mV), slice 4
+   * - M9 split, M8 every 7.2 um (``flow/top_grid.tcl``)
+     - 1.38% (9.65 mV), slice 2
+     - 1.38% (9.63 mV), slice 4
+
+.. code-block:: text
+
+    drop/VSS pass 1.3787 % (at most 1.8), 9.65 mV at g_slice[2].u_slice (290.544, 51.813)
+    drop/VDD pass 1.3751 % (at most 1.8), 9.63 mV at g_slice[4].u_slice (61.584, 187.203)
+    note: static, with ideal supplies: VSS at the 960 points of power.sources; VDD at the 1125 points of power.sources
+
+On the new grid pdngen reported the same 16 missing M6 to M7 vias at
+x = 456.9 um on VSS (PDN-0110) as before, and both nets connected. Read from
+its database by script, every M9 shape is 1.8 um wide (45 VDD and 48 VSS
+straps, the east edge group of VSS keeping three), the smallest M9 gap is
+1.2 um and the smallest M8 gap 1.6 um.
+
+Not checked:
+
+- No top was placed and routed with this grid, and drc, lvs and the rest
+  of sign-off did not run on it. The figures above rest on the release's
+  routing with the new M8 and M9 laid in.
+- Without the slice's own sign-off report beside it, the power behind the
+  ir check counts the slices at 0 mW and the drop reads 0.85%, with no
+  failure. Any repeat of this comparison needs that report.
