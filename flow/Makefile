@@ -16,11 +16,14 @@ top_design := graupel_pbc
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -no_init -threads $(THREADS) -python -exit
 
-# The detailed router runs on four threads. Its first pass on the slice
-# stalled for 18 to 45 minutes in most runs, on four threads and on six
-# (runs/route_slice.rst).
+# The slice's detailed router runs on four threads. Its first pass stalled
+# for 18 to 45 minutes in most runs, on four threads and on six
+# (runs/route_slice.rst). The top's took 59 minutes on four threads and
+# runs on eight.
 ROUTE_THREADS := 4
-ROUTE_OPENROAD := env THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
+route_openroad = env THREADS=$(1) openroad -no_init -threads $(1) -exit
+slice_route_threads := $(ROUTE_THREADS)
+top_route_threads := 8
 COMMON := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/stage.py
 
 # $(call stage,LEVEL,NAME,INPUTS,OUTPUTS,COMMAND)
@@ -78,7 +81,7 @@ $(1)-route: $(1)-cts
 
 $(1)-detail: $(1)-route
 	$$(call stage,$(1),detail,$$(BUILD)/$$($(1)_design)/route.stamp $$(FLOW_DIR)/detail_route.tcl $$(FLOW_DIR)/fill.tcl,9_route.odb,\
-	    $$(ROUTE_OPENROAD) $$(FLOW_DIR)/detail_route.tcl)
+	    $$(call route_openroad,$$($(1)_route_threads)) $$(FLOW_DIR)/detail_route.tcl)
 
 $(1)-final: $(1)-detail $(7)
 	$$(call stage,$(1),final,$$(BUILD)/$$($(1)_design)/detail.stamp $$(FLOW_DIR)/gds.py $(8) $$($(1)_final_inputs),\
@@ -102,11 +105,11 @@ endef
 # the extracted wires, over the 320 ps limit (runs/signoff_slice.rst).
 eco_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
     ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
-    ECO_STEP=mission $(ROUTE_OPENROAD) $(FLOW_DIR)/eco.tcl
+    ECO_STEP=mission $(call route_openroad,$(1)) $(FLOW_DIR)/eco.tcl
 eco_final_inputs = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
-slice_final_views = $(eco_final_views)
+slice_final_views = $(call eco_final_views,$(slice_route_threads))
 slice_final_inputs = $(eco_final_inputs)
-top_final_views = $(eco_final_views)
+top_final_views = $(call eco_final_views,$(top_route_threads))
 top_final_inputs = $(eco_final_inputs) $(FLOW_DIR)/top_eco.tcl
 
 slice_modes := func shift bist
