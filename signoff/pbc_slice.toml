@@ -51,6 +51,7 @@ model = ["rtl/models/pbc_tb_pkg.sv", "rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/pbc_tb_pkg.sv", "rtl/models/fakeram_256x64.sv"]
 
 # DIE AREA GOAL
 # The outline set at RTL freeze from the first synthesis count (103.68 x 87.48 um).

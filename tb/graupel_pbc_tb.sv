@@ -182,6 +182,11 @@ module graupel_pbc_tb;
     always @(posedge clk)
         cycle <= cycle + 1;
 
+    longint tck_count = 0;
+
+    always @(posedge tck)
+        tck_count <= tck_count + 1;
+
     // BENCH STATE
     // A command may wait for an earlier crossing to end. No bound is specified,
     // so the bench allows the 40 cycles given for BUFFER_LIMIT and a margin.
@@ -644,12 +649,32 @@ module graupel_pbc_tb;
                            IDCODE_VALUE));
     endtask
 
+    // BIST RESULTS
+    // Each slice holds four two-port register files (fail bits 5s to 5s + 3)
+    // and one single-port head memory (fail bit 5s + 4).
+    localparam int TWO_PORT_MEMORIES = 4 * SLICES;
+    localparam int ONE_PORT_MEMORIES = SLICES;
+    localparam int MEMORY_PORTS = 2 * TWO_PORT_MEMORIES + ONE_PORT_MEMORIES;
+
+    longint mbist_start_tck = 0;
+
     task automatic mbist_start();
         logic [63:0] data;
         tap.load_ir(IR_MBIST_CTRL);
         tap.shift_dr(1, 64'h1, data);
+        mbist_start_tck = tck_count;
         if (data[0] !== 1'b0)
             fail("MBIST_CTRL captures 1, want 0");
+    endtask
+
+    // One line per run for the log. The tck count runs from the MBIST_CTRL
+    // update to the status scan that read done, so it includes the polling.
+    task automatic mbist_report(string what, logic [40:0] status, logic [39:0] want_fail);
+        string verdict;
+        verdict = (status[0] === 1'b1 && status[40:1] === want_fail) ? "as expected" : "MISMATCH";
+        $display("MBIST test=%s, %s: memories %0d (%0d two-port, %0d single-port), ports %0d (both ports of each two-port), tck %0d, MBIST_STATUS 0x%011h, done %0b, fail bits 0x%010h, want 0x%010h, %s",
+                 test_name, what, MEMORIES, TWO_PORT_MEMORIES, ONE_PORT_MEMORIES, MEMORY_PORTS,
+                 tck_count - mbist_start_tck, status, status[0], status[40:1], want_fail, verdict);
     endtask
 
     task automatic mbist_status(output logic [40:0] status);
@@ -688,6 +713,7 @@ module graupel_pbc_tb;
         if ((value & (STATUS_BUSY | STATUS_FRAME_OPEN)) != STATUS_BUSY)
             fail($sformatf("%s: STATUS 0x%08h during the run, want BUSY and no FRAME_OPEN", what, value));
         mbist_wait(4000, status);
+        mbist_report(what, status, want_fail);
         if (status[0] === 1'b1 && status[40:1] !== want_fail)
             fail($sformatf("%s: MBIST fail bits 0x%010h, want 0x%010h", what, status[40:1],
                            want_fail));
@@ -1533,6 +1559,7 @@ module graupel_pbc_tb;
         tap_settle();
         check_reset_dr("first access after trst_n in a BIST run");
         mbist_wait(4000, status);
+        mbist_report("BIST across trst_n", status, '0);
         if (status[40:1] !== '0)
             fail($sformatf("BIST across trst_n: fail bits 0x%010h", status[40:1]));
 
@@ -1544,6 +1571,7 @@ module graupel_pbc_tb;
         pclk_cycles(3);
         apb.expect_read(REG_STATUS, STATUS_BUSY | STATUS_CONFIG_LOADED, 32'h7, "STATUS after presetn in a BIST run");
         mbist_wait(4000, status);
+        mbist_report("BIST across presetn", status, '0);
         if (status[40:1] !== '0)
             fail($sformatf("BIST across presetn: fail bits 0x%010h", status[40:1]));
 
@@ -1801,6 +1829,7 @@ module graupel_pbc_tb;
                 wait_register(REG_STATUS, STATUS_BUSY, 32'h0, 4000,
                               $sformatf("BIST end, trst_n %0d tck into the start", offset), value);
                 mbist_status(status);
+                mbist_report($sformatf("BIST with trst_n %0d tck into its start", offset), status, '0);
                 if (status !== {40'd0, 1'b1})
                     fail($sformatf("MBIST_STATUS 0x%011h after a run with trst_n %0d tck into its start",
                                    status, offset));
@@ -1861,6 +1890,7 @@ module graupel_pbc_tb;
         clear_irq(IRQ_CMD_ERROR);
         apb.expect_read(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_FRAME_OPEN, "STATUS during a run");
         mbist_wait(4000, status);
+        mbist_report("first BIST run", status, '0);
         if (status[40:1] !== '0)
             fail($sformatf("first BIST run: fail bits 0x%010h", status[40:1]));
         apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, "STATUS after a run");
@@ -1916,11 +1946,25 @@ module graupel_pbc_tb;
         mbist_run('0, "third BIST run");
     endtask
 
-    // PLANTED FAULT
+    // PLANTED FAULTS
+    // Paths are patterns, "*" for any text: a netlist's flattening may prefix levels
     localparam int    FAULT_SLICE = 5;
     localparam int    FAULT_MEMORY = 2;
-    // A pattern, "*" for any text: a netlist's flattening may prefix levels
     localparam string FAULT_PATH = "g_slice[5].u_slice.*g_context[2].u_sram";
+    localparam int    HEAD_FAULT_SLICE = 2;
+    localparam int    HEAD_MEMORY = 4;
+    localparam string HEAD_FAULT_PATH = "g_slice[2].u_slice.*u_head_sram";
+
+    // One row and bit of the memories that the pattern names read as value
+    task automatic planted_run(string path, int row, int bit_index, logic value, logic [39:0] want,
+                               string what);
+        pbc_tb_pkg::fault_path = path;
+        pbc_tb_pkg::fault_row = row;
+        pbc_tb_pkg::fault_bit = bit_index;
+        pbc_tb_pkg::fault_value = value;
+        pbc_tb_pkg::fault_enable = 1'b1;
+        mbist_run(want, what);
+    endtask
 
     task automatic test_bist_fault();
         logic [39:0] want;
@@ -1928,18 +1972,22 @@ module graupel_pbc_tb;
         watchdog_ns = 100000;
         power_on();
         l2_ideal();
-        pbc_tb_pkg::fault_path = FAULT_PATH;
-        pbc_tb_pkg::fault_row = 77;
-        pbc_tb_pkg::fault_bit = 41;
-        pbc_tb_pkg::fault_value = 1'b1;
-        pbc_tb_pkg::fault_enable = 1'b1;
+
+        // Two-port register file
         want = '0;
         want[5 * FAULT_SLICE + FAULT_MEMORY] = 1'b1;
-        mbist_run(want, "BIST with a stuck-at-1 bit");
-        pbc_tb_pkg::fault_value = 1'b0;
-        pbc_tb_pkg::fault_bit = 3;
-        pbc_tb_pkg::fault_row = 0;
-        mbist_run(want, "BIST with a stuck-at-0 bit in row 0");
+        planted_run(FAULT_PATH, 77, 41, 1'b1, want, "BIST with a stuck-at-1 bit");
+        planted_run(FAULT_PATH, 0, 3, 1'b0, want, "BIST with a stuck-at-0 bit in row 0");
+
+        // Single-port head memory, in rows that only its eighth address bit reaches
+        want = '0;
+        want[5 * HEAD_FAULT_SLICE + HEAD_MEMORY] = 1'b1;
+        planted_run(HEAD_FAULT_PATH, 200, 17, 1'b1, want, "BIST with a stuck-at-1 bit in a head memory");
+        planted_run(HEAD_FAULT_PATH, 255, 63, 1'b0, want, "BIST with a stuck-at-0 bit in row 255 of a head memory");
+
+        // Every memory at once, so each of the 40 must report
+        planted_run("u_ram", 100, 0, 1'b1, '1, "BIST with a stuck-at-1 bit in every memory");
+
         pbc_tb_pkg::fault_enable = 1'b0;
         mbist_run('0, "BIST with the fault removed");
         set_irq_enable(IRQ_FLUSH_DONE);
