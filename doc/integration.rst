@@ -185,12 +185,13 @@ directly, so the tester controls reset.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9, as straps 1.6 um wide and 50 um apart
-for each rail, with the two rails offset by 25 um. The block was analysed with
-a bump every 50 um along each of its rail's M9 straps, so each rail's bumps
-form a 50 um grid. ``flow/bump_sources.py`` writes these feed points for
+``VDD`` and ``VSS`` are pins on M9, in groups of five straps 1.8 um wide
+and 1.2 um apart (13.8 um across), one group every 50 um for each rail, with
+the two rails offset by 25 um. The block was analysed with a bump every
+50 um along each of its rail's groups, the pad covering the whole group, so
+each rail's bumps form a 50 um grid. ``flow/bump_sources.py`` writes these feed points for
 the top's sign-off run (run record "Top sign-off"). The chip must place
-its bumps on the M9 straps at that pitch. The block's budget takes the bumps
+its bumps on the M9 strap groups at that pitch. The block's budget takes the bumps
 as ideal sources, so a chip grid between the bumps and the straps adds a
 drop of its own on top of it.
 

@@ -22,16 +22,18 @@ proc eco_constraints {step} {
 }
 
 # LONG WIRES
-# The wire repair of repair_design puts its buffer beside the driver, and a
-# wire of 190 um behind a BUFx2 then reached its port buffer at 442 ps
-# (limit 320). Loads over 250 ps at the slow corner get a buffer halfway
-# from the driver to their centre, one for each net. The limit leaves room
-# for wires that the ECO routes again.
+# The wire repair of repair_design puts a BUFx2 beside the driver, and its
+# 190 um wire, which runs around the slices, then reached the apb_prdata
+# port buffers at 442 ps (limit 320). A buffer halfway was no cure, since
+# halfway lies over a slice and it was legalized beside the far pin. The
+# wire itself takes about 100 ps at SS, so loads over 250 ps at the slow
+# corner are given a BUFx12f beside the driver, one for each net. The limit
+# leaves room for wires that the ECO routes again.
 proc eco_before_repair {} {
-    split_long_wires 250.0 BUFx4_ASAP7_75t_R
+    drive_long_wires 250.0 BUFx12f_ASAP7_75t_R
 }
 
-proc split_long_wires {limit buffer} {
+proc drive_long_wires {limit buffer} {
     global block
     set dbu [$block getDbUnitsPerMicron]
     set index 0
@@ -55,19 +57,12 @@ proc split_long_wires {limit buffer} {
         if {![llength $loads] || ![llength $driver]} {
             continue
         }
-        set x 0.0
-        set y 0.0
-        foreach iterm $loads {
-            lassign [$iterm getAvgXY] found load_x load_y
-            set x [expr {$x + $load_x / double([llength $loads])}]
-            set y [expr {$y + $load_y / double([llength $loads])}]
-        }
         lassign $driver found driver_x driver_y
-        set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+        set location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
         set names [lmap iterm $loads {set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         insert_buffer -load_pins [pin_objects $names] -buffer_cell $buffer -location $location \
-            -buffer_name wire_split_$index -net_name wire_split_net_$index
+            -buffer_name wire_drive_$index -net_name wire_drive_net_$index
         incr index
     }
-    puts "ECO long wires with loads over $limit ps: $index split"
+    puts "ECO long wires with loads over $limit ps: $index driven by $buffer"
 }
