@@ -23,20 +23,68 @@ proc eco_constraints {step} {
 
 # LONG WIRES
 # The wire repair of repair_design puts a BUFx2 beside the driver, and its
-# 190 um wire, which runs around the slices, then reached the apb_prdata
-# port buffers at 442 ps (limit 320). A buffer halfway was no cure, since
-# halfway lies over a slice and it was legalized beside the far pin. The
-# wire itself takes about 100 ps at SS, so loads over 250 ps at the slow
-# corner are given a BUFx12f beside the driver, one for each net. The limit
-# leaves room for wires that the ECO routes again.
+# wire of 190 um around the slices then reached the apb_prdata port buffers
+# at 442 ps (limit 320). A BUFx12f beside the driver left 330 ps, since the
+# router takes M2 and M3 in the spine, and a buffer at the straight-line
+# midpoint lay over a slice and was legalized beside the far pin. Loads over
+# 250 ps at the slow corner therefore get a BUFx12f, one for each net. On a
+# net of one load it stands halfway along the net's global route, at the
+# guide nearest halfway that lies outside every slice, with a second one
+# beside the driver, and on a net of several loads beside the driver. The limit leaves room for wires that the
+# ECO routes again.
 proc eco_before_repair {} {
     drive_long_wires 250.0 BUFx12f_ASAP7_75t_R
+}
+
+# Centre of the net's route guide nearest halfway along it, outside blocks
+proc route_midpoint {net blocks} {
+    set centres {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $centres] < 2} {
+        return {}
+    }
+    set along {0}
+    set length 0
+    for {set index 1} {$index < [llength $centres]} {incr index} {
+        lassign [lindex $centres [expr {$index - 1}]] x0 y0
+        lassign [lindex $centres $index] x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend along $length
+    }
+    set best {}
+    set best_distance {}
+    foreach centre $centres distance $along {
+        lassign $centre x y
+        set inside 0
+        foreach box $blocks {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        set off [expr {abs($distance - $length / 2.0)}]
+        if {!$inside && ($best eq "" || $off < $best_distance)} {
+            set best $centre
+            set best_distance $off
+        }
+    }
+    return $best
 }
 
 proc drive_long_wires {limit buffer} {
     global block
     set dbu [$block getDbUnitsPerMicron]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks [$inst getBBox]
+        }
+    }
     set index 0
+    set halfway 0
     foreach net [$block getNets] {
         set wire [$net getWire]
         if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [$wire getLength] < 80 * $dbu} {
@@ -57,12 +105,35 @@ proc drive_long_wires {limit buffer} {
         if {![llength $loads] || ![llength $driver]} {
             continue
         }
-        lassign $driver found driver_x driver_y
-        set location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+        set point {}
+        if {[llength [$net getITerms]] == 2} {
+            set point [route_midpoint $net $blocks]
+        }
+        if {[llength $point]} {
+            incr halfway
+        } else {
+            lassign $driver found driver_x driver_y
+            set point [list $driver_x $driver_y]
+        }
+        set location [lmap value $point {expr {$value / double($dbu)}}]
         set names [lmap iterm $loads {set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         insert_buffer -load_pins [pin_objects $names] -buffer_cell $buffer -location $location \
             -buffer_name wire_drive_$index -net_name wire_drive_net_$index
+
+        # A buffer halfway gets one beside the driver too, which drives
+        # the first half
+        if {[llength $point] && $point ne [lrange $driver 1 2]} {
+            foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set middle [$iterm getInst]
+                }
+            }
+            lassign $driver found driver_x driver_y
+            insert_buffer -load_pins [get_pins "[$middle getName]/A"] -buffer_cell $buffer \
+                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+                -buffer_name wire_near_$index -net_name wire_near_net_$index
+        }
         incr index
     }
-    puts "ECO long wires with loads over $limit ps: $index driven by $buffer"
+    puts "ECO long wires with loads over $limit ps: $index given a $buffer, $halfway of them halfway along the route"
 }
