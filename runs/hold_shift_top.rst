@@ -90,4 +90,21 @@ one of the 60 slack items passed (setup and hold, four modes, three
 corners). Three pins remained over the slew limit at SS, the inputs of
 buffers that the first form of the long wire repair put halfway along the
 wire, which the legalizer moved beside the far pin because halfway lay over
-a slice. The repair now puts its buffer beside the driver.
+a slice.
+
+A second trial from the same shift step, with a BUFx12f beside the driver
+of each long wire instead, left one pin over: ``output165/A`` at 329.5 ps
+at SS and 321.4 ps at TT, an ``apb_prdata`` port buffer 184 um of wire from
+its driver, on M2 and M3 in the spine and down the channel between slices
+0 and 1. Slack passed again (60 items). The repair now puts the buffer of a
+one-load net at the guide of its global route nearest halfway that lies
+outside every slice (the channel's or the edge column's corner for the
+``apb_prdata`` nets, the spine for the AXI ports), with a second BUFx12f
+beside the driver. On a net of several loads the buffer stays beside the
+driver.
+
+A third trial from the same shift step with this form (141 of 143 long
+wires given a buffer, 73 of them halfway) routed to 0 violations, and
+``signoff run --only electrical,slack`` on it passed every slew,
+capacitance and slack item (25 and 60 items); only the stale pending rows
+failed.
