@@ -103,7 +103,7 @@ outside every slice (the channel's or the edge column's corner for the
 beside the driver. On a net of several loads the buffer stays beside the
 driver.
 
-A third trial from the same shift step with this form (141 of 143 long
+A third trial from the same shift step with this form (143 long
 wires given a buffer, 73 of them halfway) routed to 0 violations, and
 ``signoff run --only electrical,slack`` on it passed every slew,
 capacitance and slack item (25 and 60 items); only the stale pending rows
