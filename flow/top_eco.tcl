@@ -137,3 +137,24 @@ proc drive_long_wires {limit buffer} {
     }
     puts "ECO long wires with loads over $limit ps: $index given a $buffer, $halfway of them halfway along the route"
 }
+
+# FULL ROUTE
+# The incremental route of the mission step stopped in its third pass with
+# DRT-1231 (no access point) on g_slice[3].u_lane/prefix_table[1]_reg/D, a
+# pin of a net that the ECO had not touched, whose old wires stood in the
+# way. The router names no pin in the error it returns, so every wire is
+# destroyed ahead of the route, and the router works from the kept global
+# route guides. That takes about as long as the level's first detailed
+# route (35 minutes on eight threads).
+rename detailed_route detailed_route_guides
+proc detailed_route {args} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO wires destroyed on $destroyed nets ahead of the detailed route"
+    detailed_route_guides {*}$args
+}
