@@ -319,8 +319,10 @@ slice's SPEF once for each of the eight instances.
 Open items
 ----------
 
-Each stands in the sign-off pending list with its figure. All figures are
-from release 1.0 (run record "Release 1.0").
+Each stands in the sign-off pending list with its figure. The views of
+release 1.0 carry that release's figures (run record "Release 1.0"). The
+figures below are from the second closure rebuild (commit a922e1a, run
+record "Second closure rebuild of both levels"), which is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -329,41 +331,25 @@ from release 1.0 (run record "Release 1.0").
      - Figure
      - Limit
    * - top sign-off
-     - SIGNOFF FAIL: slack, electrical, clocks, ir, drc and rtl fail;
-       gatesim fails only on its stale pending row
+     - SIGNOFF FAIL: slack, electrical and record fail, 27 checks pass
+       (release 1.0: slack, electrical, clocks, ir, drc and rtl failed)
      - SIGNOFF PASS
-   * - hold, shift
-     - -71.1 ps at FF (84 endpoints), -32.9 ps at TT, -10.9 ps at SS,
-       between the ``pclk`` and ``clk`` trees
-     - 0
-   * - hold, mission
-     - -10.5 ps at FF (7 endpoints, AXI skid scan inputs), -2.1 ps at TT
-       from ``apb_pwdata``
+   * - hold
+     - -0.18 ps at FF on one AXI skid register's scan input, every mode;
+       +9.9 ps at TT, +17.1 ps at SS
      - 0
    * - slew
-     - 13 pins at SS, worst 442 ps at the ``apb_prdata`` port buffers
+     - 2 pins at SS, worst 349.3 ps at an ``apb_prdata`` port buffer
      - 320 ps
-   * - port register skew, SS
-     - 71.8 ps, 15 of 551 registers (AXI master 0's address registers)
-     - 50 ps
-   * - static IR drop
-     - 1.86% (VSS), VDD met
-     - 1.8%
-   * - M9 strap width (drc)
-     - 6.0 um bumped straps, 19 markers in the sampled windows
-     - 2.0 um
-   * - RTL against netlist
-     - 38 registers whose next state differs (crossbar bank 1, allocator)
-     - all proved
    * - flat clock skew
-     - 176.1 ps (417.8 to 593.9 ps)
+     - 115.2 ps (426.1 to 541.3 ps)
      - 100 ps
    * - flat timing
-     - setup -1.5 ps (1 endpoint), hold -11.0 ps (mission, fast), shift
-       hold -1.5 ps (fast)
+     - setup -35.8 ps on two ``scan_out`` ports (func, bist, tap), hold
+       -0.2 ps at the fast corner on the endpoint above
      - 0
    * - clock inside a slice, flat
-     - 220.9 ps to the latest register
+     - 220.8 ps to the latest register
      - 220 ps budget
    * - mutant survivors
      - top 2 and slice 5 open, top 2 proved equivalent at a sub-module

@@ -30,8 +30,8 @@ proc eco_constraints {step} {
 # 250 ps at the slow corner therefore get a BUFx12f, one for each net. On a
 # net of one load it stands halfway along the net's global route, at the
 # guide nearest halfway that lies outside every slice, with a second one
-# beside the driver, and on a net of several loads beside the driver. The limit leaves room for wires that the
-# ECO routes again.
+# beside the driver, and on a net of several loads beside the driver. The
+# limit leaves room for wires that the ECO routes again.
 proc eco_before_repair {} {
     drive_long_wires 250.0 BUFx12f_ASAP7_75t_R
 }

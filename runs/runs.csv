@@ -34,3 +34,13 @@ clock_gates_top,graupel_pbc,clock tree repaired (AXI regions),-16.9,-24.8,9.1,,,
 clock_gates_top,graupel_pbc,clock tree repaired (gates fed early),10.2,0.0,9.4,,,
 release_1_0,pbc_slice,sign-off,88.8,0.0,10.8,,0,3133.1
 release_1_0,graupel_pbc,sign-off,10.0,0.0,-71.1,,19,6229.0
+hold_shift_top,graupel_pbc,ECO trial 1 on release 1.0 (timing only),3.2,0.0,3.2,,0,
+hold_shift_top,graupel_pbc,ECO trial 2 on release 1.0 (timing only),2.8,0.0,2.4,,0,
+hold_shift_top,graupel_pbc,ECO trial 3 on release 1.0 (timing only),3.3,0.0,1.9,,0,
+closure_top_rebuild2,pbc_slice,sign-off,88.8,0.0,10.8,,0,3133.1
+closure_top_rebuild2,graupel_pbc,placement,-2.5,-2.5,28.2,,,
+closure_top_rebuild2,graupel_pbc,clock tree repaired,-7.2,-7.2,9.5,,,
+closure_top_rebuild2,graupel_pbc,global route repaired,-3.1,-3.1,7.9,,,
+closure_top_rebuild2,graupel_pbc,detailed route,,,,,0,
+closure_top_rebuild2,graupel_pbc,sign-off,9.7,0.0,-0.2,,0,6289.2
+closure_top_rebuild2,graupel_pbc,ECO trial at 200 ps and 15 ps (timing only),-1.1,-1.1,-11.4,,0,
