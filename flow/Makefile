@@ -103,14 +103,19 @@ endef
 # the mission mode's slew, setup and hold. The slice needs it too: one of its
 # nets read 266 ps of slew at the fast corner on global routes and 330 ps on
 # the extracted wires, over the 320 ps limit (runs/signoff_slice.rst).
+# The top's mission step routes every net again (flow/top_eco.tcl), so a
+# touch-up of its own then repairs what is left on those final wires and
+# routes only the nets it changes (flow/top_touchup.tcl).
 eco_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
     ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
     ECO_STEP=mission $(call route_openroad,$(1)) $(FLOW_DIR)/eco.tcl
 eco_final_inputs = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
 slice_final_views = $(call eco_final_views,$(slice_route_threads))
 slice_final_inputs = $(eco_final_inputs)
-top_final_views = $(call eco_final_views,$(top_route_threads))
-top_final_inputs = $(eco_final_inputs) $(FLOW_DIR)/top_eco.tcl
+top_final_views = $(call eco_final_views,$(top_route_threads)) && \
+    TOUCHUP_STEP=extract $(OPENROAD) $(FLOW_DIR)/top_touchup.tcl && \
+    TOUCHUP_STEP=repair $(call route_openroad,$(top_route_threads)) $(FLOW_DIR)/top_touchup.tcl
+top_final_inputs = $(eco_final_inputs) $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_touchup.tcl
 
 slice_modes := func shift bist
 top_modes := func shift bist tap

@@ -12,12 +12,20 @@ write_model_constraints $::env(DESIGN) $copies
 # The routed slice is extracted. Before routing the wires are estimated:
 # views of the placed slice serve only the top's early checks, and those of
 # the slice's clock tree let the top start while the slice routes.
+# The extraction is timed as its SPEF file, as sign-off and flat timing
+# read it: the parasitics that extract_parasitics leaves in the session
+# hold less capacitance than the file (a clock leaf net of the slice:
+# 9.0 fF in the session, 18.1 fF read back), which made the slow view's
+# clock-to-scan_out arc 306 ps against 368 ps and the slice's clock latency
+# early.
 if {$stage eq "6_final"} {
     set ::clock_tree_built 1
     read_sdc $copies/$::env(DESIGN).func.sdc
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/$::env(DESIGN)_abstract_$corner.spef
+    read_spef $out/$::env(DESIGN)_abstract_$corner.spef
 } else {
     if {$stage eq "7_cts"} {
         set ::clock_tree_built 1

@@ -74,7 +74,7 @@ proc route_midpoint {net blocks} {
     return $best
 }
 
-proc drive_long_wires {limit buffer} {
+proc drive_long_wires {limit buffer {tag wire}} {
     global block
     set dbu [$block getDbUnitsPerMicron]
     set blocks {}
@@ -118,7 +118,7 @@ proc drive_long_wires {limit buffer} {
         set location [lmap value $point {expr {$value / double($dbu)}}]
         set names [lmap iterm $loads {set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         insert_buffer -load_pins [pin_objects $names] -buffer_cell $buffer -location $location \
-            -buffer_name wire_drive_$index -net_name wire_drive_net_$index
+            -buffer_name ${tag}_drive_$index -net_name ${tag}_drive_net_$index
 
         # A buffer halfway gets one beside the driver too, which drives
         # the first half
@@ -131,7 +131,7 @@ proc drive_long_wires {limit buffer} {
             lassign $driver found driver_x driver_y
             insert_buffer -load_pins [get_pins "[$middle getName]/A"] -buffer_cell $buffer \
                 -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
-                -buffer_name wire_near_$index -net_name wire_near_net_$index
+                -buffer_name ${tag}_near_$index -net_name ${tag}_near_net_$index
         }
         incr index
     }
@@ -145,16 +145,20 @@ proc drive_long_wires {limit buffer} {
 # way. The router names no pin in the error it returns, so every wire is
 # destroyed ahead of the route, and the router works from the kept global
 # route guides. That takes about as long as the level's first detailed
-# route (35 minutes on eight threads).
-rename detailed_route detailed_route_guides
-proc detailed_route {args} {
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+# route (35 minutes on eight threads). Only eco.tcl's sessions wrap the
+# router so; flow/top_touchup.tcl, which reads these procedures too, routes
+# incrementally.
+if {[info exists ::env(ECO_STEP)]} {
+    rename detailed_route detailed_route_guides
+    proc detailed_route {args} {
+        set destroyed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
         }
+        puts "ECO wires destroyed on $destroyed nets ahead of the detailed route"
+        detailed_route_guides {*}$args
     }
-    puts "ECO wires destroyed on $destroyed nets ahead of the detailed route"
-    detailed_route_guides {*}$args
 }

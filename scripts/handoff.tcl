@@ -14,10 +14,13 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # ASAP7 ships one extraction rule set for every corner, so the three SPEF
-# files of a level hold the same values.
+# files of a level hold the same values. The model is timed on the SPEF as
+# read back, with its coupling capacitance, as sign-off reads it; the
+# parasitics that the extraction leaves in the session lack it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $handoff/${design}_$corner.spef
+read_spef $handoff/${design}_$corner.spef
 
 # TIMING MODEL
 # One corner per session, or every model takes the slow clock-to-output.
