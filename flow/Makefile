@@ -114,7 +114,8 @@ slice_final_views = $(call eco_final_views,$(slice_route_threads))
 slice_final_inputs = $(eco_final_inputs)
 top_final_views = $(call eco_final_views,$(top_route_threads)) && \
     TOUCHUP_STEP=extract $(OPENROAD) $(FLOW_DIR)/top_touchup.tcl && \
-    TOUCHUP_STEP=repair $(call route_openroad,$(top_route_threads)) $(FLOW_DIR)/top_touchup.tcl
+    TOUCHUP_STEP=func $(OPENROAD) $(FLOW_DIR)/top_touchup.tcl && \
+    TOUCHUP_STEP=shift $(call route_openroad,$(top_route_threads)) $(FLOW_DIR)/top_touchup.tcl
 top_final_inputs = $(eco_final_inputs) $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_touchup.tcl
 
 slice_modes := func shift bist
@@ -150,7 +151,7 @@ abstract_from := $(or $(filter place cts,$(patsubst 6_%,%,$(patsubst 7_%,%,$(ABS
 slice-abstract: slice-$(abstract_from)
 	$(call stage,slice,abstract,$(BUILD)/pbc_slice/$(abstract_from).stamp $(ROOT)/constraints/pbc_slice.func.sdc \
 	    $(ROOT)/constraints/pbc_slice.ports.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/model_sdc.tcl,\
-	    pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib clock_latency.txt,\
+	    pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib clock_latency.txt clock_spread.txt,\
 	    sh -c "for corner in slow fast typ; do CORNER=\$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
 
 .PHONY: clean-slice clean-top

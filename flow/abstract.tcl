@@ -44,18 +44,32 @@ write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN
 
 # CLOCK LATENCY
 # The mean arrival at the slice's registers at the slow corner, which the
-# top's tree adds to its slice pins to meet its own registers.
+# top's tree adds to its slice pins to meet its own registers, and the
+# earliest and latest arrival, with which the top's final stage keeps the
+# registers of both levels within the flat skew limit.
 if {$corner eq "slow"} {
     set total 0.0
     set count 0
+    set earliest {}
+    set latest {}
     foreach pin [sta::all_registers -clock_pins] {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set arrival [get_property $pin arrival_max_rise]
+        set total [expr {$total + $arrival}]
+        set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+        set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
         incr count
     }
-    set latency [expr {$count ? $total / $count : 0.0}]
-    puts [format "ABSTRACT mean register clock arrival %.1f ps over %d registers" $latency $count]
+    if {!$count} {
+        error "ABSTRACT no register clock pins"
+    }
+    set latency [expr {$total / $count}]
+    puts [format "ABSTRACT register clock arrival mean %.1f ps, earliest %.1f ps, latest %.1f ps over %d registers" \
+        $latency $earliest $latest $count]
     set file [open $out/clock_latency.txt w]
     puts $file [format %.1f $latency]
+    close $file
+    set file [open $out/clock_spread.txt w]
+    puts $file [format "%.1f %.1f" $earliest $latest]
     close $file
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
 }

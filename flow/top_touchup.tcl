@@ -5,8 +5,10 @@
 # slew and one hold endpoint 0.18 ps short at FF in the second closure
 # rebuild (runs/closure_top_rebuild2.rst). This step extracts the mission
 # step's database, repairs the few misses left on those wires, and routes
-# only the nets whose pins changed, in two sessions (TOUCHUP_STEP extract,
-# then repair).
+# only the nets whose pins changed, in three sessions (TOUCHUP_STEP
+# extract; func, which delays early clock sinks and repairs slew, setup and
+# hold in the mission mode; shift, which repairs shift hold, routes and
+# writes the final database).
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/paths_by_unit.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
@@ -26,11 +28,12 @@ if {$step eq "extract"} {
     exit
 }
 
-load_stage_corners 9_eco_mission
+load_stage_corners [dict get {func 9_eco_mission shift 9_touchup_func} $step]
 set ::clock_tree_built 1
-read_flow_constraints func
+read_flow_constraints $step
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
+eco_constraints $step
 set_wire_rc_estimates
 set_wire_rc -clock -layer M5
 foreach corner {slow fast} {
@@ -47,7 +50,7 @@ proc report_touchup {name} {
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         [sta::max_slew_violation_count]]
 }
-report_touchup 9_touchup_before
+report_touchup 9_touchup_${step}_before
 
 # Each net as its pins with their cells' places and masters
 proc pin_signatures {} {
@@ -64,14 +67,93 @@ proc pin_signatures {} {
     return $signatures
 }
 
+# CLOCK SKEW ACROSS THE LEVELS
+# Flat timing reads the top's clk registers and the slices' as one tree,
+# within 100 ps at the slow corner. In the second closure rebuild the
+# slices' registers lay between 464 and 527 ps, and the top's between 426
+# and 541 ps, the early ones in the distributor, the allocator and the
+# slice ports (runs/closure_top_rebuild2.rst). Each leaf net with a clk
+# register of the top that arrives more than 92 ps before the top's latest
+# one gets a buffer of its own for its sinks up to 10 ps past that target,
+# placed at their centre, in up to five rounds: the sinks left on the net
+# arrive earlier once the moved ones' load is gone, and the band keeps them
+# from falling under the target. The wires of these buffers are estimated
+# here; hold repair below and in the shift session takes what the delay
+# costs.
+proc clk_register_pins {} {
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc delay_early_clock_sinks {spread band_width buffer rounds} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set pins [clk_register_pins]
+        set latest 0.0
+        foreach pin $pins {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        set target [expr {$latest - $spread}]
+        set early {}
+        set band {}
+        set earliest $latest
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            set earliest [expr {min($earliest, $arrival)}]
+            if {$arrival < $target + $band_width} {
+                set iterm [sta::sta_to_db_pin $pin]
+                set net_name [[$iterm getNet] getName]
+                dict lappend band $net_name $iterm
+                if {$arrival < $target} {
+                    dict set early $net_name 1
+                }
+            }
+        }
+        set early [dict filter $band script {net_name iterms} {dict exists $early $net_name}]
+        puts [format "TOUCHUP clock round %d: clk registers from %.1f to %.1f ps, target %.1f ps, %d leaf nets with early sinks" \
+            $round $earliest $latest $target [dict size $early]]
+        if {![dict size $early] || $round == $rounds} {
+            return
+        }
+        set index 0
+        dict for {net_name iterms} $early {
+            set x 0.0
+            set y 0.0
+            set names {}
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+                set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
+                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            insert_buffer -load_pins [pin_objects $names] -buffer_cell $buffer -location [list $x $y] \
+                -buffer_name clk_skew_${round}_$index -net_name clk_skew_net_${round}_$index
+            incr index
+        }
+    }
+}
+
 # REPAIR
 # Slew first: a load over 290 ps at the slow corner (sign-off's limit is
 # 320) gets the mission step's long-wire buffers, judged now on the
 # extracted wires, and repair_design takes what else is over a limit, with
 # the clock nets held. Then setup where it is under 5 ps, and hold with
 # 5 ps of margin; the wires that these cells add are estimated, while every
-# other wire is the one that is signed off.
-remove_fillers
+# other wire is the one that is signed off. The shift session repairs
+# shift hold only.
+if {$step eq "func"} {
+    remove_fillers
+}
 set nets_before [pin_signatures]
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -81,15 +163,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
 global_route -start_incremental
-hold_clock_nets 1
-drive_long_wires 290.0 BUFx12f_ASAP7_75t_R
-repair_design
-hold_clock_nets 0
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5.0} {
-    repair_timing -setup -setup_margin 5
+if {$step eq "func"} {
+    delay_early_clock_sinks 92.0 10.0 $clock_leaf_buffer 5
+    hold_clock_nets 1
+    drive_long_wires 290.0 BUFx12f_ASAP7_75t_R touchup_wire
+    repair_design
+    hold_clock_nets 0
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5.0} {
+        repair_timing -setup -setup_margin 5
+    }
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-report_touchup 9_touchup_repaired
+report_touchup 9_touchup_${step}_repaired
 
 # Only new and resized cells move
 set locked {}
@@ -122,7 +207,11 @@ foreach net [$block getNets] {
     }
 }
 global_route -end_incremental
-puts "TOUCHUP cells added [expr {[llength [$block getInsts]] - [dict size $masters_before]}], nets to route again [llength $changed]"
+puts "TOUCHUP $step: cells added [expr {[llength [$block getInsts]] - [dict size $masters_before]}], nets to route again [llength $changed]"
+if {$step eq "func"} {
+    save_stage 9_touchup_func
+    exit
+}
 
 # ROUTING
 # The incremental route stopped once, in the mission step, with DRT-1231 (a
