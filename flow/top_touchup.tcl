@@ -72,14 +72,17 @@ proc pin_signatures {} {
 # within 100 ps at the slow corner. In the second closure rebuild the
 # slices' registers lay between 464 and 527 ps, and the top's between 426
 # and 541 ps, the early ones in the distributor, the allocator and the
-# slice ports (runs/closure_top_rebuild2.rst). Each leaf net with a clk
-# register of the top that arrives more than 92 ps before the top's latest
-# one gets a buffer of its own for its sinks up to 10 ps past that target,
-# placed at their centre, in up to five rounds: the sinks left on the net
-# arrive earlier once the moved ones' load is gone, and the band keeps them
-# from falling under the target. The wires of these buffers are estimated
-# here; hold repair below and in the shift session takes what the delay
-# costs.
+# slice ports (runs/closure_top_rebuild2.rst). A slice's registers arrive
+# at its clock pin's arrival plus the earliest to latest arrival that the
+# slice's abstract measured (clock_spread.txt). In each round the latest
+# register of either level sets a target 92 ps earlier: a slice whose
+# earliest register is under it gets a buffer ahead of its clock pin, and
+# each leaf net of the top with a register under it gets a buffer of its
+# own for its registers up to 10 ps past the target, placed at their
+# centre (the registers left on the net arrive earlier once the moved
+# ones' load is gone, and the band keeps them from falling under the
+# target). The wires of these buffers are estimated here; hold repair
+# below and in the shift session takes what the delay costs.
 proc clk_register_pins {} {
     set pins {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -94,16 +97,38 @@ proc clk_register_pins {} {
     return $pins
 }
 
+proc slice_clock_pins {} {
+    global block
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    return $pins
+}
+
 proc delay_early_clock_sinks {spread band_width buffer rounds} {
     global block
     set dbu [$block getDbUnitsPerMicron]
+    set file [open $::env(BLOCK_DIR)/clock_spread.txt]
+    lassign [read $file] slice_earliest slice_latest
+    close $file
     for {set round 0} {$round <= $rounds} {incr round} {
         set pins [clk_register_pins]
         set latest 0.0
         foreach pin $pins {
             set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
         }
+        set top_latest $latest
+        set slice_arrivals {}
+        foreach pin [slice_clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            dict set slice_arrivals [get_full_name $pin] $arrival
+            set latest [expr {max($latest, $arrival + $slice_latest)}]
+        }
         set target [expr {$latest - $spread}]
+        set early_slices [dict keys [dict filter $slice_arrivals script {name arrival} {expr {$arrival + $slice_earliest < $target}}]]
         set early {}
         set band {}
         set earliest $latest
@@ -120,10 +145,19 @@ proc delay_early_clock_sinks {spread band_width buffer rounds} {
             }
         }
         set early [dict filter $band script {net_name iterms} {dict exists $early $net_name}]
-        puts [format "TOUCHUP clock round %d: clk registers from %.1f to %.1f ps, target %.1f ps, %d leaf nets with early sinks" \
-            $round $earliest $latest $target [dict size $early]]
-        if {![dict size $early] || $round == $rounds} {
+        set slice_first [tcl::mathfunc::min {*}[dict values $slice_arrivals]]
+        puts [format "TOUCHUP clock round %d: top clk registers from %.1f to %.1f ps, slices' from %.1f ps, latest %.1f ps, target %.1f ps, %d slices and %d leaf nets early" \
+            $round $earliest $top_latest [expr {$slice_first + $slice_earliest}] $latest $target [llength $early_slices] [dict size $early]]
+        if {(![llength $early_slices] && ![dict size $early]) || $round == $rounds} {
             return
+        }
+        set index 0
+        foreach name $early_slices {
+            lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+            insert_buffer -load_pins [get_pins $name] -buffer_cell $buffer \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clk_skew_slice_${round}_$index -net_name clk_skew_slice_net_${round}_$index
+            incr index
         }
         set index 0
         dict for {net_name iterms} $early {
