@@ -6,9 +6,11 @@
 # rebuild (runs/closure_top_rebuild2.rst). This step extracts the mission
 # step's database, repairs the few misses left on those wires, and routes
 # only the nets whose pins changed, in three sessions (TOUCHUP_STEP
-# extract; func, which delays early clock sinks and repairs slew, setup and
-# hold in the mission mode; shift, which repairs shift hold, routes and
-# writes the final database).
+# extract; func, which repairs slew, setup and hold in the mission mode;
+# shift, which repairs shift hold, routes and writes the final database).
+# A step that delayed the top's early clock sinks for flat skew was tried
+# here and left out, since its route did not come out clean
+# (runs/closure_top_rebuild3.rst, f2949c4).
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/paths_by_unit.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
@@ -67,116 +69,6 @@ proc pin_signatures {} {
     return $signatures
 }
 
-# CLOCK SKEW ACROSS THE LEVELS
-# Flat timing reads the top's clk registers and the slices' as one tree,
-# within 100 ps at the slow corner. In the second closure rebuild the
-# slices' registers lay between 464 and 527 ps, and the top's between 426
-# and 541 ps, the early ones in the distributor, the allocator and the
-# slice ports (runs/closure_top_rebuild2.rst). A slice's registers arrive
-# at its clock pin's arrival plus the earliest to latest arrival that the
-# slice's abstract measured (clock_spread.txt). In each round the latest
-# register of either level sets a target 92 ps earlier: a slice whose
-# earliest register is under it gets a buffer ahead of its clock pin, and
-# each leaf net of the top with a register under it gets a buffer of its
-# own for its registers up to 10 ps past the target, placed at their
-# centre (the registers left on the net arrive earlier once the moved
-# ones' load is gone, and the band keeps them from falling under the
-# target). The wires of these buffers are estimated here; hold repair
-# below and in the shift session takes what the delay costs.
-proc clk_register_pins {} {
-    set pins {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
-        if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-proc slice_clock_pins {} {
-    global block
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend pins [get_pins [$inst getName]/clk]
-        }
-    }
-    return $pins
-}
-
-proc delay_early_clock_sinks {spread band_width buffer rounds} {
-    global block
-    set dbu [$block getDbUnitsPerMicron]
-    set file [open $::env(BLOCK_DIR)/clock_spread.txt]
-    lassign [read $file] slice_earliest slice_latest
-    close $file
-    for {set round 0} {$round <= $rounds} {incr round} {
-        set pins [clk_register_pins]
-        set latest 0.0
-        foreach pin $pins {
-            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-        }
-        set top_latest $latest
-        set slice_arrivals {}
-        foreach pin [slice_clock_pins] {
-            set arrival [get_property $pin arrival_max_rise]
-            dict set slice_arrivals [get_full_name $pin] $arrival
-            set latest [expr {max($latest, $arrival + $slice_latest)}]
-        }
-        set target [expr {$latest - $spread}]
-        set early_slices [dict keys [dict filter $slice_arrivals script {name arrival} {expr {$arrival + $slice_earliest < $target}}]]
-        set early {}
-        set band {}
-        set earliest $latest
-        foreach pin $pins {
-            set arrival [get_property $pin arrival_max_rise]
-            set earliest [expr {min($earliest, $arrival)}]
-            if {$arrival < $target + $band_width} {
-                set iterm [sta::sta_to_db_pin $pin]
-                set net_name [[$iterm getNet] getName]
-                dict lappend band $net_name $iterm
-                if {$arrival < $target} {
-                    dict set early $net_name 1
-                }
-            }
-        }
-        set early [dict filter $band script {net_name iterms} {dict exists $early $net_name}]
-        set slice_first [tcl::mathfunc::min {*}[dict values $slice_arrivals]]
-        puts [format "TOUCHUP clock round %d: top clk registers from %.1f to %.1f ps, slices' from %.1f ps, latest %.1f ps, target %.1f ps, %d slices and %d leaf nets early" \
-            $round $earliest $top_latest [expr {$slice_first + $slice_earliest}] $latest $target [llength $early_slices] [dict size $early]]
-        if {(![llength $early_slices] && ![dict size $early]) || $round == $rounds} {
-            return
-        }
-        set index 0
-        foreach name $early_slices {
-            lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-            insert_buffer -load_pins [get_pins $name] -buffer_cell $buffer \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clk_skew_slice_${round}_$index -net_name clk_skew_slice_net_${round}_$index
-            incr index
-        }
-        set index 0
-        dict for {net_name iterms} $early {
-            set x 0.0
-            set y 0.0
-            set names {}
-            foreach iterm $iterms {
-                lassign [$iterm getAvgXY] found pin_x pin_y
-                set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
-                set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
-                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-            insert_buffer -load_pins [pin_objects $names] -buffer_cell $buffer -location [list $x $y] \
-                -buffer_name clk_skew_${round}_$index -net_name clk_skew_net_${round}_$index
-            incr index
-        }
-    }
-}
-
 # REPAIR
 # Slew first: a load over 290 ps at the slow corner (sign-off's limit is
 # 320) gets the mission step's long-wire buffers, judged now on the
@@ -198,7 +90,6 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
 global_route -start_incremental
 if {$step eq "func"} {
-    delay_early_clock_sinks 92.0 10.0 $clock_leaf_buffer 5
     hold_clock_nets 1
     drive_long_wires 290.0 BUFx12f_ASAP7_75t_R touchup_wire
     repair_design
@@ -248,9 +139,10 @@ if {$step eq "func"} {
 }
 
 # ROUTING
-# The incremental route stopped once, in the mission step, with DRT-1231 (a
-# pin without an access point) on a net that the ECO had not touched, whose
-# old wires stood in the way. The router names the pin only in its log, so
+# The incremental route stopped in the mission step, and in a trial of this
+# step (u_allocator/grant_block[41]_reg/SE), with DRT-1231 (a pin without
+# an access point) on a net that the ECO had not touched, whose old wires
+# stood in the way. The router names the pin only in its log, so
 # the log is captured; the wires of every net on that pin's cell and on the
 # cells beside it are destroyed, and the route runs again, up to five
 # times.
@@ -282,34 +174,82 @@ proc nets_around {inst_name} {
     return $nets
 }
 
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/9_touchup_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
-        error "TOUCHUP detailed route failed on attempt $attempt: $message"
-    }
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+proc destroy_wires {nets} {
     set destroyed 0
-    foreach net [nets_around $inst_name] {
-        if {[$net getWire] ne "NULL"} {
+    foreach net $nets {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
     }
-    puts "TOUCHUP attempt $attempt: DRT-1231 on $pin, wires destroyed on $destroyed nets around it"
+    return $destroyed
+}
+
+# Signal nets that the router's report names in its violations
+proc violation_nets {report} {
+    global block
+    set nets {}
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+            if {[regexp {^net:(.+)$} $source found name]} {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    close $channel
+    return $nets
+}
+
+proc count_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# A route that ends with violations runs again with the wires of the nets
+# that they name destroyed, up to three times.
+set report $out/9_touchup_drc.rpt
+set rounds 0
+set access_failures 0
+for {set attempt 1} {1} {incr attempt} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        incr access_failures
+        if {$access_failures == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
+            error "TOUCHUP detailed route failed on attempt $attempt: $message"
+        }
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set destroyed [destroy_wires [nets_around $inst_name]]
+        puts "TOUCHUP attempt $attempt: DRT-1231 on $pin, wires destroyed on $destroyed nets around it"
+        continue
+    }
+    set violations [count_violations $report]
+    if {$violations == 0 || $rounds == 3} {
+        break
+    }
+    incr rounds
+    set nets [violation_nets $report]
+    set destroyed [destroy_wires $nets]
+    puts "TOUCHUP attempt $attempt: $violations violations, wires destroyed on $destroyed of the [llength $nets] nets they name"
 }
 source $::env(FLOW_DIR)/fill.tcl
-
-set violations 0
-if {[file exists $out/9_touchup_drc.rpt]} {
-    set report [open $out/9_touchup_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
 puts "TOUCHUP detailed route violations $violations after $attempt attempts"
 
 # HAND-OFF VIEWS
