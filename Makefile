@@ -42,11 +42,15 @@ layout:
 signoff-slice:
 	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 --out $(OUT)/pbc_slice
 
+# RECORD=--record writes the top's figures of the run to runs/signoff.csv,
+# for a release run whose figures are then committed.
+RECORD ?=
+
 signoff:
 	$(MAKE) -C flow slice-abstract
 	status=0; \
 	$(MAKE) -k -j 2 signoff-slice layout || status=1; \
-	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 --out $(OUT)/graupel_pbc || status=1; \
+	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 $(RECORD) --out $(OUT)/graupel_pbc || status=1; \
 	$(MAKE) -k flat-spef flat-timing level-figures || status=1; \
 	exit $$status
 

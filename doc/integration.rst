@@ -36,7 +36,8 @@ is missing at the end.
        ``write_abstract_lef`` for the top
    * - Liberty
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - ``write_timing_model``, one corner per session
+     - ``write_timing_model``, one corner per session, timed on the SPEF
+       file as read back (below)
    * - netlist
      - ``<level>.v``
      - the flow's final netlist
@@ -51,7 +52,12 @@ ASAP7 ships one extraction rule set, so the three SPEF files of a level hold
 the same parasitics. The Liberty models are written from the mission-mode
 SDC without ``set_driving_cell`` and without case analysis, so that one
 model serves every mode and no arc carries the input driver's delay. The
-copies they were written from stand in ``model_sdc/``.
+copies they were written from stand in ``model_sdc/``. Each model is timed
+on its level's SPEF as read back with ``read_spef``, as sign-off reads it:
+the parasitics that ``extract_parasitics`` leaves in the session hold about
+half of a net's capacitance, and models written on them were early, the
+slice's clock to ``scan_out`` arc by 59 ps at SS (run record "Third closure
+rebuild").
 
 The target has been run on a copy of the top's final database of a05a0aa.
 Its slice part has not been run yet, because the slice was being rebuilt.
