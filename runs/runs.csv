@@ -44,3 +44,11 @@ closure_top_rebuild2,graupel_pbc,global route repaired,-3.1,-3.1,7.9,,,
 closure_top_rebuild2,graupel_pbc,detailed route,,,,,0,
 closure_top_rebuild2,graupel_pbc,sign-off,9.7,0.0,-0.2,,0,6289.2
 closure_top_rebuild2,graupel_pbc,ECO trial at 200 ps and 15 ps (timing only),-1.1,-1.1,-11.4,,0,
+closure_top_rebuild3,pbc_slice,sign-off,88.8,0.0,10.8,,,
+closure_top_rebuild3,graupel_pbc,placement repaired,4.3,0.0,28.2,,,
+closure_top_rebuild3,graupel_pbc,clock tree repaired,-2.5,-2.5,9.1,,,
+closure_top_rebuild3,graupel_pbc,global route repaired,-31.1,-31.1,9.3,,,
+closure_top_rebuild3,graupel_pbc,detailed route,,,,,0,
+closure_top_rebuild3,graupel_pbc,ECO mission route (flow's view after),4.2,,-26.0,,0,
+closure_top_rebuild3,graupel_pbc,touch-up repaired (flow's view),8.2,,5.1,,86,
+closure_top_rebuild3,graupel_pbc,sign-off slack and electrical only,19.7,0.0,5.15,,86,
