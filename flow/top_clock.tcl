@@ -194,9 +194,112 @@ proc estimate_clock_wires {} {
     estimate_parasitics -placement
 }
 
+# SPREAD LEAVES
+# The tree builder can give one leaf registers that stand far apart. The
+# first AXI master's registers lie in the channel west of slice 3 and in the
+# east gap, and one leaf buffer in the spine drove eight of them in the
+# channel and two in the gap, 121 um away. Routed, that net read 162 ps of
+# sink slew at TT, and the buffer that the ECO then put ahead of the two far
+# registers made them 75 ps late, which failed port skew and flat skew
+# (runs/closure_top_rebuild4.rst). Registers of a leaf that stand more than
+# a reach from its driver, in groups of registers linked at 20 um, get a
+# twin of the driver at their centre, fed from the driver's own input net:
+# they gain no stage, and the long wire moves to the net above, which drives
+# buffers only.
+proc register_groups {points link} {
+    set count [llength $points]
+    set group {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend group $index
+    }
+    for {set first 0} {$first < $count} {incr first} {
+        lassign [lindex $points $first] x1 y1
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            lassign [lindex $points $second] x2 y2
+            if {abs($x1 - $x2) + abs($y1 - $y2) > $link} {
+                continue
+            }
+            set from [lindex $group $second]
+            set to [lindex $group $first]
+            if {$from != $to} {
+                set group [lmap value $group {expr {$value == $from ? $to : $value}}]
+            }
+        }
+    }
+    set groups {}
+    foreach index [lsort -integer -unique $group] {
+        set members {}
+        foreach point $points owner $group {
+            if {$owner == $index} {
+                lappend members $point
+            }
+        }
+        lappend groups $members
+    }
+    return $groups
+}
+
+proc split_spread_leaves {reach link tag} {
+    global block dbu
+    set index 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver "NULL"
+        set points {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[is_register [$inst getMaster]]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend points [list [microns $x] [microns $y] $iterm]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]
+                || [[$driver findITerm A] getNet] eq "NULL"} {
+            continue
+        }
+        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+        set driver_x [microns $driver_x]
+        set driver_y [microns $driver_y]
+        set far 0
+        foreach point $points {
+            if {abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y) > $reach} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set split 0
+        foreach members [register_groups $points $link] {
+            set x 0.0
+            set y 0.0
+            foreach point $members {
+                set x [expr {$x + [lindex $point 0] / [llength $members]}]
+                set y [expr {$y + [lindex $point 1] / [llength $members]}]
+            }
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+                continue
+            }
+            set twin [place_clock_buffer clk_${tag}_twin_$index [[$driver getMaster] getName] $x $y]
+            [$twin findITerm A] connect [[$driver findITerm A] getNet]
+            drive $twin clk_${tag}_twin_${index}_net [lmap point $members {lindex $point 2}]
+            incr index
+            set split 1
+        }
+        incr nets $split
+    }
+    puts "CLOCK $tag: $nets leaves with registers beyond $reach um of their driver, $index twin buffers"
+}
+
 proc after_clock_tree {} {
     global block register_root_buffer clock_leaf_buffer clock_delay_buffer
     set slice_latency [string trim [read [open $::env(BLOCK_DIR)/clock_latency.txt]]]
+    split_spread_leaves 40.0 20.0 spread
     estimate_clock_wires
     set targets {}
     for {set column 0} {$column < 4} {incr column} {
@@ -220,6 +323,8 @@ proc after_clock_tree {} {
         estimate_clock_wires
         balance_leaves [list clk_register_$column] $target 15.0 $clock_leaf_buffer 6 column$column
     }
+    split_spread_leaves 40.0 20.0 spread_balanced
+    estimate_clock_wires
     set top_target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
     foreach port {pclk tck} {
         delay_root $port $top_target 10.0 $clock_delay_buffer 40
