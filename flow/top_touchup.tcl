@@ -5,7 +5,8 @@
 # slew and one hold endpoint 0.18 ps short at FF in the second closure
 # rebuild (runs/closure_top_rebuild2.rst). This step extracts the mission
 # step's database, repairs the few misses left on those wires, and routes
-# only the nets whose pins changed, in three sessions (TOUCHUP_STEP
+# the nets whose pins changed (every net, if that route does not come out
+# clean), in three sessions (TOUCHUP_STEP
 # extract; func, which repairs slew, setup and hold in the mission mode;
 # shift, which repairs shift hold, routes and writes the final database).
 # A step that delayed the top's early clock sinks for flat skew was tried
@@ -134,82 +135,25 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "TOUCHUP $step: cells added [expr {[llength [$block getInsts]] - [dict size $masters_before]}], nets to route again [llength $changed]"
 if {$step eq "func"} {
+    set file [open $out/9_touchup_func_nets.txt w]
+    puts $file [llength $changed]
+    close $file
     save_stage 9_touchup_func
     exit
 }
 
 # ROUTING
-# The incremental route stopped in the mission step, and in a trial of this
-# step (u_allocator/grant_block[41]_reg/SE), with DRT-1231 (a pin without
-# an access point) on a net that the ECO had not touched, whose old wires
-# stood in the way. The router names the pin only in its log, so
-# the log is captured; the wires of every net on that pin's cell and on the
-# cells beside it are destroyed, and the route runs again, up to five
-# times.
-proc nets_around {inst_name} {
-    global block
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "TOUCHUP no cell $inst_name in the database"
-    }
-    set box [$inst getBBox]
-    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-    set nets {}
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-                || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-                lappend nets $net
-            }
-        }
-    }
-    return $nets
-}
-
-proc destroy_wires {nets} {
-    set destroyed 0
-    foreach net $nets {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    return $destroyed
-}
-
-# Signal nets that the router's report names in its violations
-proc violation_nets {report} {
-    global block
-    set nets {}
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^\s*srcs:} $line]} {
-            continue
-        }
-        foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-            if {[regexp {^net:(.+)$} $source found name]} {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ {}} $name]]
-                }
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-                    lappend nets $net
-                }
-            }
-        }
-    }
-    close $channel
-    return $nets
-}
-
+# Each session writes how many nets it left without wires. With none, the
+# mission step's wires stand as they are. Otherwise the nets are routed
+# incrementally. In the third closure rebuild that route stopped three
+# times with DRT-1231 (a pin without an access point), each time on an
+# untouched scan input elsewhere, although the wires of every net around
+# the named pin had been destroyed, and it then ended with 86 violations
+# that came back each time the nets they named were routed again on their
+# old guides (runs/closure_top_rebuild3.rst). A route that stops or ends
+# with violations is therefore followed by one route of every net from the
+# global route guides, as the mission step routes (flow/top_eco.tcl), which
+# ended clean in every rebuild.
 proc count_violations {report} {
     if {![file exists $report]} {
         return 0
@@ -220,37 +164,39 @@ proc count_violations {report} {
     return $count
 }
 
-# A route that ends with violations runs again with the wires of the nets
-# that they name destroyed, up to three times.
+set unrouted [expr {[string trim [read [open $out/9_touchup_func_nets.txt]]] + [llength $changed]}]
 set report $out/9_touchup_drc.rpt
-set rounds 0
-set access_failures 0
-for {set attempt 1} {1} {incr attempt} {
-    file delete $report
+file delete $report
+set violations 0
+if {$unrouted == 0} {
+    puts "TOUCHUP no net lost its wires: the mission step's route stands"
+} else {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {$failed} {
-        incr access_failures
-        if {$access_failures == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
-            error "TOUCHUP detailed route failed on attempt $attempt: $message"
-        }
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        set destroyed [destroy_wires [nets_around $inst_name]]
-        puts "TOUCHUP attempt $attempt: DRT-1231 on $pin, wires destroyed on $destroyed nets around it"
-        continue
-    }
     set violations [count_violations $report]
-    if {$violations == 0 || $rounds == 3} {
-        break
+    if {$failed} {
+        regexp {\[ERROR (DRT-\d+)\][^\n]*} $log message
+        puts "TOUCHUP incremental route of $unrouted nets stopped: $message"
+    } else {
+        puts "TOUCHUP incremental route of $unrouted nets: $violations violations"
     }
-    incr rounds
-    set nets [violation_nets $report]
-    set destroyed [destroy_wires $nets]
-    puts "TOUCHUP attempt $attempt: $violations violations, wires destroyed on $destroyed of the [llength $nets] nets they name"
+    if {$failed || $violations > 0} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "TOUCHUP wires destroyed on $destroyed nets, every net routed from its guides"
+        file delete $report
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+        set violations [count_violations $report]
+    }
 }
 source $::env(FLOW_DIR)/fill.tcl
-puts "TOUCHUP detailed route violations $violations after $attempt attempts"
+puts "TOUCHUP detailed route violations $violations"
 
 # HAND-OFF VIEWS
 save_stage 6_final
