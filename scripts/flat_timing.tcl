@@ -175,6 +175,27 @@ if {[dict exists $bist_select $mode]} {
     }
 }
 
+# The slice's scan port multicycles (its func and bist SDC: with
+# scan_enable held low, scan_in reaches only unselected SI pins and scan_out
+# is not read), on every copy's scan pins in each mode that holds
+# scan_enable low. Without them, the fourth closure rebuild's func session
+# failed setup by 9.1 ps on one such path, from the lockup latch
+# scan_lockup_chain11_out into slice 5's scan_in[1], which shift mode times
+# at the shift clock (runs/closure_top_rebuild4.rst).
+if {$mode ne "shift"} {
+    foreach name $slice_names {
+        set scan_in [get_pins -quiet $name/scan_in*]
+        set scan_out [get_pins -quiet $name/scan_out*]
+        if {$scan_in eq "" || $scan_out eq ""} {
+            stop "$name has no scan_in or scan_out pins"
+        }
+        set_multicycle_path -setup 5 -through $scan_in
+        set_multicycle_path -hold 4 -through $scan_in
+        set_multicycle_path -setup 5 -through $scan_out
+        set_multicycle_path -hold 4 -through $scan_out
+    }
+}
+
 # OpenSTA times a port load set after the SPEF wrongly until the SPEF is
 # read again
 if {$parasitics eq "spef"} {
