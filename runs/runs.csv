@@ -52,3 +52,9 @@ closure_top_rebuild3,graupel_pbc,detailed route,,,,,0,
 closure_top_rebuild3,graupel_pbc,ECO mission route (flow's view after),4.2,,-26.0,,0,
 closure_top_rebuild3,graupel_pbc,touch-up repaired (flow's view),8.2,,5.1,,86,
 closure_top_rebuild3,graupel_pbc,sign-off slack and electrical only,19.7,0.0,5.15,,86,
+closure_top_rebuild4,graupel_pbc,clock tree repaired,-2.5,-2.5,9.1,,,
+closure_top_rebuild4,graupel_pbc,global route repaired,-52.5,-70.6,9.2,,,
+closure_top_rebuild4,graupel_pbc,detailed route,,,,,0,
+closure_top_rebuild4,graupel_pbc,ECO mission route (flow's view after),17.5,,-2.8,,0,
+closure_top_rebuild4,graupel_pbc,touch-up repaired (flow's view),17.5,,6.6,,0,
+closure_top_rebuild4,graupel_pbc,sign-off,15.1,0.0,7.6,,0,6239.3
