@@ -70,6 +70,75 @@ proc pin_signatures {} {
     return $signatures
 }
 
+# PORT REGISTER SKEW
+# Sign-off holds the registers that a port reaches, or that reach a port,
+# within 50 ps of their mean clock arrival at each corner. In the fourth
+# closure rebuild, 15 of AXI master 0's write-data registers arrived 53.1 ps
+# early at SS, on compact leaves of the master's gated tree that the tree
+# stage's leaf balance had judged within its tolerance on estimated wires
+# (runs/closure_top_rebuild4.rst). On the extracted wires, each leaf whose
+# port registers arrive more than the margin before that mean at the slow
+# corner gets one buffer ahead of its registers, at their centre.
+proc port_registers {clock_name} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk pclk tck}} {
+            lappend inputs $port
+        }
+    }
+    set names {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend names [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell ne ""} {
+            lappend names [get_full_name $cell]
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq "" || [string match ICG* [get_property [get_cells $name] ref_name]]} {
+            continue
+        }
+        if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+proc delay_early_port_leaves {margin buffer} {
+    set pins [port_registers clk]
+    set mean [mean_arrival $pins]
+    set early {}
+    foreach pin $pins {
+        if {[get_property [get_pins $pin] arrival_max_rise] < $mean - $margin} {
+            dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        }
+    }
+    set index 0
+    dict for {net_name port_pins} $early {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $net_name]] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "CLK"
+                    && ![string match ICG* [get_property $cell ref_name]]} {
+                set iterm [sta::sta_to_db_pin $pin]
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set name clk_port_leaf_$index
+        insert_buffer -buffer_cell $buffer -load_pins [pin_objects $loads] -location [pins_centre $loads] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "TOUCHUP port leaf %s: %d of its %d registers are port registers over %.1f ps early" \
+            $net_name [llength $port_pins] [llength $loads] $margin]
+        incr index
+    }
+    puts [format "TOUCHUP port registers of clk: %d, mean arrival %.1f ps, %d leaves delayed" [llength $pins] $mean $index]
+}
+
 # REPAIR
 # Slew first: a load over 290 ps at the slow corner (sign-off's limit is
 # 320) gets the mission step's long-wire buffers, judged now on the
@@ -91,6 +160,7 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
 global_route -start_incremental
 if {$step eq "func"} {
+    delay_early_port_leaves 35.0 $clock_leaf_buffer
     hold_clock_nets 1
     drive_long_wires 290.0 BUFx12f_ASAP7_75t_R touchup_wire
     repair_design

@@ -190,16 +190,55 @@ shift clock as before.
 
 Flat skew passes for the first time (95.4 ps, from 122.7 ps).
 
+Port register skew, in the touch-up
+-----------------------------------
+
+The 15 early registers hang on compact leaves of AXI master 0's
+write-data gate tree, which the tree stage's leaf balance had judged
+within its 15 ps tolerance on estimated wires. The touch-up's func session
+now finds the registers that a port reaches or that reach a port (the
+endpoints of paths from the inputs other than the clocks, and the
+startpoints of paths to the outputs; clock gates left out), takes their
+mean clock arrival at the slow corner on the extracted wires, and gives
+each leaf whose port registers arrive more than 35 ps before that mean one
+BUFx4 (SLVT) ahead of its registers, at their centre. The margin leaves
+room for the difference between the flow's timing and sign-off's, which
+read the earliest of them 44.3 and 53.1 ps early.
+
+A trial ran the touch-up's func and shift sessions of that commit by hand
+on a copy of this rebuild's build folder (the mission step's database and
+SPEF, which the final stage's earlier sessions would write again
+unchanged), then the GDS merge, then ``signoff run --only
+clocks,slack,electrical,routing`` on the result:
+
+.. code-block:: text
+
+    TOUCHUP port leaf clknet_3_2__leaf_g_axi[0].u_axi/_496_: 11 of its 11 registers are port registers over 35.0 ps early
+    TOUCHUP port leaf clknet_3_7__leaf_g_axi[0].u_axi/_496_: 10 of its 10 registers are port registers over 35.0 ps early
+    TOUCHUP port leaf clknet_3_6__leaf_g_axi[0].u_axi/_496_: 14 of its 14 registers are port registers over 35.0 ps early
+    TOUCHUP port leaf clknet_3_4__leaf_g_axi[0].u_axi/_496_: 7 of its 7 registers are port registers over 35.0 ps early
+    TOUCHUP port registers of clk: 565, mean arrival 462.3 ps, 4 leaves delayed
+    TOUCHUP 9_touchup_func_repaired worst setup slack 17.5 ps worst hold slack 7.6 ps slew violations 0
+    TOUCHUP func: cells added 9, nets to route again 18
+    TOUCHUP incremental route of 24 nets: 0 violations
+
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        60 of 60 items passed      (setup +14.9 ps, hold +7.6 ps)
+    PASS  routing      6 of 6 items passed
+    FAIL  clocks       38 of 39 items passed
+            fail pending/*: nothing fails under the pending row graupel_pbc:clocks: remove the row
+    port_skew/func/SS/clk pass 0.044441 ns (at most 0.05), g_axi[0].u_axi/wdata[35]_reg/CLK at 0.3984, mean 0.4429; 0 of 551 port registers over
+    port_skew/func/TT/clk pass 0.032888 ns; port_skew/func/FF/clk pass 0.026371 ns; clock sink slew 56.7 ps at TT
+
+Port register skew falls from 53.1 to 44.4 ps at SS, and the clocks row
+is taken off the pending list. No whole run, flat timing or drc has been
+made of that database.
+
 What is left
 ------------
 
-- Port register skew at SS, 53.1 ps on 15 of AXI master 0's write-data
-  registers. They hang on compact leaves of the master's gated tree, which
-  the tree stage's balance judged within its 15 ps tolerance on estimated
-  wires. Next: on the extracted wires in the touch-up, delay the leaves
-  whose port registers arrive more than 40 ps ahead of the port registers'
-  mean, by one buffer ahead of their registers, as the tree stage's leaf
-  balance does.
+- A whole sign-off of the top with the touch-up of the port skew step, and
+  the whole ``make signoff`` from an empty build folder.
 - The ECO's clock sink slew repair (``split_slow_clock_loads`` in
   ``flow/eco.tcl``) still puts a buffer after the leaf driver, a stage
   more for the loads it moves. Hanging it on the driver's input net, as
