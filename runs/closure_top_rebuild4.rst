@@ -234,11 +234,34 @@ Port register skew falls from 53.1 to 44.4 ps at SS, and the clocks row
 is taken off the pending list. No whole run, flat timing or drc has been
 made of that database.
 
+Whole sign-off of the trial database
+------------------------------------
+
+``signoff run signoff/graupel_pbc.toml -j 6 --record`` on that database at
+c3f1f3c, from 16:14 UTC (77 minutes), with the record row taken off the
+copy's pending list before the run began:
+
+.. code-block:: text
+
+    PASS  slack, electrical, routing, clocks, drc, ir, gatesim, mutants, rtl, equiv, lvs and 17 more
+    FAIL  levels       0 of 1 items passed
+            fail pbc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL graupel_pbc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The copy's build folder holds no sign-off run of the slice (the slice's
+run lies in the clean clone's), so the levels check finds no run that
+judged the slice's GDS, and the power figure (16.6 mW) leaves the slices
+out. Every check of the top's own layout passed, clocks and drc among
+them. The figures it wrote are not committed.
+
 What is left
 ------------
 
-- A whole sign-off of the top with the touch-up of the port skew step, and
-  the whole ``make signoff`` from an empty build folder.
+- The whole ``make signoff`` from an empty build folder: it makes the
+  top's final database through ``make`` (here the touch-up's last two
+  sessions ran by hand), runs the slice's sign-off in the same build
+  folder, and reruns flat timing and the scan shift simulation.
 - The ECO's clock sink slew repair (``split_slow_clock_loads`` in
   ``flow/eco.tcl``) still puts a buffer after the leaf driver, a stage
   more for the loads it moves. Hanging it on the driver's input net, as

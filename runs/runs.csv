@@ -59,3 +59,4 @@ closure_top_rebuild4,graupel_pbc,ECO mission route (flow's view after),17.5,,-2.
 closure_top_rebuild4,graupel_pbc,touch-up repaired (flow's view),17.5,,6.6,,0,
 closure_top_rebuild4,graupel_pbc,sign-off,15.1,0.0,7.6,,0,6239.3
 closure_top_rebuild4,graupel_pbc,touch-up port skew trial (sign-off checks only),14.9,0.0,7.6,,0,
+closure_top_rebuild4,graupel_pbc,sign-off of the port skew trial (levels failed: no slice run in its folder),14.9,0.0,7.6,,0,6239.7
