@@ -276,3 +276,182 @@ at the end (``-j 3``) gave the same result: the top 28 of 30 and 18 of 20
      - 7, 18, 22, 94, 105
      - none
      - 5
+
+Slice survivors by proof
+========================
+
+We took slice survivors 7, 18, 22 and 94 into
+``tests/equivalence/prove_mutants.py``. Each is proved at the unit that
+holds its difference, in a harness of its own in ``tests/cases/``, with the
+mutated line written by hand as the check's netlist has it:
+
+- 7: ``pbc_ctx_pipe.sv:272``, the pack gate's ``rst_n`` tied high, which
+  leaves ``enable | ~rst_n`` as ``enable`` for that gate alone.
+- 18: ``pbc_word_buffer.sv:80``, the same for slot 7's gate.
+- 22: ``pbc_word_buffer.sv:81``, slot 4's gate enable as
+  ``free_slot == 4`` without ``push_valid``.
+- 94: ``pbc_frame_ctl.sv:176``, ``walk_head_enable`` tied to 1.
+
+Every input of a harness is free in every step unless a rule below limits
+it, and a broken rule stops the comparison from then on. Memory read data is
+one free value shared by both copies, which holds as long as both copies
+give their memories the same accesses, and those accesses are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Unit and comparison
+     - Rules
+     - Result
+   * - ``slice_7``
+     - ``pbc_ctx_pipe`` against its mutant, each with the block link's tail
+       select (``link_take ? spare_head : link_block``). The spare head, the
+       queue flags and ``buffer_full`` are shared. Compared in every cycle:
+       ``head_pop``, ``stall``, ``pipe_idle``, ``link_advance`` and the
+       memory enables. The read row, write row and write data are compared
+       with their enables, the link fields with ``link_advance``
+     - none (reset and scan inputs free)
+     - equivalent, 320 s
+   * - ``slice_7_block_link``
+     - two unchanged ``pbc_block_link`` copies, whose link fields agree only
+       while ``link_advance`` is high. Compared: every flag in every cycle,
+       the push fields with ``push_valid``, the head port with its enable,
+       the tail fields with ``link_advance`` or when both copies take a
+       spare. Invariant, proved with the rest: every queued head update
+       holds the same fields in both copies
+     - function mode (``scan_enable`` 0)
+     - equivalent, 130 s
+   * - ``slice_94``
+     - ``pbc_frame_ctl`` against its mutant, with the slice's head port
+       select and one model of the head memory for both copies (a read
+       returns the value of the read before it when the row is the same and
+       no write came between, and a reset edge without an access gives each
+       copy its own free value). Compared: all outputs except
+       ``walk_head_enable``, head memory writes, the rows of reads that both
+       copies make, and the push fields whenever ``walk_select`` is high
+     - function mode (scan inputs 0), BIST idle
+     - equivalent, 9.6 s
+   * - ``slice_18``, ``slice_22``
+     - ``pbc_word_buffer`` (``DEPTH`` 16) against its mutant, every output
+       in every cycle. Invariant: each bank queue holds the slots of the
+       words that wait for that bank, the waiting and sending slots are
+       distinct used slots, and a used slot holds the same word in both
+       copies
+     - function mode, inputs change only on ``clk`` edges, no push while
+       ``full``, and a grant for a bank only while a request for that bank
+       since the buffer's reset has no grant yet
+     - not proved (below)
+
+The rules come from the slice and the top around each unit. The walk starts
+a flush read only after ``drained``, and the core control starts BIST only
+from ``CLOSED``, which a flush leaves only after every slice drops
+``frame_busy``, so BIST never holds the head memory during a walk. The block
+link reads ``head_read_data`` only in the cycle after its own read. The
+grant rule is the crossbar's: it grants only against the requests that
+``pbc_slice_port`` passes on, and it clears its request flags on the core
+reset, two cycles ahead of the word buffer's own reset.
+
+Mutant 7 is not confined to the pack stage. Through a reset of three or
+more cycles the link stage loads the pack registers that the mutant left
+stale, so the link fields differ while ``link_valid`` is low, and on each
+reset edge the block link's update slots take ``link_tile`` and
+``link_started``. ``slice_7_block_link`` shows that no output sees this,
+because a slot is read only after a push has written it. Without the
+invariant the proof stayed undecided after 612 s, and a first attempt at
+the context pipeline and the block link together was undecided after 684 s.
+With ``scan_enable`` free the block link proof fails: an open scan gate
+loads the slot at the head of the update queue from link fields that
+differ. That case is not a functional one, so the harness holds scan at 0.
+
+Mutants 18 and 22 stay open. The plain proof of ``slice_18`` was undecided
+after 762 s. With the invariant written into the harness, ABC did not get
+past the steps between BMC and induction in about 18 minutes, and no verdict
+came out. ``slice_22`` with the invariant and ``--seconds 300`` reached PDR
+and was undecided after 838 s.
+
+With grants free at the word buffer's own ports a difference exists by
+reading, so both mutants are observable at the slice's ports, though not
+under the grant rule that the top keeps. For 18, seven pushes for bank 0
+and one for bank 1 fill slots 0 to 7, a one-cycle reset loads slot 7 in the
+original only, and a grant for bank 1 without a request then sends slot 7,
+the first entry of bank 1's queue, with a different ``word_data``. For 22 a
+grant of the same kind sends slot 4 after it has loaded while free (five
+pushes before the reset and four after it). A BMC search with the grant rule
+left out reached 19 steps (about 9 clock cycles) in a few minutes, short of
+the 13 cycles that the case of 18 needs, so neither difference is shown by
+a run.
+
+Each harness has a control mutant that the same harness must find
+different:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control
+     - Change
+     - Result
+   * - ``control_ctx_pack``
+     - pack gate enabled by ``encode_valid`` alone, so a stall overwrites
+       the held entry
+     - different, found by simulation
+   * - ``control_link_fields``
+     - a head update queued when a spare is taken, whether or not the stage
+       advances
+     - different, BMC frame 3
+   * - ``control_frame_head``
+     - no head memory read in ``FLUSH_READ``, so the directory entry takes
+       a stale head
+     - different, BMC frame 9
+   * - ``control_word_slot``
+     - slot 0 loads on the pushes into slot 1 instead of its own
+     - different, BMC frame 3, found by the slot invariant after one push
+       and before any word leaves
+
+The script gained a ``probes`` table, which drives a harness wire from a
+state register of a copy (``connect -set`` after the flatten) so that an
+invariant can read it, and an empty ``edit`` now compares a unit with
+itself. BMC reports its verdict as "not equivalent" in lower case, which the
+script first did not count as a difference. A wall clock limit of twice
+``--seconds`` plus 600 s now ends an ABC run that stalls before PDR, and
+such a run has no verdict and fails. The probe names of the word buffer's
+memories follow Yosys's memory mapping (the four write pointers share one
+16-bit register), which we checked in a simulation of five pushes.
+
+Each proof was run by name at the current RTL, two at a time, and the lines
+below come from those runs. The ``slice_18`` line is the plain proof, before
+the invariant went into the harness:
+
+.. code-block:: text
+
+   python3 tests/equivalence/prove_mutants.py slice_7 control_ctx_pack \
+       slice_7_block_link control_link_fields slice_94 control_frame_head \
+       slice_18 slice_22 control_word_slot
+
+   PASS  slice_7: Networks are equivalent.  Time =   320.15 sec  (expected equivalent)
+   PASS  control_ctx_pack: Networks are NOT EQUIVALENT after simulation.   Time =     4.05 sec  (expected different)
+   PASS  slice_7_block_link: Networks are equivalent.  Time =   130.43 sec  (expected equivalent)
+   PASS  control_link_fields: Networks are not equivalent.  (expected different)
+   PASS  slice_94: Networks are equivalent.  Time =     9.55 sec  (expected equivalent)
+   PASS  control_frame_head: Networks are not equivalent.  (expected different)
+   FAIL  slice_18: Networks are UNDECIDED.   Time =   761.91 sec  (expected equivalent)
+   FAIL  slice_22: Networks are UNDECIDED.   Time =   838.20 sec  (expected equivalent)
+   PASS  control_word_slot: Networks are not equivalent.  (expected different)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Before
+     - After
+   * - 7
+     - argued by reading
+     - proved at the context pipeline and the block link, no rules but
+       function mode at the block link
+   * - 94
+     - argued by reading
+     - proved at the frame control, function mode with BIST idle
+   * - 18, 22
+     - argued by reading
+     - not proved under the grant rule. Observable at the slice's ports by
+       reading, with a grant that has no request, not shown by a run

@@ -65,6 +65,9 @@ def write_script(proof, mutant, folder):
             "proc",
             "flatten",
         ]
+        # Internal state that a harness invariant reads, driven onto its own
+        # undriven wires once the copies are flattened into it
+        script += [f"connect -set {wire} {path}" for wire, path in proof.get("probes", {}).items()]
         miter_top = proof["harness_top"]
     else:
         script += [
@@ -109,8 +112,14 @@ def prove(proof, build, seconds):
         return f"{proof['name']}: miter not built (yosys exit {done.returncode}, {folder / 'yosys.log'})"
 
     command = f"read_aiger {folder / 'miter.aig'}; print_stats; dprove -v -T {seconds}"
+    # The time limit covers PDR only, so the steps before it get a wall clock
+    # limit as well. A proof cut off there has no verdict and fails.
     with open(folder / "dprove.log", "w") as log:
-        subprocess.run(["yosys-abc", "-c", command], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
+        try:
+            subprocess.run(["yosys-abc", "-c", command], cwd=folder, stdout=log, stderr=subprocess.STDOUT,
+                           timeout=2 * seconds + 600)
+        except subprocess.TimeoutExpired:
+            return f"{proof['name']}: timed out after {2 * seconds + 600} s"
     verdict = "no verdict"
     for line in (folder / "dprove.log").read_text().splitlines():
         if line.startswith("Networks are"):
@@ -131,8 +140,9 @@ def main():
     for proof in chosen:
         result = prove(proof, Path(options.build).resolve(), options.seconds)
         want = proof.get("expect", "equivalent")
+        # BMC reports "not equivalent" in lower case, the later engines in capitals
         passed = (want == "equivalent" and "Networks are equivalent." in result) or \
-                 (want == "different" and "NOT EQUIVALENT" in result)
+                 (want == "different" and "not equivalent" in result.lower())
         failed += not passed
         print(f"{'PASS' if passed else 'FAIL'}  {result}  (expected {want})", flush=True)
     return 1 if failed else 0
