@@ -8,11 +8,11 @@ routed levels", level figures). It is built in ASAP7 for 1.0 GHz at SS
 only. It has no pads, and
 its TAP is reached through the chip's own test access.
 
-The top is not signed off. These notes describe release 1.0 (commit
-e60a643, run record "Release 1.0"). The slice is signed off there, SIGNOFF
-PASS with 29 checks. The top's sign-off fails on hold, slew, port register
-skew, IR drop, M9 width and the rtl check, so views built from its database carry the
-open figures listed at the end of this note.
+Both levels are signed off. These notes describe the release run of
+commit 8409729 (run record "Closure release run"), a ``make signoff`` from
+an empty build folder that gave SIGNOFF PASS with 29 checks at the slice
+and at the top. The latest tagged release is still 1.0 (commit e60a643),
+whose top was not signed off.
 
 Hand-off views
 --------------
@@ -59,16 +59,15 @@ half of a net's capacitance, and models written on them were early, the
 slice's clock to ``scan_out`` arc by 59 ps at SS (run record "Third closure
 rebuild").
 
-The target has been run on a copy of the top's final database of a05a0aa.
-Its slice part has not been run yet, because the slice was being rebuilt.
+The target ran on the release run's databases of both levels in 6
+minutes.
 
 Pin placement
 -------------
 
 Every signal pin of the top is on the south, west or east edge. The north
 edge has none. Positions are in um from the southwest corner, as
-``flow/top_pins.tcl`` places them and the LEF of the layout of a05a0aa
-shows them.
+``flow/top_pins.tcl`` places them and the release run's LEF shows them.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +127,7 @@ shift the three clocks must be one tester clock. The lockup latches carry
 the skew between the three trees, and they hold for half a shift period.
 
 The block's own tree, flat across both levels, at SS in the mission mode
-(run record "Release 1.0", flat timing):
+(run record "Closure release run", flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -137,27 +136,26 @@ The block's own tree, flat across both levels, at SS in the mission mode
      - Measured
      - Limit or budget
    * - insertion to the latest register
-     - 593.9 ps
+     - 512.9 ps
      - 595 ps
    * - earliest register
-     - 417.8 ps
+     - 426.8 ps
      -
-   * - skew over 40,545 clock pins
-     - 176.1 ps
+   * - skew over 40,541 clock pins
+     - 86.0 ps
      - 100 ps
    * - port to a slice pin
-     - 284.6 ps
+     - 274.1 ps
      - 350 ps
    * - inside a slice
-     - 220.9 ps
-     - 220 ps
+     - 221.1 ps
+     - 220 ps (budget)
 
-The chip's tree should treat the ``clk`` pin as a sink with about 500 ps of
-insertion, the middle of the band between the slices' registers and the
-top's gated ones. The latest registers, the AXI masters' gated payload
-registers, and the earliest top registers are an open item of this block,
-not something for the chip to balance. No insertion figure of ``pclk`` or
-``tck`` has been recorded.
+The chip's tree should treat the ``clk`` pin as a sink with about 470 ps of
+insertion, the middle of the band from 426.8 to 512.9 ps. The top's
+sign-off gives these mean register arrivals at SS, with the slices read as
+their timing views: ``clk`` 442.9 ps, ``pclk`` 484.6 ps and ``tck``
+346.9 ps.
 
 Resets
 ------
@@ -218,14 +216,13 @@ drops add (specification, section "Power and IR drop"):
      - Slice sign-off
    * - top, from the bumps
      - 1.8%
-     - 4.89% (VSS), 3.84% (VDD), worst inside slices 2 and 4
-     - Top sign-off
+     - 1.38% (VSS, 9.65 mV), 1.38% (VDD), worst inside slices 2 and 4
+     - Closure release run
 
-The top's share is not met. Its worst drop lies inside the slices, and the
-path from the bumps to the slices' M6 supply pins has not been analysed.
-The block draws 236.2 mW in the sustained workload, and a slice 27.7 mW
-of which 22.2 mW is memory (run records "Top sign-off" and "Slice
-sign-off", estimates on the typical-only SRAM Liberty).
+Both shares are met. The block draws 237.6 mW at TT in the sustained
+workload, the slices included, and a slice 27.6 mW (run record "Closure
+release run", estimates on the typical-only SRAM Liberty). Of a slice's
+power, 22.2 mW is memory (run record "Slice sign-off").
 
 SRAM power is taken as 2.5 mW per two-port and 3.0 mW per single-port
 memory, 13 mW a slice and 104 mW for the 40 memories (the specification's
@@ -255,19 +252,19 @@ Scan
      - 16
      - chain outputs, 4 ns external delay
 
-There are 16 chains of 2,525 flops each, spread 0.00% (run record "Flat
-timing on the routed levels", level figures). Chain c runs through a top
+There are 16 chains of 2,548 to 2,549 flops, spread 0.04% (run record
+"Closure release run", level figures). Chain c runs through a top
 segment and then segment ``c mod 2`` of slice ``c / 2``, whose segments
 hold 2,008 flops each. The scan shift simulation passes through all 16
-chains on the final netlists, 2,525 shift cycles each with no error (run
-record "Four-state reset simulation and gate-level scan shift"). The
+chains on the release run's final netlists, 5,162 shift cycles with no
+error. The
 stitched order of each level is in its ``scan_chains.json`` beside the
 flow's databases. No pattern generator has been run, so no pattern count or
 fault coverage exists yet. The tester time for an assumed pattern count is
 worked out in the specification, section "Tester time".
 
 Capture uses ``clk`` as the tester drives it and is not a signed-off mode.
-Shift hold at the top is open (below).
+Shift hold passes at every corner, +7.6 ps at FF.
 
 Memory BIST and TAP
 -------------------
@@ -291,8 +288,10 @@ scan shift").
 The bench's BIST runs, one of them with a stuck-at bit planted in a
 register file, pass on the slice's synthesized and final netlists (run
 record "Slice gate simulation: random starts"), and the slice's gate
-simulation is part of its SIGNOFF PASS (run record "Slice sign-off"). On the
-top's netlist the gate simulation is open.
+simulation is part of its SIGNOFF PASS (run record "Slice sign-off"). At
+the top, the gate simulation passes every bench run on the synthesized and
+final netlists, the BIST through the TAP with planted faults among them
+(run record "Closure release run").
 
 Timing models
 -------------
@@ -315,8 +314,7 @@ Timing models
 
 The models are written with propagated clocks on extracted parasitics, so
 the clock arcs carry the block's own insertion. The top's model reads the
-slice's model of the same corner, and it carries the top's open setup and
-hold misses as they stand. The kit's SRAM Liberty is typical only and is
+slice's model of the same corner. The kit's SRAM Liberty is typical only and is
 read at every corner, so every arc through a memory is an estimate.
 
 The top's SPEF holds the top's own nets only, so a flat analysis reads the
@@ -325,10 +323,7 @@ slice's SPEF once for each of the eight instances.
 Open items
 ----------
 
-Each stands in the sign-off pending list with its figure. The views of
-release 1.0 carry that release's figures (run record "Release 1.0"). The
-figures below are from the second closure rebuild (commit a922e1a, run
-record "Second closure rebuild of both levels"), which is not a release.
+The figures are from the release run (run record "Closure release run").
 
 .. list-table::
    :header-rows: 1
@@ -336,35 +331,23 @@ record "Second closure rebuild of both levels"), which is not a release.
    * - Item
      - Figure
      - Limit
-   * - top sign-off
-     - SIGNOFF FAIL: slack, electrical and record fail, 27 checks pass
-       (release 1.0: slack, electrical, clocks, ir, drc and rtl failed)
-     - SIGNOFF PASS
-   * - hold
-     - -0.18 ps at FF on one AXI skid register's scan input, every mode;
-       +9.9 ps at TT, +17.1 ps at SS
-     - 0
-   * - slew
-     - 2 pins at SS, worst 349.3 ps at an ``apb_prdata`` port buffer
-     - 320 ps
-   * - flat clock skew
-     - 115.2 ps (426.1 to 541.3 ps)
-     - 100 ps
-   * - flat timing
-     - setup -35.8 ps on two ``scan_out`` ports (func, bist, tap), hold
-       -0.2 ps at the fast corner on the endpoint above
-     - 0
    * - clock inside a slice, flat
-     - 220.8 ps to the latest register
+     - 221.1 ps to the latest register
      - 220 ps budget
+   * - slice timing view at ``scan_in[1]``
+     - setup arc 6.8 ps, where flat timing gives 39.7 ps; other inputs not
+       compared one by one
+     - flat timing is the check that covers it
    * - mutant survivors
-     - top 2 and slice 5 open, top 2 proved equivalent at a sub-module
+     - top 2 open and 2 proved equivalent under stated rules, slice 3 open
+       and 2 proved
      - 28 of 30 and 18 of 20 (top), 27 of 30 and 18 of 20 (slice) caught,
        met at both levels
    * - cell counts
      - slice 18,144, top 30,918 at first synthesis
      - about 25,000 and 16,000 (estimates), plan corrected in the
        specification, section "Size"
-   * - sign-off record
-     - no top figures recorded
-     - recorded after a passing run
+   * - release bars
+     - no ``signoff run --release`` of the release run's databases, no tag
+       after ``v1.0``
+     - a tagged release

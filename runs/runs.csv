@@ -60,3 +60,10 @@ closure_top_rebuild4,graupel_pbc,touch-up repaired (flow's view),17.5,,6.6,,0,
 closure_top_rebuild4,graupel_pbc,sign-off,15.1,0.0,7.6,,0,6239.3
 closure_top_rebuild4,graupel_pbc,touch-up port skew trial (sign-off checks only),14.9,0.0,7.6,,0,
 closure_top_rebuild4,graupel_pbc,sign-off of the port skew trial (levels failed: no slice run in its folder),14.9,0.0,7.6,,0,6239.7
+closure_release,pbc_slice,detailed route,,,,,0,
+closure_release,pbc_slice,sign-off,88.8,0.0,10.8,,0,3133.1
+closure_release,graupel_pbc,clock tree repaired,-2.5,-2.5,9.1,,,
+closure_release,graupel_pbc,global route repaired,-52.5,-70.6,9.2,,,
+closure_release,graupel_pbc,detailed route,,,,,0,
+closure_release,graupel_pbc,touch-up repaired (flow's view),17.5,,7.6,,0,
+closure_release,graupel_pbc,sign-off,14.9,0.0,7.6,,0,6239.7
