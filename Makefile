@@ -2,7 +2,7 @@ SIGNOFF := signoff
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice flat-spef flat-timing level-figures handoff
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice signoff-slice-run signoff-top-run scan-sim-slice scan-sim-top signoff-flat signoff-build signoff-judge flat-spef flat-timing level-figures handoff view-compare
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -32,26 +32,59 @@ clean:
 	rm -rf build/flow build/signoff
 
 # SIGN-OFF
-# Both levels to GDS, the slice first because the top reads its views. The
-# slice's sign-off runs while the top is laid out, then the top's, then the
-# project's own scripts. Every step runs whatever the verdict before it, and
+# Both levels to GDS, the slice first because the top reads its views. Each
+# level's hand-off views are written and compared with its own STA before
+# its sign-off run, whose rebuilt check reads them. The slice's views,
+# sign-off and scan shift simulation run while the top is laid out, then
+# the top's, with its scan shift simulation, flat timing and the level
+# figures beside it. Every step runs whatever the verdict before it, and
 # the target fails if any of them failed.
 layout:
 	$(MAKE) -C flow top-final
 
-signoff-slice:
-	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 --out $(OUT)/pbc_slice
-
 # RECORD=--record writes the top's figures of the run to runs/signoff.csv,
-# for a release run whose figures are then committed.
+# and RELEASE=--release judges both levels with the release bars.
 RECORD ?=
+RELEASE ?=
 
-signoff:
+signoff-slice:
+	status=0; \
+	$(MAKE) handoff HANDOFF_LEVELS=pbc_slice || status=1; \
+	$(MAKE) view-compare VIEW_LEVELS=pbc_slice || status=1; \
+	$(MAKE) -k -j 2 signoff-slice-run scan-sim-slice || status=1; \
+	exit $$status
+
+signoff-slice-run:
+	$(SIGNOFF) run signoff/pbc_slice.toml -j 6 $(RELEASE) --out $(OUT)/pbc_slice
+
+signoff-top-run:
+	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 $(RECORD) $(RELEASE) --out $(OUT)/graupel_pbc
+
+scan-sim-slice:
+	$(PYTHON) scripts/scan_shift_sim.py pbc_slice
+
+scan-sim-top:
+	$(PYTHON) scripts/scan_shift_sim.py graupel_pbc
+
+signoff-flat:
+	$(MAKE) -k flat-spef flat-timing level-figures
+
+# The first part ends with the top's views, the second judges the top.
+signoff-build:
 	$(MAKE) -C flow slice-abstract
 	status=0; \
 	$(MAKE) -k -j 2 signoff-slice layout || status=1; \
-	$(SIGNOFF) run signoff/graupel_pbc.toml -j 6 $(RECORD) --out $(OUT)/graupel_pbc || status=1; \
-	$(MAKE) -k flat-spef flat-timing level-figures || status=1; \
+	$(MAKE) handoff HANDOFF_LEVELS=graupel_pbc || status=1; \
+	$(MAKE) view-compare VIEW_LEVELS=graupel_pbc || status=1; \
+	exit $$status
+
+signoff-judge:
+	$(MAKE) -k -j 3 signoff-top-run scan-sim-top signoff-flat
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-build || status=1; \
+	$(MAKE) signoff-judge || status=1; \
 	exit $$status
 
 # FLAT TIMING AND LEVEL FIGURES
@@ -87,11 +120,19 @@ level-figures:
 	openroad -no_init -threads 4 -python -exit scripts/level_figures.py
 
 # HAND-OFF VIEWS
-# Each level's views from its final database, one corner a session. FLOW_OUT
-# and HANDOFF_LEVELS point the target at a copy of the flow's databases.
+# Each level's views from its final database: a Liberty view for every mode
+# and corner, one session each. The slow mission session comes first, since
+# it extracts the level (one rule set serves every corner, so the three SPEF
+# files are the same), then four sessions at a time. FLOW_OUT and
+# HANDOFF_LEVELS point the target at a copy of the flow's databases.
 FLOW_OUT ?= build/flow
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS ?= pbc_slice graupel_pbc
+view_corners := slow typ fast
+view_modes_pbc_slice := func shift bist
+view_modes_graupel_pbc := func shift bist tap
+view_session = ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=/opt/orfs/flow THREADS=2 DESIGN=$$level \
+    OUT=$(abspath $(FLOW_OUT))/$$level BLOCK_DIR=$(abspath $(FLOW_OUT))/pbc_slice HANDOFF_DIR=$(abspath $(HANDOFF))/$$level
 
 handoff:
 	@status=0; \
@@ -101,15 +142,26 @@ handoff:
 	    cp $(FLOW_OUT)/$$level/6_final.gds $$dir/$$level.gds || status=1; \
 	    cp $(FLOW_OUT)/$$level/6_final.v $$dir/$$level.v || status=1; \
 	    cp constraints/$$level.*.sdc $$dir/ || status=1; \
-	    for corner in slow typ fast; do \
-	        ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=/opt/orfs/flow THREADS=4 DESIGN=$$level CORNER=$$corner \
-	        OUT=$(abspath $(FLOW_OUT))/$$level BLOCK_DIR=$(abspath $(FLOW_OUT))/pbc_slice HANDOFF_DIR=$(abspath $(HANDOFF))/$$level \
-	        openroad -no_init -threads 4 -exit scripts/handoff.tcl > $$dir/$$corner.log 2>&1 \
-	            || { status=1; tail -3 $$dir/$$corner.log; }; \
-	        grep '^HANDOFF' $$dir/$$corner.log; \
-	    done; \
+	    modes="$(view_modes_pbc_slice)"; \
+	    if [ $$level = graupel_pbc ]; then modes="$(view_modes_graupel_pbc)"; fi; \
+	    $(view_session) CORNER=slow MODE=func openroad -no_init -threads 4 -exit scripts/handoff.tcl > $$dir/func_slow.log 2>&1 \
+	        || { status=1; echo "HANDOFF $$level func slow failed"; tail -3 $$dir/func_slow.log; continue; }; \
+	    for corner in $(view_corners); do for mode in $$modes; do \
+	        if [ $$corner.$$mode != slow.func ]; then echo $$corner $$mode; fi; \
+	    done; done | level=$$level dir=$$dir xargs -P 4 -n 2 sh -c '$(view_session) CORNER=$$0 MODE=$$1 \
+	        openroad -no_init -threads 2 -exit scripts/handoff.tcl > $$dir/$${1}_$$0.log 2>&1 \
+	        || { echo "HANDOFF $$level $$1 $$0 failed"; exit 255; }' || status=1; \
+	    for corner in typ fast; do cp $$dir/$${level}_slow.spef $$dir/$${level}_$$corner.spef || status=1; done; \
+	    grep -h '^HANDOFF\|^MODEL' $$dir/*_*.log; \
 	    files="$$level.gds $$level.lef $$level.v"; \
-	    for corner in slow typ fast; do files="$$files $${level}_$$corner.lib $${level}_$$corner.spef"; done; \
+	    for corner in $(view_corners); do \
+	        files="$$files $${level}_$$corner.spef"; \
+	        for mode in $$modes; do \
+	            view=$${level}_$${mode}_$$corner; \
+	            if [ $$mode = func ]; then view=$${level}_$$corner; fi; \
+	            files="$$files $$view.lib $${view}_early.lib"; \
+	        done; \
+	    done; \
 	    for sdc in constraints/$$level.*.sdc; do files="$$files `basename $$sdc`"; done; \
 	    for file in $$files; do \
 	        if [ ! -s $$dir/$$file ]; then echo "HANDOFF missing $$dir/$$file"; status=1; fi; \
@@ -117,6 +169,14 @@ handoff:
 	done; \
 	if [ $$status -eq 0 ]; then echo "HANDOFF complete in $(HANDOFF)"; fi; \
 	exit $$status
+
+# Every port arc of the views against the level's own STA on its SPEF, in
+# each mode and corner
+VIEW_LEVELS ?= pbc_slice graupel_pbc
+VIEW_COMPARE ?= build/view_compare
+
+view-compare:
+	$(PYTHON) scripts/view_compare.py --handoff $(HANDOFF) --out $(VIEW_COMPARE) --levels $(VIEW_LEVELS) --jobs 6
 
 # LAYOUT PICTURE
 # doc/images/slice_placed.png is made by this target from the placed slice

@@ -38,10 +38,6 @@ if {$stage eq "6_final"} {
     estimate_parasitics -placement
 }
 
-# TIMING VIEW
-# One corner per session, or the fast view takes the slow clock-to-output.
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $out/$::env(DESIGN)_$corner.lib
-
 # CLOCK LATENCY
 # The mean arrival at the slice's registers at the slow corner, which the
 # top's tree adds to its slice pins to meet its own registers, and the
@@ -73,3 +69,9 @@ if {$corner eq "slow"} {
     close $file
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
 }
+
+# TIMING VIEW
+# The mission view, which the top is built and signed off on. One corner a
+# session, or the fast view takes the slow clock-to-output. The model is
+# written last, since it turns the derates off.
+write_derated_model $::env(DESIGN) $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib $copies/$::env(DESIGN).func.sdc

@@ -1,6 +1,7 @@
-# Copies of a level's SDC files for its timing models. write_timing_model
-# counts the input driver into every arc, so set_driving_cell goes, and so
-# does case analysis, so that one model serves every mode.
+# Copies of a level's SDC files for its timing models, one model a mode.
+# write_timing_model counts the input driver into every arc, so
+# set_driving_cell goes. Case analysis stays: a model holds the paths of
+# its own mode only.
 proc write_model_constraints {design copies} {
     global root
     file mkdir $copies
@@ -8,11 +9,241 @@ proc write_model_constraints {design copies} {
         set source [open $root/constraints/$name]
         set copy [open $copies/$name w]
         foreach line [split [read $source] \n] {
-            if {![regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
+            if {![regexp {^\s*set_driving_cell} $line]} {
                 puts $copy $line
             }
         }
         close $source
         close $copy
     }
+}
+
+# Worst slack of each check arc that a model holds, {pin clock check edge},
+# over the paths from that input port to that clock: a dict keyed the same
+# way, without the arcs that the SDC leaves untimed. The port's own input delay is taken out of each slack, since it
+# counts from a clock pin whose latency the derates also move.
+proc arc_slacks {arcs} {
+    set slacks {}
+    foreach arc $arcs {
+        lassign $arc pin clock check edge
+        set delay [expr {$check eq "setup" ? "max" : "min"}]
+        set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
+        if {![llength $ends]} {
+            continue
+        }
+        set end [lindex $ends 0]
+        set launch [get_property [lindex [get_property $end points] 0] arrival]
+        set sign [expr {$check eq "setup" ? 1 : -1}]
+        dict set slacks $arc [expr {[get_property $end slack] + $sign * $launch}]
+    }
+    return $slacks
+}
+
+# Earliest minus latest arrival at each output port and edge given
+proc output_spread {outputs} {
+    set spread {}
+    foreach output $outputs {
+        lassign $output pin edge
+        set arrivals {}
+        foreach delay {max min} {
+            set ends [find_timing_paths -${edge}_to [get_ports $pin] -path_delay $delay -group_path_count 1]
+            if {![llength $ends]} {
+                break
+            }
+            lappend arrivals [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+        }
+        if {[llength $arrivals] == 2} {
+            dict set spread $output [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+        }
+    }
+    return $spread
+}
+
+# The SDC file's derates as commands. With relative set, those of single
+# cells over the derates of every cell: a user derates the model's delay
+# arcs by the global figure only, so the model carries the part that single
+# cells (the SRAMs) get on top of it.
+proc sdc_derates {sdc_file {relative 0}} {
+    set source [open $sdc_file]
+    set lines [split [read $source] \n]
+    close $source
+    set global [dict create -early 1.0 -late 1.0]
+    set cells {}
+    set commands {}
+    foreach line $lines {
+        if {[regexp {^\s*set_timing_derate\s+(-early|-late)\s+([0-9.]+)\s*(.*)$} $line -> side factor objects]} {
+            lappend commands [string trim $line]
+            if {[string trim $objects] eq ""} {
+                dict set global $side $factor
+            } else {
+                lappend cells [list $side $factor $objects]
+            }
+        }
+    }
+    if {!$relative} {
+        return $commands
+    }
+    set commands {}
+    foreach cell $cells {
+        lassign $cell side factor objects
+        lappend commands "set_timing_derate $side [expr {$factor / [dict get $global $side]}] $objects"
+    }
+    return $commands
+}
+
+proc apply_derates {commands} {
+    unset_timing_derate
+    foreach command $commands {
+        eval $command
+    }
+}
+
+# The derates' loss of slack on an arc. The model holds an arc for every
+# clock that captures from a port, whatever clock the SDC launches the port
+# from, so an arc that the SDC leaves untimed (scan_in into pclk, whose
+# hold from clk is false) takes the loss of the port's timed arc of the
+# same check and edge.
+proc arc_loss {derated nominal arc} {
+    if {[dict exists $derated $arc] && [dict exists $nominal $arc]} {
+        return [expr {[dict get $nominal $arc] - [dict get $derated $arc]}]
+    }
+    lassign $arc pin clock check edge
+    foreach key [lsort [dict keys $derated]] {
+        lassign $key other_pin other_clock other_check other_edge
+        if {$other_pin eq $pin && $other_check eq $check && $other_edge eq $edge && [dict exists $nominal $key]} {
+            incr ::model_borrowed
+            return [expr {[dict get $nominal $key] - [dict get $derated $key]}]
+        }
+    }
+    return ""
+}
+
+# WRITING A MODEL
+# write_timing_model leaves timing derates out of its check arcs: its setup
+# and hold arcs are those of nominal delays (scan_in[1] of the slice, slow
+# corner: setup -6.8 ps in the model, +10.4 ps with the 5% derates of its
+# own STA). A user's
+# derates reach the model's delay arcs but never its check arcs. So each
+# setup and hold value moves by the loss of slack that the level's derates
+# cause on its worst path, so that the model checks what the level's own
+# STA checks.
+#
+# Its clock-to-output arcs are those of the latest path. The early model
+# (NAME_early.lib), for the min analysis, moves each of them by the earliest
+# path's lead at that port and edge.
+proc write_derated_model {design library lib_file sdc_file} {
+    write_timing_model -library_name $library -cell_name $design $lib_file.derated
+    set source [open $lib_file.derated]
+    set lines [split [read $source] \n]
+    close $source
+
+    # Arcs of the model
+    set arcs {}
+    set outputs {}
+    set pin ""
+    set clock ""
+    set check ""
+    set edge_arc 0
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set check ""
+            set edge_arc 0
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)} $line -> check]} {
+            set edge_arc 0
+        } elseif {[regexp {^\s*timing_type\s*:\s*(rising|falling)_edge} $line]} {
+            set check ""
+            set edge_arc 1
+        } elseif {[regexp {^\s*timing_type} $line]} {
+            set check ""
+            set edge_arc 0
+        } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(([^)]*)\)} $line -> edge template]} {
+            if {$template ne "scalar"} {
+                error "MODEL $pin $check arc to $clock is a table ($template), only scalar arcs are derated"
+            }
+            lappend arcs [list $pin $clock $check $edge]
+        } elseif {$edge_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+            lappend outputs [list $pin $edge]
+        }
+    }
+    # The model's delay arcs do take the derates, and a user derates them
+    # again, so the model itself is written anew with the global derates
+    # off and the SRAMs' own share on, and the early model's lead is
+    # measured so too.
+    apply_derates [sdc_derates $sdc_file 1]
+    set spread [output_spread [lsort -unique $outputs]]
+
+    apply_derates [sdc_derates $sdc_file]
+    set derated [arc_slacks $arcs]
+    unset_timing_derate
+    set nominal [arc_slacks $arcs]
+    apply_derates [sdc_derates $sdc_file 1]
+    write_timing_model -library_name $library -cell_name $design $lib_file.nominal
+    set source [open $lib_file.nominal]
+    set lines [split [read $source] \n]
+    close $source
+
+    # Late and early models
+    set ::model_borrowed 0
+    set late {}
+    set early {}
+    set moved 0
+    set led 0
+    set pin ""
+    set clock ""
+    set check ""
+    set edge_arc 0
+    set delay_edge ""
+    foreach line $lines {
+        set early_line $line
+        if {[regexp {^\s*library\s*\(} $line]} {
+            set early_line [string map [list $library ${library}_early] $line]
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set check ""
+            set edge_arc 0
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)} $line -> check]} {
+            set edge_arc 0
+        } elseif {[regexp {^\s*timing_type\s*:\s*(rising|falling)_edge} $line]} {
+            set check ""
+            set edge_arc 1
+        } elseif {[regexp {^\s*timing_type} $line]} {
+            set check ""
+            set edge_arc 0
+        } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+            set constraint_edge $edge
+        } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+            set arc [list $pin $clock $check $constraint_edge]
+            set loss [arc_loss $derated $nominal $arc]
+            if {$loss eq ""} {
+                error "MODEL $pin has a $check arc to $clock, and no $check path from $pin is timed"
+            }
+            set line [format "%s%.5f%s" $head [expr {$value + $loss}] $tail]
+            set early_line $line
+            incr moved
+        } elseif {$edge_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+            set delay_edge $edge
+        } elseif {$edge_arc && [regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set delay_edge ""
+        } elseif {$edge_arc && $delay_edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+            if {![dict exists $spread [list $pin $delay_edge]]} {
+                error "MODEL $pin has a clock-to-output arc that its STA does not time"
+            }
+            set lead [dict get $spread [list $pin $delay_edge]]
+            set shifted [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $lead}]}]
+            set early_line "$head[join $shifted {, }]$tail"
+            set delay_edge ""
+            incr led
+        }
+        lappend late $line
+        lappend early $early_line
+    }
+    foreach {name text} [list $lib_file $late [file rootname $lib_file]_early.lib $early] {
+        set copy [open $name w]
+        puts $copy "/* Generated by write_derated_model (flow/model_sdc.tcl) from the final database of $design */"
+        puts -nonewline $copy [join $text \n]
+        close $copy
+    }
+    file delete $lib_file.derated $lib_file.nominal
+    puts "MODEL $lib_file: $moved setup and hold values derated ($::model_borrowed with the loss of another clock's arc), $led clock-to-output tables moved in the early view"
 }
