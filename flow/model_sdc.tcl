@@ -18,16 +18,30 @@ proc write_model_constraints {design copies} {
     }
 }
 
+# A model names the clock port of an arc. In shift mode one clock stands
+# on several ports (clk, pclk and tck), so the clock is found by its ports.
+proc clock_of_port {port} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $port} {
+                return $clock
+            }
+        }
+    }
+    error "MODEL no clock is defined on $port"
+}
+
 # Worst slack of each check arc that a model holds, {pin clock check edge},
 # over the paths from that input port to that clock: a dict keyed the same
-# way, without the arcs that the SDC leaves untimed. The port's own input delay is taken out of each slack, since it
-# counts from a clock pin whose latency the derates also move.
+# way, without the arcs that the SDC leaves untimed. The port's own input
+# delay is taken out of each slack, since it counts from a clock pin whose
+# latency the derates also move.
 proc arc_slacks {arcs} {
     set slacks {}
     foreach arc $arcs {
         lassign $arc pin clock check edge
         set delay [expr {$check eq "setup" ? "max" : "min"}]
-        set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
+        set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [clock_of_port $clock] -path_delay $delay -group_path_count 1]
         if {![llength $ends]} {
             continue
         }
@@ -98,24 +112,13 @@ proc apply_derates {commands} {
     }
 }
 
-# The derates' loss of slack on an arc. The model holds an arc for every
-# clock that captures from a port, whatever clock the SDC launches the port
-# from, so an arc that the SDC leaves untimed (scan_in into pclk, whose
-# hold from clk is false) takes the loss of the port's timed arc of the
-# same check and edge.
+# The derates' loss of slack on an arc
 proc arc_loss {derated nominal arc} {
-    if {[dict exists $derated $arc] && [dict exists $nominal $arc]} {
-        return [expr {[dict get $nominal $arc] - [dict get $derated $arc]}]
+    if {![dict exists $derated $arc] || ![dict exists $nominal $arc]} {
+        lassign $arc pin clock check
+        error "MODEL $pin has a $check arc to $clock that its STA does not time"
     }
-    lassign $arc pin clock check edge
-    foreach key [lsort [dict keys $derated]] {
-        lassign $key other_pin other_clock other_check other_edge
-        if {$other_pin eq $pin && $other_check eq $check && $other_edge eq $edge && [dict exists $nominal $key]} {
-            incr ::model_borrowed
-            return [expr {[dict get $nominal $key] - [dict get $derated $key]}]
-        }
-    }
-    return ""
+    return [expr {[dict get $nominal $arc] - [dict get $derated $arc]}]
 }
 
 # WRITING A MODEL
@@ -177,6 +180,28 @@ proc write_derated_model {design library lib_file sdc_file} {
     set derated [arc_slacks $arcs]
     unset_timing_derate
     set nominal [arc_slacks $arcs]
+
+    # The model holds an arc for every clock that captures from a port,
+    # whatever clock the SDC launches the port from. An arc that the SDC
+    # leaves untimed (scan_in into pclk, whose hold from clk is false) is
+    # timed with the port also launched from the arc's clock. The delay is
+    # added, since an input delay with a reference pin can't be replaced.
+    set untimed {}
+    foreach arc $arcs {
+        if {![dict exists $nominal $arc]} {
+            lappend untimed $arc
+        }
+    }
+    if {[llength $untimed]} {
+        foreach arc $untimed {
+            lassign $arc pin clock
+            set_input_delay 0 -clock [clock_of_port $clock] -add_delay [get_ports $pin]
+        }
+        apply_derates [sdc_derates $sdc_file]
+        set derated [dict merge $derated [arc_slacks $untimed]]
+        unset_timing_derate
+        set nominal [dict merge $nominal [arc_slacks $untimed]]
+    }
     apply_derates [sdc_derates $sdc_file 1]
     write_timing_model -library_name $library -cell_name $design $lib_file.nominal
     set source [open $lib_file.nominal]
@@ -184,7 +209,6 @@ proc write_derated_model {design library lib_file sdc_file} {
     close $source
 
     # Late and early models
-    set ::model_borrowed 0
     set late {}
     set early {}
     set moved 0
@@ -215,9 +239,6 @@ proc write_derated_model {design library lib_file sdc_file} {
         } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
             set arc [list $pin $clock $check $constraint_edge]
             set loss [arc_loss $derated $nominal $arc]
-            if {$loss eq ""} {
-                error "MODEL $pin has a $check arc to $clock, and no $check path from $pin is timed"
-            }
             set line [format "%s%.5f%s" $head [expr {$value + $loss}] $tail]
             set early_line $line
             incr moved
@@ -245,5 +266,5 @@ proc write_derated_model {design library lib_file sdc_file} {
         close $copy
     }
     file delete $lib_file.derated $lib_file.nominal
-    puts "MODEL $lib_file: $moved setup and hold values derated ($::model_borrowed with the loss of another clock's arc), $led clock-to-output tables moved in the early view"
+    puts "MODEL $lib_file: $moved setup and hold values derated ([llength $untimed] timed from their own clock), $led clock-to-output tables moved in the early view"
 }
