@@ -575,11 +575,22 @@ Two slices' words for one bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A bank port takes at most one word a cycle. Which of two slices' words
-  leaves first is free, and so is the order between banks.
+  leaves first is free within the bound below, and so is the order between
+  banks.
 - Within one slice and one bank, words leave in the order in which they
   entered the slice's word buffer.
-- No word is dropped or written twice, and a slice with a word for a bank
-  that keeps taking words is served within a bounded time.
+- No word is dropped or written twice.
+- Each bank grants round robin over the slices. Counting the grants that
+  the crossbar sends from the third cycle after a slice's ``word_req``
+  reaches it, the bank of that word grants at most 7 words to other slices
+  before it grants one to this slice, and the count starts again whenever
+  the slice is granted a word of any bank. A bank's port writes its words in
+  the order of its grants.
+- The bound follows from the round robin. A bank's pointer moves past every
+  slice it grants, so each other slice is granted at most once before the
+  pointer reaches a waiting slice. The pointer passes a waiting slice only
+  in a cycle in which another bank grants that slice, because a slice takes
+  one grant a cycle.
 
 APB writes while the core is busy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -455,3 +455,212 @@ the invariant went into the harness:
      - argued by reading
      - not proved under the grant rule. Observable at the slice's ports by
        reading, with a grant that has no request, not shown by a run
+
+Run length, bank wait and the word buffer slots
+===============================================
+
+Three survivors of the top and two of the slice were open: top 3 ends a
+BIST run one cycle later, slice 105 ends it five cycles sooner, top 104
+changes bank 1's grant order, and slice 18 and 22 were undecided proofs.
+The RTL is unchanged. The bench, the specification's BIST section, the
+interface's bank rule and the word buffer proofs changed.
+
+BIST run length
+---------------
+
+The exact length now stands in the specification (section "Memory BIST")
+with its derivation. The register file sequencer finishes 775 cycles after
+it starts (6 x 128 rows, 5 gaps, a read and a compare) and the head memory
+sequencer 2,567 cycles after (10 x 256, 5, 2). Through the top a run is
+2,578 ``clk`` cycles, from the edge on which the first stage of the core's
+start synchronizer takes the TAP's request to the edge on which done rises
+for the TAP. A simulation with probes in a scratch copy of the bench (not
+kept) confirmed every edge of that table:
+
+.. code-block:: text
+
+   PROBE tck 324 t 6494000 tap mbist_start pulse (cycle 6494)
+   PROBE cycle 6501 t 6502000 rf_running=1
+   PROBE cycle 7276 t 7277000 rf_running=0
+   PROBE cycle 9068 t 9069000 head_running=0
+   PROBE cycle 9073 t 9074000 ctl done=1
+
+The bench cannot reach inside the design, and done crosses into ``tck``,
+whose 20 ns period hides a change of a few ``clk`` cycles. The polled
+count read 185 to 191 ``tck`` in every run, and both mutants passed. The bench
+knows the phase of its own clocks, so ``mbist_run`` takes the ``clk`` edge
+after the ``tck`` edge that raises the request as edge 0 and stretches one
+low phase of ``tck`` so that the first edge of an ``MBIST_STATUS`` scan,
+on which the TAP's synchronizer takes done, falls half a ``clk`` period
+before edge 2,578 (done must read 0) or half a period after it (done must
+read 1). ``tap_bist`` checks one run on each side, ``bist_fault`` three on
+each side and ``reset_min`` one after. The other MBIST lines are unchanged.
+
+Each mutant was written by hand into a scratch copy of the repository and
+the bench run there with ``signoff run ... --only bench -j 3``. Mutant 3
+was applied to slice 3 only, through a parameter in the copy, as the draw
+has it; mutant 105 sets ``gap`` to ``TWO_PORT`` in the head sequencer:
+
+.. code-block:: text
+
+   mutant 3, signoff/graupel_pbc.toml:
+   FAIL  bench        15 of 17 items passed, 68 s
+   [27971000] CHECK FAIL: third BIST run: done 0 half a clk cycle after edge 2578 of the run, want 1
+   [124873000] CHECK FAIL: BIST after the rst_n sweep: done 0 half a clk cycle after edge 2578 of the run, want 1
+
+   mutant 105, signoff/pbc_slice.toml:
+   FAIL  bench        13 of 15 items passed, 70 s
+   fail run/test=tap_bist: BENCH FAIL tap_bist: 1 failed checks, first: second BIST run: done 1 half a clk cycle before edge 2578 of the run, want 0
+   [4052000] CHECK FAIL: BIST with a stuck-at-1 bit: done 1 half a clk cycle before edge 2578 of the run
+
+Those two copies ran before the bank backlog phase below went into the
+bench, which does not touch the BIST runs.
+
+Bank wait
+---------
+
+The interface (section "Where requests meet", two slices' words for one
+bank) now bounds the wait. Each bank grants round robin, and its pointer
+moves past every slice it grants, so once a slice's request takes part a
+bank grants at most 7 words to other slices before it grants this slice.
+The pointer passes a waiting slice only in a cycle in which another bank
+grants that slice, so the count starts again on any grant to the slice.
+Mutant 104 sets bank 1's pointer to slice 0 after every cycle without a
+grant, so under a bank that grants every other cycle the lowest slices with
+words go first.
+
+Grants are not ports of the top, so the bench judges the wait from the
+order of a bank's writes, which is the order of its grants. A backlog
+phase stops one port's ``wready`` while 40 patches of eight tiles go in,
+waits 600 cycles after the last patch so that every entry has merged and
+the other banks have drained, then lets the port take a write every other
+cycle. The first 12 writes after the release (10 reserved slots, the
+master's payload and skid registers) may have been granted before it and
+are not judged. After the flush has shown which slice owns each block, every
+slice's wait is counted in grants to others and held to 7. The phase fails
+as a setup fault if another port writes while the stopped one drains or if
+a slice writes 16 words or more after the release, because its word buffer
+could then have been full and taken requests late. ``wready_toggle`` runs
+the phase on bank 1 and ``backpressure`` on bank 2:
+
+.. code-block:: text
+
+   bank 1 backlog: 45 writes judged, words per slice 8 4 1 12 4 11 11 6, longest wait in grants to others 7 7 3 6 6 6 7 7 (at most 7)
+   bank 2 backlog: 22 writes judged, words per slice 3 3 4 2 5 4 10 3, longest wait in grants to others 4 6 6 7 7 7 7 7 (at most 7)
+
+With mutant 104 in a scratch copy (the edit of proof ``top_104``):
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed, 77 s
+   [5810000] CHECK FAIL: bank wait: slice 7 wrote 19 words on port 1 after the release, so its word buffer was full
+   [5810000] CHECK FAIL: bank 1 granted 29 words to other slices while slice 7 waited, at most 7 allowed
+   bank 1 backlog: 40 writes judged, words per slice 5 5 3 7 3 4 6 19, longest wait in grants to others 0 4 8 11 17 20 23 29 (at most 7)
+
+The clean bench passed its twelve runs in 66 s, 32.2 s of simulation
+together (32.7 s before).
+
+Word buffer slots by induction
+------------------------------
+
+The earlier harness of ``slice_18`` and ``slice_22`` held the bank queues
+to the used slots by comparing all 64 queue entries in pairs, about 76,000
+AND gates at 2,100 levels, and ABC never got its induction step going. The
+new ``tests/cases/word_slot_harness.sv``, which replaces
+``word_grant_harness.sv``, keeps the same rules (function
+mode, inputs on ``clk`` edges, no push while full, a grant only for a word
+requested since the reset and not yet granted) and asks for less:
+
+- each bank queue holds as many entries as words wait for that bank, and
+  with the send stage they make the used count,
+- every control register and every slot but 4 and 7 is the same in both
+  copies,
+- a waiting or sending reference to slot 7 comes after a push into slot 7
+  since the last reset edge, and slot 7 is the same in both copies from that
+  push on (mutant 18 keeps its word through a reset),
+- slot 4 is referred to exactly once while it is used, and it is the same
+  in both copies unless it was free and not pushed on an edge out of reset
+  (mutant 22 loads it then).
+
+That is 37,000 AND gates at 159 levels. ``dprove`` reduced it to 2,382
+latches and then stalled in PDR (frame 8 after 276 s), so the script gained
+``engine = "induction"``: BMC from the all-zero start over ``base_frames``
+steps, then ABC's ``ind``. One step of induction decides both mutants, each
+in about 450 s. Two faults of the first draft of the harness showed as
+counterexamples to induction in SymbiYosys (``smtbmc`` with yices), which
+was then too slow to finish the step itself: a reference test that ANDed
+instead of implying, and a 6-bit sum of the queue counts that wrapped at 64.
+The control ``control_word_slot`` (slot 0 loads on the pushes into slot 1)
+is found different by BMC in frame 3.
+
+The proofs ran in two processes side by side (the miter path is
+shortened):
+
+.. code-block:: text
+
+   python3 tests/equivalence/prove_mutants.py slice_18 control_word_slot
+   python3 tests/equivalence/prove_mutants.py slice_22
+
+   PASS  slice_18: Networks are equivalent.  Time =   509.56 sec (no difference in 10 BMC frames)  (expected equivalent)
+   PASS  control_word_slot: Networks are not equivalent, Output 1 of miter "miter" was asserted in frame 3. Time =     0.28 sec  (expected different)
+   PASS  slice_22: Networks are equivalent.  Time =   509.66 sec (no difference in 10 BMC frames)  (expected equivalent)
+
+``slice_94`` and ``control_frame_head`` were run again through the changed
+script and still pass with ``dprove``. The ten BMC frames cover five
+``clk`` cycles from the all-zero start. Twenty frames had not finished after
+three minutes, and the base case of one induction step needs only the first.
+The proofs hold at the word buffer's own ports under the
+grant rule, which the crossbar keeps. A grant without a request, which only
+the slice's own ports could give, still shows both mutants.
+
+Mutants checks
+--------------
+
+Both checks ran once at the end, with the final bench and ``-j 3``:
+
+.. code-block:: text
+
+   signoff run signoff/graupel_pbc.toml --only mutants -j 3
+   PASS  mutants      2 of 2 items passed, 994 s
+       all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent)
+       control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+       note: survivor 0 (all): rtl/top/pbc_lane_stage.sv:56: g_slice[1].u_lane.prefix_table[17] stuck at 0 (Yosys's $dff, pin Q, bit 17 of 48)
+       note: survivor 105 (control): rtl/top/pbc_word_xbar.sv:60: u_word_xbar.g_bank[0].u_fifo.g_slot[0].u_slot_gate.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_word_xbar.waiting_any
+
+   signoff run signoff/pbc_slice.toml --only mutants -j 3
+   PASS  mutants      2 of 2 items passed, 488 s
+       all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+       control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+       note: survivors 7, 18, 22 (all) and 94 (control), as before
+
+In ``mutants.csv`` the top's mutant 3 is caught by ``test=tap_bist,bist_fault``,
+104 by ``test=wready_toggle`` and the slice's 105 by ``test=tap_bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Before
+     - After
+   * - top 3, BIST run one cycle later
+     - open, run length not specified
+     - caught by the end check after edge 2,578
+   * - slice 105, BIST run five cycles sooner
+     - open, run length not specified
+     - caught by the end check before edge 2,578
+   * - top 104, bank 1 grant order
+     - open, no bound on the wait
+     - caught by the bank wait check (29 grants to others while slice 7
+       waited, bound 7)
+   * - slice 18 and 22, word buffer slots
+     - undecided proofs
+     - proved equivalent at the word buffer by induction under the grant
+       rule, control found different
+   * - top 0 and 105, slice 7 and 94
+     - proved under rules
+     - unchanged
+
+Not run: the gate simulations of the changed bench (the netlists are not
+in this checkout's build folder), coverage, and the other proofs of
+``mutant_proofs.toml`` apart from the two named above. ``doc/tap.rst`` and
+``doc/integration.rst`` still give the run as about 2,600 cycles.

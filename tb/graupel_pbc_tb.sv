@@ -13,6 +13,8 @@ module graupel_pbc_tb;
     logic presetn = 1'b0;
     logic trst_n = 1'b0;
     real  clk_period_ns = 1.0;
+    localparam real TCK_PERIOD_NS = 20.0;
+    real  tck_stretch_ns = 0.0;     // added once to the next low phase of tck
 
     // PATCH INPUT
     logic         patch_valid;
@@ -174,7 +176,14 @@ module graupel_pbc_tb;
             end
             begin
                 #3.791;
-                forever #10.0 tck = ~tck;
+                forever begin
+                    #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
+                    #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
+                    if (tck_stretch_ns > 0.0) begin
+                        #(tck_stretch_ns);
+                        tck_stretch_ns = 0.0;
+                    end
+                end
             end
         join_none
     end
@@ -656,7 +665,12 @@ module graupel_pbc_tb;
     localparam int ONE_PORT_MEMORIES = SLICES;
     localparam int MEMORY_PORTS = 2 * TWO_PORT_MEMORIES + ONE_PORT_MEMORIES;
 
-    longint mbist_start_tck = 0;
+    // A run ends when done rises on this clk edge, counted from the edge on
+    // which the core's synchronizer first takes the start request
+    localparam int MBIST_RUN_CYCLES = 2578;
+
+    longint  mbist_start_tck = 0;
+    realtime mbist_done_ns = 0.0;
 
     task automatic mbist_start();
         logic [63:0] data;
@@ -669,17 +683,39 @@ module graupel_pbc_tb;
 
     // One line per run for the log. The tck count runs from the MBIST_CTRL
     // update to the status scan that read done, so it includes the polling.
-    task automatic mbist_report(string what, logic [40:0] status, logic [39:0] want_fail);
+    task automatic mbist_report(string what, logic [40:0] status, logic [39:0] want_fail,
+                                string end_note = "");
         string verdict;
         verdict = (status[0] === 1'b1 && status[40:1] === want_fail) ? "as expected" : "MISMATCH";
-        $display("MBIST test=%s, %s: memories %0d (%0d two-port, %0d single-port), ports %0d (both ports of each two-port), tck %0d, MBIST_STATUS 0x%011h, done %0b, fail bits 0x%010h, want 0x%010h, %s",
+        $display("MBIST test=%s, %s: memories %0d (%0d two-port, %0d single-port), ports %0d (both ports of each two-port), tck %0d, MBIST_STATUS 0x%011h, done %0b, fail bits 0x%010h, want 0x%010h, %s%s",
                  test_name, what, MEMORIES, TWO_PORT_MEMORIES, ONE_PORT_MEMORIES, MEMORY_PORTS,
-                 tck_count - mbist_start_tck, status, status[0], status[40:1], want_fail, verdict);
+                 tck_count - mbist_start_tck, status, status[0], status[40:1], want_fail, verdict,
+                 end_note);
     endtask
 
     task automatic mbist_status(output logic [40:0] status);
         logic [63:0] data;
         tap.load_ir(IR_MBIST_STATUS);
+        tap.shift_dr(41, 64'h0, data);
+        status = data[40:0];
+    endtask
+
+    // MBIST_STATUS with done as the TAP's synchronizer takes it on a tck edge
+    // at sample_ns. The capture of a DR scan reads the second stage, which
+    // holds what the first stage took on the scan's first edge, so the low
+    // phase of tck ahead of that edge is stretched to place it. The IR must
+    // hold MBIST_STATUS already.
+    task automatic mbist_sample_status(realtime sample_ns, output logic [40:0] status);
+        logic [63:0] data;
+        @(posedge tck);
+        if (sample_ns - $realtime < TCK_PERIOD_NS) begin
+            fail($sformatf("BIST end check: %0.3f ns is too close to schedule a tck edge", sample_ns));
+            status = 'x;
+            return;
+        end
+        while (sample_ns - $realtime >= 2.0 * TCK_PERIOD_NS)
+            @(posedge tck);
+        tck_stretch_ns = sample_ns - $realtime - TCK_PERIOD_NS;
         tap.shift_dr(41, 64'h0, data);
         status = data[40:0];
     endtask
@@ -700,11 +736,21 @@ module graupel_pbc_tb;
         end
     endtask
 
-    // Start a run, check that it is running, wait for done and compare the 40 fail bits
-    task automatic mbist_run(logic [39:0] want_fail, string what);
+    // Start a run, check that it is running, check the clk edge on which it
+    // ends and compare the 40 fail bits. A run judges one side of that edge:
+    // half a clk period before it, done must still be 0, and half a period
+    // after it, done must be 1.
+    task automatic mbist_run(logic [39:0] want_fail, string what, bit after_end);
         logic [40:0] status;
         logic [31:0] value;
+        string       side;
         mbist_start();
+
+        // The request rises on the next tck edge and the first stage takes it on the clk edge after
+        @(posedge tck);
+        @(posedge clk);
+        mbist_done_ns = $realtime + MBIST_RUN_CYCLES * clk_period_ns;
+
         tap.idle(2);
         mbist_status(status);
         if (status !== '0)
@@ -712,8 +758,16 @@ module graupel_pbc_tb;
         apb.read(REG_STATUS, value);
         if ((value & (STATUS_BUSY | STATUS_FRAME_OPEN)) != STATUS_BUSY)
             fail($sformatf("%s: STATUS 0x%08h during the run, want BUSY and no FRAME_OPEN", what, value));
-        mbist_wait(4000, status);
-        mbist_report(what, status, want_fail);
+
+        side = after_end ? "after" : "before";
+        mbist_sample_status(mbist_done_ns + (after_end ? 0.5 : -0.5) * clk_period_ns, status);
+        if (status[0] !== after_end)
+            fail($sformatf("%s: done %b half a clk cycle %s edge %0d of the run, want %b", what,
+                           status[0], side, MBIST_RUN_CYCLES, after_end));
+        if (status[0] !== 1'b1)
+            mbist_wait(4000, status);
+        mbist_report(what, status, want_fail,
+                     $sformatf(", end checked half a clk cycle %s edge %0d", side, MBIST_RUN_CYCLES));
         if (status[0] === 1'b1 && status[40:1] !== want_fail)
             fail($sformatf("%s: MBIST fail bits 0x%010h, want 0x%010h", what, status[40:1],
                            want_fail));
@@ -1265,12 +1319,15 @@ module graupel_pbc_tb;
             fail("apb_irq high after AXI_ERROR was cleared");
         set_irq_enable(IRQ_FLUSH_DONE);
 
-        // Slow responses at the end of the frame, so FLUSH_DONE must wait for them
+        // Bank 2 after a backlog, then slow responses at the end of the
+        // frame, so FLUSH_DONE must wait for them
+        bank_backlog(2, 40);
         for (int port = 0; port < 4; port++) begin
             axi_b_latency_min[port] = 150;
             axi_b_latency_max[port] = 400;
         end
         flush_frame();
+        check_backlog();
     endtask
 
     // FRAMES AND COMMANDS
@@ -1808,7 +1865,7 @@ module graupel_pbc_tb;
         mbist_status(status);
         if (status !== '0)
             fail($sformatf("MBIST_STATUS 0x%011h after the rst_n sweep, want 0", status));
-        mbist_run('0, "BIST after the rst_n sweep");
+        mbist_run('0, "BIST after the rst_n sweep", 1'b1);
 
         // trst_n in each tck cycle of an MBIST start handshake: the start is
         // taken or dropped, and a run that was taken finishes and passes
@@ -1928,7 +1985,7 @@ module graupel_pbc_tb;
                            status));
 
         // A run through the checked sequence, then a frame
-        mbist_run('0, "second BIST run");
+        mbist_run('0, "second BIST run", 1'b0);
         set_irq_enable(IRQ_FLUSH_DONE);
         configure(32, 32, 26'h090_0000, 8000, 18'h0A000);
         start_frame();
@@ -1943,7 +2000,7 @@ module graupel_pbc_tb;
                            status));
         wait_source_idle(20000);
         flush_frame();
-        mbist_run('0, "third BIST run");
+        mbist_run('0, "third BIST run", 1'b1);
     endtask
 
     // PLANTED FAULTS
@@ -1957,13 +2014,13 @@ module graupel_pbc_tb;
 
     // One row and bit of the memories that the pattern names read as value
     task automatic planted_run(string path, int row, int bit_index, logic value, logic [39:0] want,
-                               string what);
+                               string what, bit after_end);
         pbc_tb_pkg::fault_path = path;
         pbc_tb_pkg::fault_row = row;
         pbc_tb_pkg::fault_bit = bit_index;
         pbc_tb_pkg::fault_value = value;
         pbc_tb_pkg::fault_enable = 1'b1;
-        mbist_run(want, what);
+        mbist_run(want, what, after_end);
     endtask
 
     task automatic test_bist_fault();
@@ -1976,20 +2033,20 @@ module graupel_pbc_tb;
         // Two-port register file
         want = '0;
         want[5 * FAULT_SLICE + FAULT_MEMORY] = 1'b1;
-        planted_run(FAULT_PATH, 77, 41, 1'b1, want, "BIST with a stuck-at-1 bit");
-        planted_run(FAULT_PATH, 0, 3, 1'b0, want, "BIST with a stuck-at-0 bit in row 0");
+        planted_run(FAULT_PATH, 77, 41, 1'b1, want, "BIST with a stuck-at-1 bit", 1'b0);
+        planted_run(FAULT_PATH, 0, 3, 1'b0, want, "BIST with a stuck-at-0 bit in row 0", 1'b1);
 
         // Single-port head memory, in rows that only its eighth address bit reaches
         want = '0;
         want[5 * HEAD_FAULT_SLICE + HEAD_MEMORY] = 1'b1;
-        planted_run(HEAD_FAULT_PATH, 200, 17, 1'b1, want, "BIST with a stuck-at-1 bit in a head memory");
-        planted_run(HEAD_FAULT_PATH, 255, 63, 1'b0, want, "BIST with a stuck-at-0 bit in row 255 of a head memory");
+        planted_run(HEAD_FAULT_PATH, 200, 17, 1'b1, want, "BIST with a stuck-at-1 bit in a head memory", 1'b0);
+        planted_run(HEAD_FAULT_PATH, 255, 63, 1'b0, want, "BIST with a stuck-at-0 bit in row 255 of a head memory", 1'b1);
 
         // Every memory at once, so each of the 40 must report
-        planted_run("u_ram", 100, 0, 1'b1, '1, "BIST with a stuck-at-1 bit in every memory");
+        planted_run("u_ram", 100, 0, 1'b1, '1, "BIST with a stuck-at-1 bit in every memory", 1'b0);
 
         pbc_tb_pkg::fault_enable = 1'b0;
-        mbist_run('0, "BIST with the fault removed");
+        mbist_run('0, "BIST with the fault removed", 1'b1);
         set_irq_enable(IRQ_FLUSH_DONE);
         configure(16, 16, 26'h0A0_0000, 4000, 18'h0B000);
         short_frame(200);
@@ -2034,6 +2091,72 @@ module graupel_pbc_tb;
         run_model_case("shape60x34");
         run_model_case("shape32x64");
     endtask
+
+    // BANK BACKLOG
+    // One port is stopped while every slice queues words for its bank and the
+    // other banks drain. The port then takes a write every other cycle, so its
+    // bank grants in alternate cycles. The grants made before the release are
+    // the ones in the bank buffer and the master's payload and skid registers,
+    // and the wait of each slice is judged on the later writes once the flush
+    // has shown which slice owns each block.
+    localparam int BANK_WAIT_GRANTS = 7;
+    localparam int BANK_HELD_GRANTS = 12;
+
+    int backlog_port = -1;
+    int backlog_released = 0;
+    int backlog_last = 0;
+
+    task automatic bank_backlog(int port, int patches);
+        longint other_writes [4];
+        int     x0;
+        int     y0;
+        int     quiet;
+        int     size;
+
+        l2_ideal();
+        axi_w_stall_from[port] = cycle;
+        axi_w_stall_to[port] = cycle + 1000000;
+        for (int i = 0; i < patches; i++) begin
+            step_domain(10);
+            if (random.chance(50)) begin
+                x0 = 8 * random.range(0, reg_tiles_x / 8 - 1);
+                y0 = random.range(0, reg_tiles_y - 1);
+                queue_patch(x0, y0, x0 + 7, y0, domain_first, domain_count);
+            end else begin
+                x0 = random.range(0, reg_tiles_x - 1);
+                y0 = 8 * random.range(0, reg_tiles_y / 8 - 1);
+                queue_patch(x0, y0, x0, y0 + 7, domain_first, domain_count);
+            end
+        end
+        wait_source_idle(20000);
+        clk_cycles(600);
+
+        // Release, then wait until the port has had nothing to write for 100 cycles
+        for (int other = 0; other < 4; other++)
+            other_writes[other] = axi_writes[other];
+        backlog_port = port;
+        backlog_released = model.write_order[port].size();
+        axi_w_stall_to[port] = cycle;
+        axi_w_toggle[port] = 0;
+        quiet = 0;
+        size = backlog_released;
+        while (quiet < 100) begin
+            @(posedge clk);
+            quiet = (model.write_order[port].size() == size) ? quiet + 1 : 0;
+            size = model.write_order[port].size();
+        end
+        backlog_last = size;
+        axi_w_toggle[port] = -1;
+        for (int other = 0; other < 4; other++)
+            if (other != port && axi_writes[other] != other_writes[other])
+                fail($sformatf("bank backlog: port %0d wrote %0d words while port %0d drained", other,
+                               axi_writes[other] - other_writes[other], port));
+    endtask
+
+    function automatic void check_backlog();
+        model.check_bank_wait(backlog_port, backlog_released, backlog_released + BANK_HELD_GRANTS,
+                              backlog_last, BANK_WAIT_GRANTS);
+    endfunction
 
     // WREADY TOGGLING
     // Rows and columns of eight tiles on a 16 x 16 screen keep every bank busy,
@@ -2098,7 +2221,9 @@ module graupel_pbc_tb;
         if (source.idle())
             fail("toggling test ran out of traffic before the end of its phases");
         wait_source_idle(20000);
+        bank_backlog(1, 40);
         flush_frame();
+        check_backlog();
         l2_ideal();
     endtask
 

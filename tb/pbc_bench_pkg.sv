@@ -756,6 +756,75 @@ package pbc_bench_pkg;
                                        position[slice][port], slice, order_want[slice][port].size()));
         endfunction
 
+        // Each bank grants round robin. While a slice waits for a bank, and is
+        // granted nothing by the other banks, that bank grants at most
+        // bound words to other slices before it grants this one. A bank's
+        // writes leave in the order of its grants, so the write order of one
+        // port between first and last shows every wait, once every slice that
+        // writes there had its words requested before first and no other port
+        // wrote in between. Writes from released on count against the word
+        // buffer depth.
+        function void check_bank_wait(int port, int released, int first, int last, int bound);
+            int owner [$];
+            int last_write [SLICES];
+            int writes [SLICES];
+            int waited [SLICES];
+            int longest [SLICES];
+            int slice;
+            int block;
+            logic [28:0] address;
+
+            for (int s = 0; s < SLICES; s++) begin
+                last_write[s] = -1;
+                writes[s] = 0;
+                waited[s] = 0;
+                longest[s] = 0;
+            end
+            if (last > write_order[port].size() || first > last) begin
+                fail($sformatf("bank wait: port %0d has %0d writes, window %0d to %0d", port,
+                               write_order[port].size(), first, last));
+                return;
+            end
+            for (int i = released; i < last; i++) begin
+                address = write_order[port][i];
+                block = int'(address[28:3] - frame_buffer_base);
+                if (!block_owner.exists(block)) begin
+                    fail($sformatf("bank wait: write 0x%08h on port %0d is in no decoded block", {address, 3'b000},
+                                   port));
+                    return;
+                end
+                slice = block_owner[block] / TILES_PER_SLICE;
+                writes[slice]++;
+                if (i >= first) begin
+                    owner.push_back(slice);
+                    last_write[slice] = owner.size() - 1;
+                end
+            end
+
+            // A slice with a full word buffer could have words requested after the release
+            for (int s = 0; s < SLICES; s++)
+                if (writes[s] >= 16)
+                    fail($sformatf("bank wait: slice %0d wrote %0d words on port %0d after the release, so its word buffer was full",
+                                   s, writes[s], port));
+
+            foreach (owner[k]) begin
+                slice = owner[k];
+                if (waited[slice] > bound)
+                    fail($sformatf("bank %0d granted %0d words to other slices while slice %0d waited, at most %0d allowed",
+                                   port, waited[slice], slice, bound));
+                if (waited[slice] > longest[slice])
+                    longest[slice] = waited[slice];
+                waited[slice] = 0;
+                for (int s = 0; s < SLICES; s++)
+                    if (s != slice && last_write[s] > k)
+                        waited[s]++;
+            end
+            $display("bank %0d backlog: %0d writes judged, words per slice %0d %0d %0d %0d %0d %0d %0d %0d, longest wait in grants to others %0d %0d %0d %0d %0d %0d %0d %0d (at most %0d)",
+                     port, owner.size(), writes[0], writes[1], writes[2], writes[3], writes[4], writes[5],
+                     writes[6], writes[7], longest[0], longest[1], longest[2], longest[3], longest[4],
+                     longest[5], longest[6], longest[7], bound);
+        endfunction
+
         function int tiles_with_entries();
             int tiles;
             tiles = 0;

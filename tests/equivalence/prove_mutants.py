@@ -111,6 +111,9 @@ def prove(proof, build, seconds):
     if done.returncode != 0:
         return f"{proof['name']}: miter not built (yosys exit {done.returncode}, {folder / 'yosys.log'})"
 
+    if proof.get("engine") == "induction":
+        return induction(proof, folder, seconds)
+
     command = f"read_aiger {folder / 'miter.aig'}; print_stats; dprove -v -T {seconds}"
     # The time limit covers PDR only, so the steps before it get a wall clock
     # limit as well. A proof cut off there has no verdict and fails.
@@ -125,6 +128,37 @@ def prove(proof, build, seconds):
         if line.startswith("Networks are"):
             verdict = line.strip()
     return f"{proof['name']}: {verdict}"
+
+
+# K-INDUCTION
+# For a harness whose assertions hold an inductive invariant. BMC from the
+# all-zero start checks the base case and finds a difference, then ABC's
+# induction checks the step, every assertion held in the frames before it.
+def induction(proof, folder, seconds):
+    aig = folder / "miter.aig"
+    base_frames = proof.get("base_frames", 20)
+    logs = (("bmc", f"read_aiger {aig}; bmc3 -F {base_frames} -T {seconds}"),
+            ("ind", f"read_aiger {aig}; orpos; ind -F {proof.get('frames', 3)} -v"))
+    found = {}
+    for name, command in logs:
+        with open(folder / f"{name}.log", "w") as log:
+            try:
+                subprocess.run(["yosys-abc", "-c", command], cwd=folder, stdout=log, stderr=subprocess.STDOUT,
+                               timeout=2 * seconds + 600)
+            except subprocess.TimeoutExpired:
+                return f"{proof['name']}: {name} timed out after {2 * seconds + 600} s"
+        text = (folder / f"{name}.log").read_text()
+        found[name] = text
+        if name == "bmc":
+            for line in text.splitlines():
+                if "was asserted in frame" in line:
+                    return f"{proof['name']}: Networks are not equivalent, {line.strip()}"
+            if f"No output asserted in {base_frames} frames" not in text:
+                return f"{proof['name']}: no verdict, BMC did not reach {base_frames} frames"
+    for line in found["ind"].splitlines():
+        if line.startswith("Networks are"):
+            return f"{proof['name']}: {line.strip()} (no difference in {base_frames} BMC frames)"
+    return f"{proof['name']}: no verdict"
 
 
 def main():

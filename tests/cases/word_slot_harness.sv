@@ -1,5 +1,5 @@
-// Word buffer and its mutant under the crossbar's grant rule.
-module word_grant_harness (
+// Word buffer and a mutant of slot 4's or slot 7's loading, under the crossbar's grant rule.
+module word_slot_harness (
     input  logic        clk,
     input  logic        rst_n_in,
     input  logic        push_valid_in,
@@ -95,10 +95,7 @@ module word_grant_harness (
     always @(posedge clk)
         legal <= legal & legal_now;
 
-    // BOOKKEEPING INVARIANT
-    // Each bank queue holds the slots of the words still waiting for that bank,
-    // in the order of their requests, and every waiting or sending slot is a
-    // used slot of its own. A used slot holds the same word in both copies.
+    // STATE OF BOTH COPIES
     logic [15:0]   gold_slot_used;
     logic [4:0]    gold_used_count;
     logic          gold_grant_valid;
@@ -120,23 +117,55 @@ module word_grant_harness (
     logic [15:0]   gate_write_pointer;
     logic [1487:0] gate_slots;
 
-    logic [5:0]    queued [4];
-    logic [63:0]   live;
-    logic [255:0]  entry;
-    logic [5:0]    used_total;
-    logic [5:0]    queued_total;
-    logic          counts_hold;
-    logic          entries_used;
-    logic          entries_distinct;
-    logic          slots_agree;
+    // SLOT MONITORS
+    // Slot 7 has been loaded by a push since the last reset edge. Slot 4 holds
+    // the same word in both copies unless it was free and not pushed on an
+    // edge out of reset, where a copy that loads it without a push differs.
+    logic       fresh_7 = 1'b0;
+    logic       same_4 = 1'b1;
+    logic [3:0] free_slot;
 
     always @* begin
-        queued_total = 6'(gold_send_valid);
+        free_slot = 4'd0;
+        for (int i = 15; i >= 0; i--)
+            if (!gold_slot_used[i])
+                free_slot = 4'(i);
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            fresh_7 <= 1'b0;
+        else if (push_valid && free_slot == 4'd7)
+            fresh_7 <= 1'b1;
+        if (!rst_n || (push_valid && free_slot == 4'd4))
+            same_4 <= 1'b1;
+        else if (free_slot == 4'd4)
+            same_4 <= 1'b0;
+    end
+
+    // INVARIANT
+    // The bank queues hold exactly the words that wait for each bank, and
+    // together with the send stage they are the used count. A waiting or
+    // sending reference to slot 7 comes from a push since the reset, slot 4
+    // is referred to once exactly while it is used, and every slot but 4 and
+    // 7 holds the same word in both copies.
+    logic [5:0]    queued [4];
+    logic [6:0]    queued_total;
+    logic [63:0]   live;
+    logic [255:0]  entry;
+    logic          counts_hold;
+    logic          control_agrees;
+    logic          slots_agree;
+    logic          seven_referred;
+    logic [6:0]    four_references;
+
+    always @* begin
+        queued_total = 7'(gold_send_valid);
         counts_hold = 1'b1;
         for (int b = 0; b < 4; b++) begin
             queued[b] = 6'(waiting[b]) + 6'(gold_flags[2] && gold_req_bank == 2'(b))
                       + 6'(gold_grant_valid && gold_grant_bank == 2'(b));
-            queued_total = queued_total + queued[b];
+            queued_total = queued_total + 7'(queued[b]);
             counts_hold = counts_hold && queued[b] <= 6'd16
                           && gold_write_pointer[4 * b +: 4] == 4'(gold_read_pointer[4 * b +: 4] + queued[b][3:0]);
             for (int j = 0; j < 16; j++) begin
@@ -144,33 +173,32 @@ module word_grant_harness (
                 entry[4 * (16 * b + j) +: 4] = gold_queue[64 * b + 60 - 4 * j +: 4];
             end
         end
+        counts_hold = counts_hold && queued_total == 7'(gold_used_count) && gold_used_count <= 5'd16
+                      && gold_flags[0] == (gold_used_count == 5'd16);
 
-        used_total = 6'd0;
+        control_agrees = gate_slot_used == gold_slot_used && gate_used_count == gold_used_count
+                         && gate_grant_valid == gold_grant_valid && gate_grant_bank == gold_grant_bank
+                         && gate_send_valid == gold_send_valid && gate_send_slot == gold_send_slot
+                         && gate_queue == gold_queue && gate_read_pointer == gold_read_pointer
+                         && gate_write_pointer == gold_write_pointer;
+
+        slots_agree = (!fresh_7 || gold_slots[93 * 7 +: 93] == gate_slots[93 * 7 +: 93])
+                      && (!same_4 || gold_slots[93 * 4 +: 93] == gate_slots[93 * 4 +: 93]);
         for (int i = 0; i < 16; i++)
-            used_total = used_total + 6'(gold_slot_used[i]);
+            if (i != 4 && i != 7)
+                slots_agree = slots_agree && gold_slots[93 * i +: 93] == gate_slots[93 * i +: 93];
 
-        entries_used = !gold_send_valid || gold_slot_used[gold_send_slot];
-        entries_distinct = 1'b1;
+        seven_referred = gold_send_valid && gold_send_slot == 4'd7;
+        four_references = 7'(gold_send_valid && gold_send_slot == 4'd4);
         for (int p = 0; p < 64; p++) begin
-            entries_used = entries_used && (!live[p] || gold_slot_used[entry[4 * p +: 4]]);
-            entries_distinct = entries_distinct && !(live[p] && gold_send_valid && entry[4 * p +: 4] == gold_send_slot);
-            for (int q = p + 1; q < 64; q++)
-                entries_distinct = entries_distinct && !(live[p] && live[q] && entry[4 * p +: 4] == entry[4 * q +: 4]);
+            seven_referred = seven_referred || (live[p] && entry[4 * p +: 4] == 4'd7);
+            four_references = four_references + 7'(live[p] && entry[4 * p +: 4] == 4'd4);
         end
 
-        slots_agree = 1'b1;
-        for (int i = 0; i < 16; i++)
-            slots_agree = slots_agree && (!gold_slot_used[i] || gold_slots[93 * i +: 93] == gate_slots[93 * i +: 93]);
-
         if (legal) begin
-            assert (counts_hold && used_total == queued_total && 6'(gold_used_count) == used_total
-                    && gold_flags[0] == (gold_used_count == 5'd16));
-            assert (entries_used && entries_distinct && slots_agree);
-            assert (gate_slot_used == gold_slot_used && gate_used_count == gold_used_count
-                    && gate_grant_valid == gold_grant_valid && gate_grant_bank == gold_grant_bank
-                    && gate_send_valid == gold_send_valid && gate_send_slot == gold_send_slot
-                    && gate_queue == gold_queue && gate_read_pointer == gold_read_pointer
-                    && gate_write_pointer == gold_write_pointer);
+            assert (counts_hold && control_agrees);
+            assert (slots_agree && (!seven_referred || fresh_7));
+            assert (four_references == 7'(gold_slot_used[4]) && (!gold_slot_used[4] || same_4));
         end
     end
 
