@@ -1,8 +1,10 @@
 SIGNOFF := signoff
+empty :=
+space := $(empty) $(empty)
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice signoff-slice-run signoff-top-run scan-sim-slice scan-sim-top signoff-flat signoff-build signoff-judge flat-spef flat-timing level-figures handoff view-compare
+.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice signoff-slice-run signoff-top-run scan-sim-slice scan-sim-top signoff-flat signoff-build signoff-judge view-compare-top flat-spef flat-timing level-figures handoff view-compare
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -69,17 +71,20 @@ scan-sim-top:
 signoff-flat:
 	$(MAKE) -k flat-spef flat-timing level-figures
 
-# The first part ends with the top's views, the second judges the top.
+# The first part ends with the top's views, the second judges the top and
+# compares its views beside its sign-off.
 signoff-build:
 	$(MAKE) -C flow slice-abstract
 	status=0; \
 	$(MAKE) -k -j 2 signoff-slice layout || status=1; \
 	$(MAKE) handoff HANDOFF_LEVELS=graupel_pbc || status=1; \
-	$(MAKE) view-compare VIEW_LEVELS=graupel_pbc || status=1; \
 	exit $$status
 
 signoff-judge:
-	$(MAKE) -k -j 3 signoff-top-run scan-sim-top signoff-flat
+	$(MAKE) -k -j 4 signoff-top-run scan-sim-top signoff-flat view-compare-top
+
+view-compare-top:
+	$(MAKE) view-compare VIEW_LEVELS=graupel_pbc VIEW_JOBS=3
 
 signoff:
 	status=0; \
@@ -174,9 +179,11 @@ handoff:
 # each mode and corner
 VIEW_LEVELS ?= pbc_slice graupel_pbc
 VIEW_COMPARE ?= build/view_compare
+VIEW_JOBS ?= 6
 
 view-compare:
-	$(PYTHON) scripts/view_compare.py --handoff $(HANDOFF) --out $(VIEW_COMPARE) --levels $(VIEW_LEVELS) --jobs 6
+	$(PYTHON) scripts/view_compare.py --handoff $(HANDOFF) --out $(VIEW_COMPARE)/$(subst $(space),_,$(VIEW_LEVELS)) \
+	    --levels $(VIEW_LEVELS) --jobs $(VIEW_JOBS)
 
 # LAYOUT PICTURE
 # doc/images/slice_placed.png is made by this target from the placed slice

@@ -81,8 +81,8 @@ Memory m is one of:
 
 The fail bits read 0 until done is 1. A run takes 2,578 ``clk`` cycles
 (specification, section "Memory BIST"), under 150 ``tck`` cycles, so a
-tester that starts a run can read the status after a wait of that length in Run-Test/Idle. A passing part reads done 1 and
-every fail bit 0.
+tester that starts a run can read the status after a wait of that length
+in Run-Test/Idle. A passing part reads done 1 and every fail bit 0.
 
 Instructions not implemented
 ----------------------------

@@ -20,6 +20,9 @@ PORT_DELAY = re.compile(r"^\s*(set_input_delay|set_output_delay)\b")
 PORT_REFERENCE = re.compile(r"at_mean_arrival|source\s+/opt/signoff")
 # Objects inside the level, which the view does not have
 INNER_OBJECT = re.compile(r"get_pins|get_cells|get_lib_cells|get_nets")
+# Bounds from ports without clock latency (resets, scan inputs), which a
+# view can't hold since its arcs carry the latency
+PORT_BOUND = re.compile(r"^\s*set_(max|min)_delay\b.*-ignore_clock_latency.*get_ports")
 
 
 def view_name(level, mode, corner):
@@ -32,7 +35,7 @@ def write_constraints(level, side, folder):
     for source in sorted((ROOT / "constraints").glob(f"{level}.*.sdc")):
         kept = []
         for line in source.read_text().splitlines():
-            if PORT_DELAY.search(line) or PORT_REFERENCE.search(line):
+            if PORT_DELAY.search(line) or PORT_REFERENCE.search(line) or PORT_BOUND.search(line):
                 continue
             if side == "view" and INNER_OBJECT.search(line):
                 continue
@@ -76,10 +79,10 @@ def read_table(path):
     rows = {}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
-        if len(fields) != 7:
+        if len(fields) != 8:
             raise SystemExit(f"VIEW ERROR: unparsed line in {path}: {line!r}")
-        direction, port, edge, check, slack, arrival, endpoint = fields
-        rows[(direction, port, edge, check)] = (float(slack), float(arrival), endpoint)
+        direction, port, clock, edge, check, slack, arrival, endpoint = fields
+        rows[(direction, port, clock, edge, check)] = (float(slack), float(arrival), endpoint)
     return rows
 
 
@@ -176,9 +179,9 @@ def main():
                             f"{len(misses)} over tolerance or missing, worst difference {worst:.1f} ps: {verdict}")
                     print(line)
                     stream.write(line + "\n")
-                    for (direction, port, edge, check), kind, difference, (slack, arrival, endpoint) in misses:
+                    for (direction, port, clock, edge, check), kind, difference, (slack, arrival, endpoint) in misses:
                         shown = "" if difference is None else f" view minus netlist {difference:+.1f} ps,"
-                        stream.write(f"  {direction} {port} {edge} {check}: {kind},{shown} netlist slack "
+                        stream.write(f"  {direction} {port} {clock} {edge} {check}: {kind},{shown} slack "
                                      f"{slack:.1f} ps, arrival {arrival:.1f} ps, at {endpoint}\n")
     print(f"VIEW report: {report}")
     if total_misses:

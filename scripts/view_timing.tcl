@@ -65,42 +65,54 @@ if {$side eq "netlist"} {
 }
 
 # CONSTRAINTS
-# The mode's own SDC without its port budgets, then every port launched and
-# captured at each clock's edge with no external delay.
+# The mode's own SDC without its port budgets
 if {[catch {read_sdc $::env(SDC)} message]} {
     stop "SDC does not read: $message"
 }
 set_propagated_clock [all_clocks]
-foreach clock [all_clocks] {
-    set_input_delay 0 -clock $clock -add_delay [all_inputs -no_clocks]
-    set_output_delay 0 -clock $clock -add_delay [all_outputs]
-}
 
 # PORT ARCS
-# The worst setup and hold slack of each input port and the latest and
-# earliest path to each output port, for each data edge, with the data
-# arrival at the path's end for the 2% tolerance.
+# Each clock in turn launches and captures every port at its edge with no
+# external delay. The worst setup and hold slack of each input port into
+# that clock and the latest and earliest path from that clock to each
+# output port are written for each data edge, with the data arrival at the
+# path's end for the 2% tolerance. Paths between clocks are left out: the
+# SDC bounds them by max_delay without clock latency, which a view holds
+# inside its arcs.
 set table [open $::env(TABLE) w]
 set rows 0
-foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
-    foreach port $ports {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            foreach {check delay} {setup max hold min} {
-                if {$direction eq "input"} {
-                    set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1]
-                } else {
-                    set ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set previous ""
+foreach clock [all_clocks] {
+    if {$previous ne ""} {
+        unset_input_delay -clock $previous $inputs
+        unset_output_delay -clock $previous $outputs
+    }
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    set previous $clock
+    set clock_name [get_name $clock]
+    foreach {direction ports} [list input $inputs output $outputs] {
+        foreach port $ports {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach {check delay} {setup max hold min} {
+                    if {$direction eq "input"} {
+                        set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -group_path_count 1]
+                    } else {
+                        set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay -group_path_count 1]
+                    }
+                    if {![llength $ends]} {
+                        continue
+                    }
+                    set end [lindex $ends 0]
+                    set arrival [get_property [lindex [get_property $end points] end] arrival]
+                    set endpoint [get_full_name [get_property $end endpoint]]
+                    puts $table [format "%s\t%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $direction $name $clock_name $edge $check \
+                        [get_property $end slack] $arrival $endpoint]
+                    incr rows
                 }
-                if {![llength $ends]} {
-                    continue
-                }
-                set end [lindex $ends 0]
-                set arrival [get_property [lindex [get_property $end points] end] arrival]
-                set endpoint [get_full_name [get_property $end endpoint]]
-                puts $table [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s" $direction $name $edge $check \
-                    [get_property $end slack] $arrival $endpoint]
-                incr rows
             }
         }
     }
