@@ -1,7 +1,9 @@
 # Copies of a level's SDC files for its timing models, one model a mode.
 # write_timing_model counts the input driver into every arc, so
-# set_driving_cell goes. Case analysis stays: a model holds the paths of
-# its own mode only.
+# set_driving_cell goes. Bounds from ports without clock latency (resets,
+# scan inputs) go too: a model's arcs carry the latency, and the user bounds
+# those ports again. Case analysis stays: a model holds the paths of its own
+# mode only.
 proc write_model_constraints {design copies} {
     global root
     file mkdir $copies
@@ -9,7 +11,7 @@ proc write_model_constraints {design copies} {
         set source [open $root/constraints/$name]
         set copy [open $copies/$name w]
         foreach line [split [read $source] \n] {
-            if {![regexp {^\s*set_driving_cell} $line]} {
+            if {![regexp {^\s*set_driving_cell} $line] && ![regexp {^\s*set_(max|min)_delay\M.*-ignore_clock_latency.*get_ports} $line]} {
                 puts $copy $line
             }
         }
@@ -53,18 +55,27 @@ proc arc_slacks {arcs} {
     return $slacks
 }
 
-# Earliest minus latest arrival at each output port and edge given
+# Earliest minus latest arrival at each output port and edge given, over
+# the paths that a register launches: a clock-to-output arc holds those
+# only, while in shift mode an input reaches some outputs 4 ns late.
 proc output_spread {outputs} {
+    set ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        dict set ports [get_full_name $port] 1
+    }
     set spread {}
     foreach output $outputs {
         lassign $output pin edge
         set arrivals {}
         foreach delay {max min} {
-            set ends [find_timing_paths -${edge}_to [get_ports $pin] -path_delay $delay -group_path_count 1]
-            if {![llength $ends]} {
-                break
+            set ends [find_timing_paths -${edge}_to [get_ports $pin] -path_delay $delay \
+                -group_path_count 50 -endpoint_path_count 50]
+            foreach end $ends {
+                if {![dict exists $ports [get_full_name [get_property $end startpoint]]]} {
+                    lappend arrivals [get_property [lindex [get_property $end points] end] arrival]
+                    break
+                }
             }
-            lappend arrivals [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
         }
         if {[llength $arrivals] == 2} {
             dict set spread $output [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
