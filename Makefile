@@ -45,7 +45,8 @@ layout:
 	$(MAKE) -C flow top-final
 
 # RECORD=--record writes the top's figures of the run to runs/signoff.csv,
-# and RELEASE=--release judges both levels with the release bars.
+# and RELEASE=--release judges both levels with the release bars. The two
+# don't go together: a release compares its figures with the record.
 RECORD ?=
 RELEASE ?=
 
@@ -68,8 +69,13 @@ scan-sim-slice:
 scan-sim-top:
 	$(PYTHON) scripts/scan_shift_sim.py graupel_pbc
 
+# In order, also under a parent make's -j
 signoff-flat:
-	$(MAKE) -k flat-spef flat-timing level-figures
+	status=0; \
+	$(MAKE) flat-spef || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) level-figures || status=1; \
+	exit $$status
 
 # The first part ends with the top's views, the second judges the top and
 # compares its views beside its sign-off.
