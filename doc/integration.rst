@@ -8,18 +8,20 @@ routed levels", level figures). It is built in ASAP7 for 1.0 GHz at SS
 only. It has no pads, and
 its TAP is reached through the chip's own test access.
 
-Both levels are signed off. These notes describe the release run of
-commit 8409729 (run record "Closure release run"), a ``make signoff`` from
-an empty build folder that gave SIGNOFF PASS with 29 checks at the slice
-and at the top. The latest tagged release is still 1.0 (commit e60a643),
-whose top was not signed off.
+Both levels are signed off with the release bars. These notes describe
+release 1.1 (run record "Release 1.1"), whose build from an empty folder
+gave SIGNOFF PASS at the slice and at the top with ``signoff run
+--release``. The releases are listed by commit in "Graupel-PBC releases".
+Release 1.0 (e60a643) had a top that was not signed off.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level from its final database
-into ``build/handoff/<level>/``. The target fails if any file of this list
-is missing at the end.
+into ``build/handoff/<level>/``. The LEF and Liberty views are also
+committed under ``views/<level>/``, and sign-off's ``rebuilt`` check
+compares the committed files with the ones just written. The target fails
+if any file of this list is missing at the end.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +36,14 @@ is missing at the end.
      - ``<level>.lef``
      - the flow's abstract for the slice, on which the top was built, and
        ``write_abstract_lef`` for the top
-   * - Liberty
-     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - ``write_timing_model``, one corner per session, timed on the SPEF
-       file as read back (below)
+   * - Liberty, late
+     - ``<level>_<corner>.lib`` (mission), ``<level>_<mode>_<corner>.lib``
+     - ``write_timing_model``, one mode and corner a session, with the check
+       arcs derated (below)
+   * - Liberty, early
+     - the same names ending in ``_early.lib``
+     - the late view with each clock-to-output arc moved to the earliest
+       path
    * - netlist
      - ``<level>.v``
      - the flow's final netlist
@@ -48,26 +54,126 @@ is missing at the end.
      - ``<level>.<mode>.sdc``
      - copies of the constraints of every mode
 
-ASAP7 ships one extraction rule set, so the three SPEF files of a level hold
-the same parasitics. The Liberty models are written from the mission-mode
-SDC without ``set_driving_cell`` and without case analysis, so that one
-model serves every mode and no arc carries the input driver's delay. The
-copies they were written from stand in ``model_sdc/``. Each model is timed
-on its level's SPEF as read back with ``read_spef``, as sign-off reads it:
-the parasitics that ``extract_parasitics`` leaves in the session hold about
-half of a net's capacitance, and models written on them were early, the
-slice's clock to ``scan_out`` arc by 59 ps at SS (run record "Third closure
-rebuild").
+The corners are ``slow``, ``typ`` and ``fast``. ASAP7 ships one extraction
+rule set, so the three SPEF files of a level hold the same parasitics. The
+late view serves the max analysis and the early view the min analysis, read
+for example with ``read_liberty -max`` and ``read_liberty -min``.
 
-The target ran on the release run's databases of both levels in 6
-minutes.
+Timing views by mode
+~~~~~~~~~~~~~~~~~~~~
+
+Each mode has its own view, written from that mode's SDC with its case
+analysis. A view holds only the arcs of its mode, so a view of another mode
+can miss or add arcs (the shift view of the slice has 444 port arcs, the
+mission view 920).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slice views
+     - Top views
+     - Read by
+   * - mission (``func``)
+     - ``pbc_slice_<corner>.lib``
+     - ``graupel_pbc_<corner>.lib``
+     - the top's flow and sign-off (slice), chip STA in mission mode
+   * - scan shift
+     - ``pbc_slice_shift_<corner>.lib``
+     - ``graupel_pbc_shift_<corner>.lib``
+     - chip STA in shift mode
+   * - BIST
+     - ``pbc_slice_bist_<corner>.lib``
+     - ``graupel_pbc_bist_<corner>.lib``
+     - chip STA in BIST mode
+   * - TAP
+     - none (the slice has no TAP mode)
+     - ``graupel_pbc_tap_<corner>.lib``
+     - chip STA in TAP mode
+
+The top's sign-off takes one slice view a corner (its ``[[macro]]``), so it
+reads the late mission view in every mode and in the min analysis too. The
+top's shift, BIST and TAP timing and its hold checks at the slice ports are
+covered by flat timing, which reads both levels' netlists and SPEF (run
+record "Flat timing on the routed levels"). The top's own views are written
+with the slice read as its late mission view.
+
+How the models are made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The copies of the SDC files that a model is written from are in
+  ``model_sdc/``. They lack ``set_driving_cell``, since
+  ``write_timing_model`` would count the input driver into every arc.
+- Each model is timed on its level's SPEF as read back with ``read_spef``,
+  as sign-off reads it. The parasitics that ``extract_parasitics`` leaves in
+  the session hold about half of a net's capacitance (run record "Third
+  closure rebuild").
+- ``write_timing_model`` leaves the timing derates out of its setup and hold
+  arcs, and a user's derates never reach them. Each setup and hold value is
+  therefore moved by the loss of slack that the level's 5% derates cause on
+  the worst path of that arc in the level's own STA. At ``scan_in[1]`` of
+  the slice (SS, data falling) the setup arc went from -6.8 ps to +10.4 ps
+  and the hold arc from 46.3 ps to 63.7 ps.
+- Its delay arcs do take the derates, and a user derates them again, so the
+  model is written with the global derates off. The SRAMs keep the share of
+  their own derate (10%) that exceeds the global 5%.
+- The clock-to-output arcs hold the latest path. The early view moves each
+  of them by the earliest path's lead at that port (about 20 ps at SS on the
+  slice's outputs).
+- Arcs that the SDC leaves untimed (a port launched from ``clk`` into a
+  ``pclk`` register, whose hold is false) take the loss of the same port's
+  timed arc.
+
+View comparison
+~~~~~~~~~~~~~~~
+
+``make view-compare`` (``scripts/view_compare.py``) times every port of each
+level in every mode and corner twice: the level's netlist on its SPEF, and
+its view instantiated once in a wrapper. Both sides read the mode's SDC
+without its port budgets, launch and capture every port at each clock's edge
+with no external delay, and keep the BUFx4 driver and 5 fF load. The
+script reports every input's worst setup and hold slack and every output's
+latest and earliest path, for each data edge, and fails on any arc whose
+slack differs by more than 5 ps or 2% of the path's arrival, whichever is
+larger, or that one side lacks. It failed on the views of the closure
+release run (8409729), 704 arcs over at the slice's mission SS corner (the
+``scan_in[1]`` arcs 17 to 20 ps optimistic). ``make signoff`` runs it after
+each level's hand-off.
+
+On release 1.1's views (run record "Release 1.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Arcs over, each corner (SS, TT, FF)
+     - Cause
+   * - slice, every mode
+     - 4, 0, 0 (of 920, 444 in shift)
+     - ``mbist_done`` and ``mbist_fail[4]`` clock-to-output 8.4 to 8.8 ps
+       early: the model's tables hold no clock slew
+   * - top, mission, BIST, TAP
+     - 7, 6, 6 (of 2,308)
+     - arcs into a clock that the SDC does not launch the port from
+       (``presetn`` into ``clk``, ``scan_in[0]`` and ``scan_in[8]`` into
+       ``pclk``), 22 to 24 ps optimistic
+   * - top, shift
+     - 153, 117, 47 (of 380)
+     - one shift clock on three ports, so each arc took the loss of that
+       clock's worst path, up to 43.5 ps
+
+The top's sign-off reads the slice views of the flow's abstract stage. At SS
+their clock-to-output tables are about 3% later than the hand-off views' (the
+check arcs are the same, and the typical and fast views are identical), which
+is pessimistic for setup from the slice outputs and optimistic by about 10
+ps for hold at SS. Flat timing covers both.
 
 Pin placement
 -------------
 
 Every signal pin of the top is on the south, west or east edge. The north
 edge has none. Positions are in um from the southwest corner, as
-``flow/top_pins.tcl`` places them and the release run's LEF shows them.
+``flow/top_pins.tcl`` places them and release 1.1's LEF shows them.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +233,7 @@ shift the three clocks must be one tester clock. The lockup latches carry
 the skew between the three trees, and they hold for half a shift period.
 
 The block's own tree, flat across both levels, at SS in the mission mode
-(run record "Closure release run", flat timing):
+(run record "Release 1.1", flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -136,26 +242,26 @@ The block's own tree, flat across both levels, at SS in the mission mode
      - Measured
      - Limit or budget
    * - insertion to the latest register
-     - 512.9 ps
+     - 540.7 ps
      - 595 ps
    * - earliest register
-     - 426.8 ps
+     - 444.1 ps
      -
    * - skew over 40,541 clock pins
-     - 86.0 ps
+     - 96.6 ps
      - 100 ps
    * - port to a slice pin
-     - 274.1 ps
+     - 297.0 ps
      - 350 ps
    * - inside a slice
-     - 221.1 ps
+     - 221.2 ps
      - 220 ps (budget)
 
-The chip's tree should treat the ``clk`` pin as a sink with about 470 ps of
-insertion, the middle of the band from 426.8 to 512.9 ps. The top's
-sign-off gives these mean register arrivals at SS, with the slices read as
-their timing views: ``clk`` 442.9 ps, ``pclk`` 484.6 ps and ``tck``
-346.9 ps.
+The chip's tree should treat the ``clk`` pin as a sink with about 490 ps of
+insertion, the middle of the band from 444.1 to 540.7 ps. The top's
+sign-off gives these mean arrivals at the port registers at SS, with the
+slices read as their timing views: ``clk`` 464.9 ps, ``pclk`` 482.9 ps and
+``tck`` 335.1 ps.
 
 Resets
 ------
@@ -217,11 +323,11 @@ drops add (specification, section "Power and IR drop"):
    * - top, from the bumps
      - 1.8%
      - 1.38% (VSS, 9.65 mV), 1.38% (VDD), worst inside slices 2 and 4
-     - Closure release run
+     - Release 1.1
 
-Both shares are met. The block draws 237.6 mW at TT in the sustained
-workload, the slices included, and a slice 27.6 mW (run record "Closure
-release run", estimates on the typical-only SRAM Liberty). Of a slice's
+Both shares are met. The block draws 237.7 mW at TT in the sustained
+workload, the slices included, and a slice 27.6 mW (run record "Release
+1.1", estimates on the typical-only SRAM Liberty). Of a slice's
 power, 22.2 mW is memory (run record "Slice sign-off").
 
 SRAM power is taken as 2.5 mW per two-port and 3.0 mW per single-port
@@ -253,18 +359,17 @@ Scan
      - chain outputs, 4 ns external delay
 
 There are 16 chains of 2,548 to 2,549 flops, spread 0.04% (run record
-"Closure release run", level figures). Chain c runs through a top
+"Release 1.1", level figures). Chain c runs through a top
 segment and then segment ``c mod 2`` of slice ``c / 2``, whose segments
 hold 2,008 flops each. The scan shift simulation passes through all 16
-chains on the release run's final netlists, 5,162 shift cycles with no
-error. The
-stitched order of each level is in its ``scan_chains.json`` beside the
+chains on release 1.1's final netlists, 5,162 shift cycles with no error.
+The stitched order of each level is in its ``scan_chains.json`` beside the
 flow's databases. No pattern generator has been run, so no pattern count or
 fault coverage exists yet. The tester time for an assumed pattern count is
 worked out in the specification, section "Tester time".
 
 Capture uses ``clk`` as the tester drives it and is not a signed-off mode.
-Shift hold passes at every corner, +7.6 ps at FF.
+Shift hold passes at every corner, +2.2 ps at FF.
 
 Memory BIST and TAP
 -------------------
@@ -274,8 +379,8 @@ its instructions are in the TAP instruction table. A BIST run goes:
 
 1. Load ``MBIST_CTRL`` (1000) and update the data register with 1. All
    eight slice engines start March C- on their five memories at 1.0 GHz.
-2. Wait in Run-Test/Idle for at least 150 ``tck`` cycles. A run takes about
-   2,600 ``clk`` cycles.
+2. Wait in Run-Test/Idle for at least 150 ``tck`` cycles. A run takes
+   2,578 ``clk`` cycles.
 3. Load ``MBIST_STATUS`` (1001) and shift out its 41 bits. A passing part
    reads done (bit 0) as 1 and all 40 fail bits as 0.
 
@@ -291,7 +396,7 @@ record "Slice gate simulation: random starts"), and the slice's gate
 simulation is part of its SIGNOFF PASS (run record "Slice sign-off"). At
 the top, the gate simulation passes every bench run on the synthesized and
 final netlists, the BIST through the TAP with planted faults among them
-(run record "Closure release run").
+(run record "Release 1.1").
 
 Timing models
 -------------
@@ -302,19 +407,20 @@ Timing models
    * - Liberty
      - Kit corner
      - Use
-   * - ``<level>_slow.lib``
+   * - ``<level>[_<mode>]_slow[_early].lib``
      - SS, 0.63 V, 100 C
      - setup
-   * - ``<level>_typ.lib``
+   * - ``<level>[_<mode>]_typ[_early].lib``
      - TT, 0.70 V, 25 C
      - typical power and slew
-   * - ``<level>_fast.lib``
+   * - ``<level>[_<mode>]_fast[_early].lib``
      - FF, 0.77 V, 0 C
      - hold
 
 The models are written with propagated clocks on extracted parasitics, so
 the clock arcs carry the block's own insertion. The top's model reads the
-slice's model of the same corner. The kit's SRAM Liberty is typical only and is
+slice's late mission model of the same corner. The modes, the early views
+and the check of every arc are in section "Hand-off views". The kit's SRAM Liberty is typical only and is
 read at every corner, so every arc through a memory is an estimate.
 
 The top's SPEF holds the top's own nets only, so a flat analysis reads the
@@ -323,7 +429,7 @@ slice's SPEF once for each of the eight instances.
 Open items
 ----------
 
-The figures are from the release run (run record "Closure release run").
+The figures are from release 1.1 (run record "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -332,22 +438,22 @@ The figures are from the release run (run record "Closure release run").
      - Figure
      - Limit
    * - clock inside a slice, flat
-     - 221.1 ps to the latest register
+     - 221.2 ps to the latest register
      - 220 ps budget
-   * - slice timing view at ``scan_in[1]``
-     - setup arc 6.8 ps, where flat timing gives 39.7 ps; other inputs not
-       compared one by one
-     - flat timing is the check that covers it
+   * - view arcs over the comparison's tolerance
+     - slice 4 at SS a mode, top 6 or 7 a corner in mission, BIST and TAP,
+       up to 153 in shift (section "Hand-off views")
+     - 5 ps or 2%; flat timing covers the modes
+   * - slice view read by the top's sign-off
+     - the abstract's SS view, clock-to-output 3% later than the hand-off
+       view
+     - flat timing covers it
    * - mutant survivors
-     - top 2 open and 2 proved equivalent under stated rules, slice 3 open
-       and 2 proved
-     - 28 of 30 and 18 of 20 (top), 27 of 30 and 18 of 20 (slice) caught,
+     - top 0 and 105, slice 7, 18, 22 and 94, each proved equivalent under
+       stated rules
+     - 29 of 30 and 19 of 20 (top), 27 of 30 and 19 of 20 (slice) caught,
        met at both levels
    * - cell counts
      - slice 18,144, top 30,918 at first synthesis
      - about 25,000 and 16,000 (estimates), plan corrected in the
        specification, section "Size"
-   * - release bars
-     - no ``signoff run --release`` of the release run's databases, no tag
-       after ``v1.0``
-     - a tagged release

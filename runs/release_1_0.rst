@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit e60a643, tagged ``v1.0``. The slice is signed off.
+Release 1.0 is commit e60a643. The slice is signed off.
 The top is not: its sign-off fails on hold, slew, port register skew, IR drop,
 M9 width (drc) and the rtl check, and flat timing misses skew, setup by 1.5 ps and fast-corner
 hold. The open classes are listed at the end.

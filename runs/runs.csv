@@ -67,3 +67,7 @@ closure_release,graupel_pbc,global route repaired,-52.5,-70.6,9.2,,,
 closure_release,graupel_pbc,detailed route,,,,,0,
 closure_release,graupel_pbc,touch-up repaired (flow's view),17.5,,7.6,,0,
 closure_release,graupel_pbc,sign-off,14.9,0.0,7.6,,0,6239.7
+release_1_1,pbc_slice,sign-off,88.8,0.0,10.8,,0,3133.1
+release_1_1,graupel_pbc,detailed route,,,,,0,
+release_1_1,graupel_pbc,touch-up repaired (flow's view),5.2,,6.8,,0,
+release_1_1,graupel_pbc,sign-off,12.0,0.0,2.2,,0,6247.5

@@ -1,0 +1,66 @@
+Graupel-PBC releases
+====================
+
+Each release of Graupel-PBC is a commit given a release number here. Its two
+levels are built with ``make signoff`` from an empty build folder on a clean
+clone, and its run record keeps the result. Release 1.1 was built in the two
+halves of that target, ``signoff-build`` and ``signoff-judge``, with the
+top's views committed in between so that sign-off's ``rebuilt`` check could
+judge them. The repository holds no tags, so
+a release is named by its commit alone. The verdict at each level is the last
+line that the sign-off command prints for ``signoff/pbc_slice.toml`` and
+``signoff/graupel_pbc.toml``, and only SIGNOFF PASS counts as signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 24 26 12
+
+   * - Release
+     - Commit
+     - ``pbc_slice``
+     - ``graupel_pbc``
+     - What changed
+     - Run record
+   * - release 1.0
+     - e60a643
+     - SIGNOFF PASS, 29 checks, also with ``--release``
+     - SIGNOFF FAIL, not signed off. Six checks failed on the design: slack
+       (hold, worst -71.1 ps in shift at FF), electrical (slew), clocks (port
+       register skew 71.8 ps), ir (VSS 1.86%), drc (M9 width) and rtl (38
+       registers). gatesim and record failed on pending rows alone.
+     - First release: both levels from synthesis to GDS with their ECOs, and
+       the hand-off views.
+     - "Release 1.0"
+   * - recorded run, not a release
+     - 8409729
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks. No run with ``--release`` at either level.
+     - Release 1.0's failures fixed at their causes: every register array kept
+       through synthesis, shift hold timed behind clock gates, SLVT ``pclk``
+       and ``tck`` delay chains, long wires buffered halfway along their route,
+       M9 straps in groups of five 1.8 um straps, slice views timed on their
+       SPEF as read back, a touch-up on the top's final wires, twin drivers
+       for far clock leaves and a port register skew step.
+     - "Closure release run"
+   * - release 1.1
+     - a2ee22a
+     - SIGNOFF PASS with ``--release``, 31 checks
+     - SIGNOFF PASS with ``--release``, 32 checks
+     - Timing views by mode with derated check arcs and early views, each
+       arc compared with its level's STA, committed hand-off views judged by
+       ``rebuilt``, the project's own checks planted as ``[[fault]]``
+       entries, the BIST run length and a bank wait bound checked by the
+       testbench, and the scan shift simulations in ``make signoff``. The
+       top was rebuilt on the slice's new views.
+     - "Release 1.1"
+
+Release 1.0's top was not signed off. The ``--release`` verdicts of both its
+levels come from a second build of the same commit, whose databases have the
+same MD5 sums as the release run's. Its flat timing also missed skew
+(176.1 ps against 100 ps), func setup at SS by 1.5 ps and hold at the fast
+corner.
+
+The closure release run was built the same way and signed off both levels,
+with flat timing, flat skew, the level figures and the scan shift simulations
+of both levels passing on the same databases. It was not given a release
+number, and no ``signoff run --release`` was made of its databases.
