@@ -131,19 +131,20 @@ level-figures:
 	openroad -no_init -threads 4 -python -exit scripts/level_figures.py
 
 # HAND-OFF VIEWS
-# Each level's views from its final database: a Liberty view for every mode
-# and corner, one session each. The slow mission session comes first, since
-# it extracts the level (one rule set serves every corner, so the three SPEF
-# files are the same), then four sessions at a time. FLOW_OUT and
-# HANDOFF_LEVELS point the target at a copy of the flow's databases.
+# Each level's views from its final database, written by flow/views.tcl
+# through flow/write_views.py: a Liberty view for every mode and corner, one
+# session each, and the LEF. The slice's are the ones that the flow's
+# abstract stage wrote for the top, copied. One rule set serves every
+# corner, so the three SPEF files are the same. FLOW_OUT and HANDOFF_LEVELS
+# point the target at a copy of the flow's databases.
 FLOW_OUT ?= build/flow
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS ?= pbc_slice graupel_pbc
 view_corners := slow typ fast
 view_modes_pbc_slice := func shift bist
 view_modes_graupel_pbc := func shift bist tap
-view_session = ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=/opt/orfs/flow THREADS=2 DESIGN=$$level \
-    OUT=$(abspath $(FLOW_OUT))/$$level BLOCK_DIR=$(abspath $(FLOW_OUT))/pbc_slice HANDOFF_DIR=$(abspath $(HANDOFF))/$$level
+view_session = ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=/opt/orfs/flow ABSTRACT_STAGE=6_final DESIGN=$$level \
+    OUT=$(abspath $(FLOW_OUT))/$$level BLOCK_DIR=$(abspath $(FLOW_OUT))/pbc_slice
 
 handoff:
 	@status=0; \
@@ -155,15 +156,20 @@ handoff:
 	    cp constraints/$$level.*.sdc $$dir/ || status=1; \
 	    modes="$(view_modes_pbc_slice)"; \
 	    if [ $$level = graupel_pbc ]; then modes="$(view_modes_graupel_pbc)"; fi; \
-	    $(view_session) CORNER=slow MODE=func openroad -no_init -threads 4 -exit scripts/handoff.tcl > $$dir/func_slow.log 2>&1 \
-	        || { status=1; echo "HANDOFF $$level func slow failed"; tail -3 $$dir/func_slow.log; continue; }; \
-	    for corner in $(view_corners); do for mode in $$modes; do \
-	        if [ $$corner.$$mode != slow.func ]; then echo $$corner $$mode; fi; \
-	    done; done | level=$$level dir=$$dir xargs -P 4 -n 2 sh -c '$(view_session) CORNER=$$0 MODE=$$1 \
-	        openroad -no_init -threads 2 -exit scripts/handoff.tcl > $$dir/$${1}_$$0.log 2>&1 \
-	        || { echo "HANDOFF $$level $$1 $$0 failed"; exit 255; }' || status=1; \
+	    if [ $$level = pbc_slice ]; then \
+	        grep -q "from the 6_final database" $(FLOW_OUT)/$$level/$$level.lef \
+	            || { status=1; echo "HANDOFF $(FLOW_OUT)/$$level holds no views of the final database (make -C flow slice-abstract, or flow/write_views.py for a copy)"; continue; }; \
+	        cp $(FLOW_OUT)/$$level/$$level.lef $(FLOW_OUT)/$$level/$${level}_slow.spef $$dir/ || status=1; \
+	        for corner in $(view_corners); do for mode in $$modes; do \
+	            view=$${level}_$${mode}_$$corner; \
+	            if [ $$mode = func ]; then view=$${level}_$$corner; fi; \
+	            cp $(FLOW_OUT)/$$level/$$view.lib $(FLOW_OUT)/$$level/$${view}_early.lib $$dir/ || status=1; \
+	        done; done; \
+	    else \
+	        $(view_session) $(PYTHON) flow/write_views.py --design $$level --views $$dir --modes $$modes \
+	            --jobs 4 --threads 2 || status=1; \
+	    fi; \
 	    for corner in typ fast; do cp $$dir/$${level}_slow.spef $$dir/$${level}_$$corner.spef || status=1; done; \
-	    grep -h '^HANDOFF\|^MODEL' $$dir/*_*.log; \
 	    files="$$level.gds $$level.lef $$level.v"; \
 	    for corner in $(view_corners); do \
 	        files="$$files $${level}_$$corner.spef"; \
@@ -220,3 +226,34 @@ picture-routed:
 	    PICTURE_STAGE=6_final PICTURE=$(CURDIR)/build/picture/slice_routed.png \
 	    xvfb-run -a openroad -no_init -exit $(CURDIR)/flow/picture.tcl
 	convert build/picture/slice_routed.png -resize 560x -colors 64 doc/images/slice_routed.png
+
+# METAL-ONLY ECO
+# A change list applied on the spare cells of a level's final database
+# (integration notes, "Metal-only ECO"), for example
+#   make metal-eco LEVEL=graupel_pbc CHANGES=tests/cases/metal_eco_trial/changes.txt ECO_OUT=build/eco/trial
+# ECO_BASE is the folder of the start database. eco-synth synthesizes the
+# RTL of the change with the flow's own stage: the patch ECO_PATCH is
+# applied to a copy of the project in ECO_WORK, never to rtl/, and the
+# copy's netlist is what equivalence compares the result with.
+LEVEL ?= graupel_pbc
+CHANGES ?=
+ECO_OUT ?= build/eco/$(LEVEL)
+ECO_BASE ?= $(FLOW_OUT)/$(LEVEL)
+ECO_PATCH ?=
+ECO_WORK ?= build/eco/synth
+eco_top := $(filter-out pbc_slice,$(LEVEL))
+
+.PHONY: metal-eco eco-synth
+metal-eco:
+	$(MAKE) -C flow metal-eco LEVEL=$(LEVEL) CHANGES=$(abspath $(CHANGES)) ECO_OUT=$(abspath $(ECO_OUT)) \
+	    ECO_BASE=$(abspath $(ECO_BASE)) ECO_BLOCKS=$(abspath $(FLOW_OUT))/pbc_slice
+
+eco-synth:
+	@test -f "$(ECO_PATCH)" || { echo "eco-synth: ECO_PATCH='$(ECO_PATCH)' names no patch"; exit 1; }
+	rm -rf $(ECO_WORK)/project
+	mkdir -p $(ECO_WORK)/project/build/flow/pbc_slice
+	cp -r rtl designs flow constraints $(ECO_WORK)/project/
+	patch -d $(ECO_WORK)/project -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(if $(eco_top),cp $(FLOW_OUT)/pbc_slice/pbc_slice.lef $(FLOW_OUT)/pbc_slice/pbc_slice_*.lib \
+	    $(FLOW_OUT)/pbc_slice/abstract.stamp $(ECO_WORK)/project/build/flow/pbc_slice/)
+	$(MAKE) -C $(ECO_WORK)/project/flow $(if $(eco_top),top-synth -o slice-abstract,slice-synth) THREADS=4

@@ -64,7 +64,7 @@ $(1)-power: $(1)-scan
 
 $(1)-place: $(1)-power
 	$$(call stage,$(1),place,$$(BUILD)/$$($(1)_design)/power.stamp $$(call sdc_files,$$($(1)_design)) \
-	    $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/paths_by_unit.tcl $$(addprefix $$(FLOW_DIR)/,$$($(1)_regions)),5_global.odb 6_place.odb,$$(OPENROAD) $$(FLOW_DIR)/place.tcl)
+	    $$(FLOW_DIR)/place.tcl $$(FLOW_DIR)/spares.tcl $$(FLOW_DIR)/paths_by_unit.tcl $$(addprefix $$(FLOW_DIR)/,$$($(1)_regions)),5_global.odb 6_place.odb,$$(OPENROAD) $$(FLOW_DIR)/place.tcl)
 
 $(1)-stitch: $(1)-place $(4)
 	$$(call stage,$(1),stitch,$$(BUILD)/$$($(1)_design)/place.stamp $$(FLOW_DIR)/scan_stitch.py $(5),\
@@ -109,7 +109,7 @@ endef
 eco_final_views = ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
     ECO_STEP=shift $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
     ECO_STEP=mission $(call route_openroad,$(1)) $(FLOW_DIR)/eco.tcl
-eco_final_inputs = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
+eco_final_inputs = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/incremental.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/paths_by_unit.tcl
 slice_final_views = $(call eco_final_views,$(slice_route_threads))
 slice_final_inputs = $(eco_final_inputs)
 top_final_views = $(call eco_final_views,$(top_route_threads)) && \
@@ -142,20 +142,65 @@ $(eval $(call level,top,slice-abstract,$(BUILD)/pbc_slice/abstract.stamp,slice-s
 
 # SLICE ABSTRACT
 .PHONY: slice-abstract
-# The views come from the routed slice. CI, which stops at placement, takes
-# them from the placed one (ABSTRACT_STAGE=6_place), and the top can start
-# from the slice's clock tree (ABSTRACT_STAGE=7_cts) while the slice routes.
+# The slice's views, which the top is built and signed off on and which the
+# slice hands off (make handoff copies them), written by flow/views.tcl.
+# They come from the routed slice. CI, which stops at placement, takes them
+# from the placed one (ABSTRACT_STAGE=6_place), and the top can start from
+# the slice's clock tree (ABSTRACT_STAGE=7_cts) while the slice routes; those
+# hold the mission views only.
 ABSTRACT_STAGE ?= 6_final
 export ABSTRACT_STAGE
 abstract_from := $(or $(filter place cts,$(patsubst 6_%,%,$(patsubst 7_%,%,$(ABSTRACT_STAGE)))),final)
+abstract_modes := $(if $(filter final,$(abstract_from)),$(slice_modes),func)
 slice-abstract: slice-$(abstract_from)
-	$(call stage,slice,abstract,$(BUILD)/pbc_slice/$(abstract_from).stamp $(ROOT)/constraints/pbc_slice.func.sdc \
-	    $(ROOT)/constraints/pbc_slice.ports.sdc $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/model_sdc.tcl,\
+	$(call stage,slice,abstract,$(BUILD)/pbc_slice/$(abstract_from).stamp $(call sdc_files,pbc_slice) \
+	    $(FLOW_DIR)/views.tcl $(FLOW_DIR)/write_views.py $(FLOW_DIR)/model_sdc.tcl,\
 	    pbc_slice.lef pbc_slice_slow.lib pbc_slice_fast.lib pbc_slice_typ.lib clock_latency.txt clock_spread.txt,\
-	    sh -c "for corner in slow fast typ; do CORNER=\$$corner $(OPENROAD) $(FLOW_DIR)/abstract.tcl || exit 1; done")
+	    $(PYTHON) $(FLOW_DIR)/write_views.py --design pbc_slice --views $(BUILD)/pbc_slice --modes $(abstract_modes) \
+	    --arrival --jobs 4 --threads 2)
 
 .PHONY: clean-slice clean-top
 clean-slice:
 	rm -rf $(BUILD)/pbc_slice
 clean-top:
 	rm -rf $(BUILD)/graupel_pbc
+
+# METAL-ONLY ECO
+# A change list applied on the spare cells of a level's final database
+# (integration notes, "Metal-only ECO"): edit and route in one session, then
+# extraction and timing of the start database and of the result, then the
+# GDS as the final stage writes it. ECO_BASE is the folder of the start
+# database, ECO_OUT that of the result and ECO_BLOCKS that of the slice
+# views and GDS that the top reads. The detailed route runs on eight
+# threads, as the top's own, every other session on four.
+.PHONY: metal-eco
+LEVEL ?= graupel_pbc
+CHANGES ?=
+ECO_BASE ?= $(BUILD)/$(LEVEL)
+ECO_OUT ?= $(ROOT)/build/eco/$(LEVEL)
+ECO_BLOCKS ?= $(BUILD)/pbc_slice
+eco_top := $(filter-out pbc_slice,$(LEVEL))
+eco_lefs = $(kit_lefs) $(if $(eco_top),$(ECO_BLOCKS)/pbc_slice.lef)
+eco_gds = $(kit_gds) $(if $(eco_top),$(ECO_BLOCKS)/6_final.gds)
+eco_session = cd $(ROOT) && DESIGN=$(LEVEL) OUT=$(ECO_OUT) ECO_BASE=$(ECO_BASE) BLOCK_DIR=$(ECO_BLOCKS) \
+    CHANGES=$(CHANGES) THREADS=4
+eco_run = $(eco_session) $(PYTHON) $(FLOW_DIR)/stage.py --stamp $(ECO_OUT)/$(1).stamp --log $(ECO_OUT)/$(1).log \
+    --inputs $(2) --outputs $(addprefix $(ECO_OUT)/,$(3)) -- $(4)
+
+metal-eco:
+	@test -f "$(CHANGES)" || { echo "metal-eco: CHANGES='$(CHANGES)' names no change list"; exit 1; }
+	@mkdir -p $(ECO_OUT)
+	@$(call eco_run,edit,$(CHANGES) $(ECO_BASE)/6_final.odb $(FLOW_DIR)/metal_eco.py $(COMMON),\
+	    6_final.odb 6_final.def 6_final.v metal_eco.rpt,\
+	    env ECO_STEP=edit ECO_ROUTE_THREADS=8 openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py)
+	@for timed in base eco; do \
+	    $(call eco_run,extract_$$timed,$(ECO_OUT)/edit.stamp,$$timed.spef,\
+	        env ECO_STEP=extract ECO_TIMED=$$timed openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py) \
+	        || exit 1; \
+	    $(call eco_run,timing_$$timed,$(ECO_OUT)/extract_$$timed.stamp $(call sdc_files,$(LEVEL)),timing_$$timed.json,\
+	        env ECO_STEP=timing ECO_TIMED=$$timed openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py) \
+	        || exit 1; \
+	done
+	@$(call eco_run,gds,$(ECO_OUT)/edit.stamp $(FLOW_DIR)/gds.py,6_final.gds,\
+	    env LEF_FILES='$(eco_lefs)' GDS_FILES='$(eco_gds)' PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(FLOW_DIR)/gds.py)
+	@cat $(ECO_OUT)/metal_eco.rpt $(ECO_OUT)/timing.rpt

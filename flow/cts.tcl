@@ -41,6 +41,7 @@ clock_tree_synthesis {*}$tree_args
 if {[info commands after_clock_tree] ne ""} {
     after_clock_tree
 }
+hold_spare_cells 1
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE

@@ -5,6 +5,7 @@
 # whose fast-corner slew read 266 ps on global routes and 330 ps extracted.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/paths_by_unit.tcl
+source $::env(FLOW_DIR)/incremental.tcl
 set step $::env(ECO_STEP)
 load_stage_corners [dict get {extract 9_route shift 9_route mission 9_eco_shift} $step]
 set ::clock_tree_built 1
@@ -67,28 +68,81 @@ foreach corner {slow fast} {
 }
 report_eco_stage 9_eco_${step}_before
 
-# Each net as its pins with their cells' places and masters
-proc net_signatures {} {
-    global block
-    set signatures {}
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
 source $::env(FLOW_DIR)/clock_balance.tcl
 
 # CLOCK SINK SLEW
 # Repair on global routes buffered some long clock wires of the pclk tree,
-# whose last stages then reach their sinks at up to 145 ps. Every clock net
-# with a sink over the limit (slow corner) gets a buffer for each 15 um
-# square of its loads that holds a slow sink, placed at their centre.
+# whose last stages then reach their sinks at up to 145 ps, and at the slice
+# a memory clock gate drives its SRAM's read clock slowly. A buffer ahead of
+# the slow loads put one stage more in their path and made them the latest
+# of the tree, so a clock net with a sink over the limit (slow corner)
+# gets no stage. A net whose loads lie in one 15 um square has its driver
+# sized up until its sinks are within the limit. Otherwise each square that
+# holds a slow sink, the driver's own square aside, gets a twin of the
+# driver at its centre, fed from the driver's inputs.
+set eco_clock_sizes {
+    {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+}
+
+proc slowest_sink {net} {
+    set slowest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slowest [expr {max($slowest, [get_property $pin slew_max_rise])}]
+        }
+    }
+    return $slowest
+}
+
+proc size_up_clock_driver {inst net limit} {
+    global eco_clock_sizes
+    set name [[$inst getMaster] getName]
+    foreach sizes $eco_clock_sizes {
+        set position [lsearch -exact $sizes $name]
+        if {$position < 0} {
+            continue
+        }
+        foreach larger [lrange $sizes [expr {$position + 1}] end] {
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            if {[slowest_sink $net] <= $limit} {
+                break
+            }
+        }
+        return [[$inst getMaster] getName]
+    }
+    return ""
+}
+
+proc twin_clock_driver {driver iterms index} {
+    global block
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double([llength $iterms])}]
+        set y [expr {$y + $pin_y / double([llength $iterms])}]
+    }
+    set twin [odb::dbInst_create $block $master clk_slew_twin_$index]
+    foreach input [$driver_inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        }
+    }
+    set twin_net [odb::dbNet_create $block clk_slew_twin_${index}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+}
+
 proc split_slow_clock_loads {limit} {
     global block
     set dbu [$block getDbUnitsPerMicron]
@@ -96,36 +150,48 @@ proc split_slow_clock_loads {limit} {
     foreach pin [sta::all_registers -clock_pins] {
         if {[get_property $pin slew_max_rise] > $limit} {
             set iterm [sta::sta_to_db_pin $pin]
-            dict lappend slow [[$iterm getNet] getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            dict lappend slow [[$iterm getNet] getName] $iterm
         }
     }
-    set index 0
-    dict for {net_name pins} $slow {
-        set groups {}
-        foreach iterm [[$block findNet $net_name] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                dict lappend groups [list [expr {int($x / $dbu / 15)}] [expr {int($y / $dbu / 15)}]] $iterm
+    set twins 0
+    set sized 0
+    dict for {net_name slow_iterms} $slow {
+        set net [$block findNet $net_name]
+        set driver ""
+        set squares {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set square [list [expr {int($x / $dbu / 15)}] [expr {int($y / $dbu / 15)}]]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                set driver_square $square
+            } else {
+                dict lappend squares $square $iterm
             }
         }
-        dict for {square iterms} $groups {
-            set names [lmap iterm $iterms {set _ "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-            if {![llength [lmap name $names {expr {$name in $pins ? $name : [continue]}}]]} {
-                continue
+        if {$driver eq ""} {
+            continue
+        }
+        set added 0
+        if {[dict size $squares] > 1} {
+            dict for {square iterms} $squares {
+                if {$square eq $driver_square || ![llength [lmap iterm $iterms {expr {$iterm in $slow_iterms ? 1 : [continue]}}]]} {
+                    continue
+                }
+                twin_clock_driver $driver $iterms $twins
+                incr twins
+                incr added
             }
-            set x 0.0
-            set y 0.0
-            foreach iterm $iterms {
-                lassign [$iterm getAvgXY] found pin_x pin_y
-                set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
-                set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
-            }
-            insert_buffer -load_pins [pin_objects $names] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
-                -buffer_name clk_slew_buffer_$index -net_name clk_slew_net_$index
-            incr index
+        }
+        if {!$added} {
+            set before [[[$driver getInst] getMaster] getName]
+            set after [size_up_clock_driver [$driver getInst] $net $limit]
+            puts [format "ECO clock net %s: driver %s sized from %s to %s, slowest sink %.1f ps" $net_name \
+                [[$driver getInst] getName] $before $after [slowest_sink $net]]
+            incr sized
         }
     }
-    puts "ECO clock nets with sinks over $limit ps: [dict size $slow], buffers added: $index"
+    puts "ECO clock nets with sinks over $limit ps: [dict size $slow], drivers sized: $sized, driver twins added: $twins"
 }
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -134,10 +200,7 @@ proc split_slow_clock_loads {limit} {
 # or resizes move, and only the nets whose pins changed lose their wires.
 # The margins cover the few picoseconds between this timing and sign-off's.
 set nets_before [net_signatures]
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [cell_masters]
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
@@ -157,37 +220,10 @@ if {$step eq "shift"} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set nets_after [net_signatures]
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
+set free [place_changed_cells $masters_before]
+set rerouted [llength [unwire_changed_nets $nets_before]]
 global_route -end_incremental
-puts "ECO $step: cells free to move [expr {[llength [$block getInsts]] - [llength $locked]}], nets to route again $rerouted"
+puts "ECO $step: cells free to move $free, nets to route again $rerouted"
 if {$step eq "shift"} {
     save_stage 9_eco_shift
     exit
@@ -197,13 +233,7 @@ if {$step eq "shift"} {
 detailed_route -output_drc $out/9_eco_drc.rpt -droute_end_iter 64 -verbose 1
 source $::env(FLOW_DIR)/fill.tcl
 
-set violations 0
-if {[file exists $out/9_eco_drc.rpt]} {
-    set report [open $out/9_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
-puts "ECO detailed route violations $violations"
+puts "ECO detailed route violations [count_violations $out/9_eco_drc.rpt]"
 
 # HAND-OFF VIEWS
 # Written before any extraction, as in the final stage of a level without

@@ -65,6 +65,16 @@ set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 10
 
+# REVISION BITS
+# Tie pairs of the metal-programmable revision bits, found by name
+set revision_bit_cells *u_revision_bit*
+
+# SPARE CELLS
+# About 1.5% of the top's own cell area, in the spine and channels where its
+# registers are. Every register lies within 35 um of a group.
+set spare_bin 36.0
+set spare_registers_per_group 300
+
 # SCAN
 # Flops that stay without a scan mux: the reset synchronizers, whose output
 # the tester bypasses, and the TAP controller's state and instruction.

@@ -104,8 +104,12 @@ proc set_wire_rc_estimates {} {
 # scripts size them, and a wire buffer that a later repair puts into a tree
 # moves its sinks against the other trees.
 proc hold_clock_nets {hold} {
+    global spare_prefix
     set count 0
     foreach net [[ord::get_db_block] getNets] {
+        if {[string match $spare_prefix* [$net getName]]} {
+            continue
+        }
         set clock [expr {[$net getSigType] eq "CLOCK"}]
         if {!$clock} {
             foreach iterm [$net getITerms] {
@@ -121,4 +125,24 @@ proc hold_clock_nets {hold} {
         }
     }
     puts "CLOCK nets [expr {$hold ? "held" : "released"}]: $count"
+}
+
+# Spare cells stay out of every repair, resize and removal. The tree builder
+# stops at a flop or clock gate that is dont_touch (ODB-0370), so those
+# are held only once the tree is built.
+proc hold_spare_cells {{sequential 0}} {
+    global spare_prefix
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $spare_prefix* [$inst getName]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {!$sequential && ([$master isSequential] || [string match ICG* [$master getName]])} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr count
+    }
+    puts "SPARES held out of repair: $count cells"
 }

@@ -47,6 +47,16 @@ set clock_tree_options {}
 set setup_margin 10
 set hold_margin 16
 
+# REVISION BITS
+# Tie pairs of the metal-programmable revision bits, found by name
+set revision_bit_cells ""
+
+# SPARE CELLS
+# About 1.6% of the slice's cell area. Every register lies within 25 um of
+# a group, a wire that an x1 spare drives without a buffer.
+set spare_bin 26.0
+set spare_registers_per_group 250
+
 # SCAN
 # Flops that stay without a scan mux: the slice has no synchronizer.
 set plain_flops {}

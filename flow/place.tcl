@@ -44,10 +44,36 @@ foreach port {scan_mode scan_enable} {
 # TIE CELLS
 # Synthesis maps each constant to one tie cell per module, which then drives
 # every pin of that constant (262 loads on one at the slice). Each load gets a
-# tie cell of its own here, placed next to it by global placement.
+# tie cell of its own here, placed next to it by global placement. The
+# revision bits' tie pairs are the RTL's own and stay as they are, so that a
+# metal change can move a bit from one tie of its pair to the other.
+set block [ord::get_db_block]
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {$revision_bit_cells ne "" && [string match $revision_bit_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend revision_ties [$inst getName]
+    }
+}
 foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout [join $tie /]
 }
+set selected 0
+foreach name $revision_ties {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "PLACE revision bit tie cell $name was removed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            incr selected
+        }
+    }
+}
+if {2 * $selected != [llength $revision_ties]} {
+    error "PLACE [llength $revision_ties] revision bit tie cells, $selected of them drive their bit"
+}
+puts "PLACE revision bit tie cells kept: [llength $revision_ties], $selected bits"
 
 # UNIT REGIONS
 # A level's own script can keep units that belong together in a region.
@@ -64,6 +90,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 report_stage 5_repaired
+
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
 global_connect
 save_stage 5_global
 

@@ -45,3 +45,27 @@ set port_buffer BUFx4_ASAP7_75t_R
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+
+# SPARE CELLS
+# Kind, cell and count of each spare group, chosen for the usual late
+# fixes: a wrong or missing gate, an inverted polarity, a missing enable, a
+# register added on a path, a mux (AO22 with an inverter) and a buffer for a
+# long new wire. RVT, the flavour that leaks least.
+set spare_prefix spare_
+set spare_mix {
+    flop SDFHx1_ASAP7_75t_R 2
+    icg ICGx1_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    inv INVx1_ASAP7_75t_R 2
+    and2 AND2x2_ASAP7_75t_R 1
+    or2 OR2x2_ASAP7_75t_R 1
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    ao22 AO22x1_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    buf2 BUFx2_ASAP7_75t_R 1
+    buf4 BUFx4_ASAP7_75t_R 1
+}

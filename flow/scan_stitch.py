@@ -16,6 +16,7 @@ design.readDb(f"{out}/{source}.odb")
 design.evalTclString("source $::env(FLOW_DIR)/platform.tcl; source $::env(FLOW_DIR)/$::env(DESIGN).tcl")
 hard_blocks = design.evalTclString("set hard_blocks").split()
 plain_patterns = design.evalTclString("set plain_flops").split()
+spare_prefix = design.evalTclString("set spare_prefix")
 
 block = design.getBlock()
 database = block.getDataBase()
@@ -123,7 +124,9 @@ def order_path(points, start, end=None):
 
 
 # SCAN FLOPS
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare flops stay out of the chains, with their scan pins tied.
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(spare_prefix)]
 plain = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
 clock_of = {}
 for flop in flops:
@@ -153,7 +156,8 @@ def from_port(net, port):
 
 
 # SHIFT ENABLE
-gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+gates = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("ICG") and not inst.getName().startswith(spare_prefix)]
 for inst in flops + gates:
     if not from_port(inst.findITerm("SE").getNet(), "scan_enable"):
         fail(f"SE of {inst.getName()} is not driven from scan_enable")

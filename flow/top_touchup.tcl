@@ -16,6 +16,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/paths_by_unit.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/top_eco.tcl
+source $::env(FLOW_DIR)/incremental.tcl
 set step $::env(TOUCHUP_STEP)
 
 # EXTRACTION
@@ -54,21 +55,6 @@ proc report_touchup {name} {
         [sta::max_slew_violation_count]]
 }
 report_touchup 9_touchup_${step}_before
-
-# Each net as its pins with their cells' places and masters
-proc pin_signatures {} {
-    global block
-    set signatures {}
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
 
 # PORT REGISTER SKEW
 # Sign-off holds the registers that a port reaches, or that reach a port,
@@ -150,11 +136,8 @@ proc delay_early_port_leaves {margin buffer} {
 if {$step eq "func"} {
     remove_fillers
 }
-set nets_before [pin_signatures]
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set nets_before [net_signatures]
+set masters_before [cell_masters]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-$top_signal_layer 0.25
@@ -172,36 +155,8 @@ if {$step eq "func"} {
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 report_touchup 9_touchup_${step}_repaired
 
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed lose their wires and are routed again
-set changed {}
-set nets_after [pin_signatures]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]} {
-        lappend changed $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
+place_changed_cells $masters_before
+set changed [unwire_changed_nets $nets_before]
 global_route -end_incremental
 puts "TOUCHUP $step: cells added [expr {[llength [$block getInsts]] - [dict size $masters_before]}], nets to route again [llength $changed]"
 if {$step eq "func"} {
@@ -224,16 +179,6 @@ if {$step eq "func"} {
 # with violations is therefore followed by one route of every net from the
 # global route guides, as the mission step routes (flow/top_eco.tcl), which
 # ended clean in every rebuild.
-proc count_violations {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
 set unrouted [expr {[string trim [read [open $out/9_touchup_func_nets.txt]]] + [llength $changed]}]
 set report $out/9_touchup_drc.rpt
 file delete $report

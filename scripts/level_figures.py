@@ -24,6 +24,12 @@ SLICE_UTILIZATION = (0.50, 0.60)
 # Fill and decap are CORE SPACER in the kit's LEF, taps CORE WELLTAP
 NOT_COUNTED = {"CORE_SPACER", "CORE_WELLTAP", "BLOCK"}
 
+# Spare cells are counted apart and never toward size or shares. A spare
+# group must lie within the reach of an unbuffered metal fix of every
+# register (integration notes, spare cells).
+SPARE_PREFIX = "spare_"
+SPARE_REACH_UM = 40.0
+
 failures = []
 
 
@@ -65,8 +71,12 @@ def area(block, inst):
     return microns(block, box.getDX()) * microns(block, box.getDY())
 
 
+def spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
 def counted(inst):
-    return inst.getMaster().getType() not in NOT_COUNTED
+    return inst.getMaster().getType() not in NOT_COUNTED and not spare(inst)
 
 
 def slvt_counts(block):
@@ -76,7 +86,28 @@ def slvt_counts(block):
 
 
 def scan_flops(block):
-    return sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    return sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH") and not spare(inst))
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+# Each group's centre is the mean of its cells' centres (spare_<group>_...)
+def spare_figures(block):
+    groups = {}
+    spares = [inst for inst in block.getInsts() if spare(inst)]
+    for inst in spares:
+        groups.setdefault(inst.getName()[len(SPARE_PREFIX):].split("_")[0], []).append(centre(inst))
+    sites = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) for points in groups.values()]
+    registers = [centre(inst) for inst in block.getInsts()
+                 if not spare(inst) and not inst.getMaster().isBlock() and inst.getMaster().isSequential()]
+    farthest = 0.0
+    for x, y in registers:
+        farthest = max(farthest, min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites)) if sites else float("inf")
+    spare_area = sum(area(block, inst) for inst in spares)
+    return len(groups), len(spares), spare_area, microns(block, farthest), len(registers)
 
 
 def spread(lengths):
@@ -109,13 +140,22 @@ for name, slvt, cells in (("pbc_slice", slice_slvt, slice_cells), ("graupel_pbc"
         stop(f"{name} holds no standard cells")
     judge(f"{name} SLVT {slvt:,} of {cells:,} cells ({100 * slvt / cells:.1f}%), limit {100 * SLVT_LIMIT:.0f}%",
           slvt <= SLVT_LIMIT * cells)
+# SPARE CELLS
+for block, cells in ((slice_block, slice_cells), (top_block, top_cells)):
+    groups, spares, spare_area, farthest, registers = spare_figures(block)
+    design_area = sum(area(block, inst) for inst in block.getInsts() if counted(inst))
+    print(f"LEVEL {block.getName()} cells {cells:,} without spares, {cells + spares:,} with {spares:,} spares in "
+          f"{groups} groups ({spare_area:.1f} um2, {100 * spare_area / design_area:.2f}% of {design_area:.1f} um2)")
+    judge(f"{block.getName()} farthest of {registers:,} registers {farthest:.1f} um from a spare group, "
+          f"limit {SPARE_REACH_UM:.0f} um", groups > 0 and farthest <= SPARE_REACH_UM)
+
 design_slvt = top_slvt + len(copies) * slice_slvt
 design_cells = top_cells + len(copies) * slice_cells
 judge(f"design SLVT {design_slvt:,} of {design_cells:,} cells ({100 * design_slvt / design_cells:.1f}%, "
       f"top and {len(copies)} slices), limit {100 * SLVT_LIMIT:.0f}%", design_slvt <= SLVT_LIMIT * design_cells)
 
 # OUTLINE AND UTILIZATION
-# Utilization counts cells, taps and macros over the core, without fill.
+# Utilization counts cells, taps and macros over the core, without fill and spares.
 for block, target in ((slice_block, SLICE_ASPECT), (top_block, TOP_ASPECT)):
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -123,12 +163,14 @@ for block, target in ((slice_block, SLICE_ASPECT), (top_block, TOP_ASPECT)):
     core_width, core_height = microns(block, core.dx()), microns(block, core.dy())
     if not (width and height and core_width and core_height):
         stop(f"{block.getName()} has no die or core outline")
-    used = sum(area(block, inst) for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER")
+    used = sum(area(block, inst) for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER" and not spare(inst))
+    spares = sum(area(block, inst) for inst in block.getInsts() if spare(inst))
     utilization = used / (core_width * core_height)
     aspect = width / height
     judge(f"{block.getName()} die {width:.2f} x {height:.2f} um, aspect {aspect:.2f}:1, target {target:.1f}:1 "
           f"within {100 * ASPECT_TOLERANCE:.0f}%", abs(aspect / target - 1) <= ASPECT_TOLERANCE)
-    line = f"{block.getName()} core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.1f}%"
+    line = (f"{block.getName()} core {core_width:.2f} x {core_height:.2f} um, utilization {100 * utilization:.1f}% "
+            f"without spares ({100 * (used + spares) / (core_width * core_height):.1f}% with)")
     if block is slice_block:
         low, high = SLICE_UTILIZATION
         judge(f"{line}, target {100 * low:.0f} to {100 * high:.0f}%", low <= utilization <= high)
