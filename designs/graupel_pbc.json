@@ -4,6 +4,7 @@
     "rtl/common/pbc_check_arm.sv",
     "rtl/common/pbc_clock_gate.sv",
     "rtl/common/pbc_reset_sync.sv",
+    "rtl/common/pbc_revision_bit.sv",
     "rtl/common/pbc_sync.sv",
     "rtl/slice/pbc_slice_pkg.sv",
     "rtl/slice/pbc_block_link.sv",

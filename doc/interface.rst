@@ -241,7 +241,9 @@ Registers
      - ``ID``
      - RO
      - 0x50424301
-     - Block identity and version.
+     - Block identity (bits 31:8) and version (bits 7:0). The version byte
+       comes from metal-programmable tie cells, so that a release which
+       changes only metal layers can carry a new version.
    * - 0x004
      - ``CTRL``
      - WO

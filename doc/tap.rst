@@ -50,7 +50,9 @@ Capture-IR loads 0001. Data registers shift toward ``tdo`` from bit 0.
 The ``IDCODE`` value has version 0 (bits 31:28), part number 0x5042 (bits
 27:12), manufacturer identity 0 (bits 11:1) and bit 0 set, as the standard
 requires. The manufacturer field is left at 0 because the block has no
-maker code of its own. Chip integration may set it.
+maker code of its own. Chip integration may set it. The four version bits
+come from metal-programmable tie cells, so that a release which changes
+only metal layers can carry a new version.
 
 BIST status
 -----------

@@ -64,3 +64,40 @@ foreach inst [$block getInsts] {
     }
     puts [format "REGION lanes of %s: %.1f um band, %d cells" $slice_name $lane_band_height $members]
 }
+
+# REVISION BIT PAIRS
+# The open tie of each revision bit's pair has no net, so global placement
+# can put it anywhere. Once global placement ends it is moved beside the tie
+# that drives its bit, and legalization keeps the two side by side.
+proc place_revision_pairs {args} {
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach name $::revision_ties {
+        dict lappend pairs [regsub {\.u_tie_(high|low)$} $name ""] [$block findInst $name]
+    }
+    dict for {bit ties} $pairs {
+        set driving {}
+        set open {}
+        foreach tie $ties {
+            set loads 0
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                }
+            }
+            if {$loads} {
+                lappend driving $tie
+            } else {
+                lappend open $tie
+            }
+        }
+        if {[llength $driving] != 1 || [llength $open] != 1} {
+            error "REGION revision bit $bit: [llength $driving] tie cells drive it, [llength $open] are open"
+        }
+        lassign [$driving getLocation] x y
+        $open setLocation [expr {$x + [[$driving getMaster] getWidth]}] $y
+        $open setPlacementStatus PLACED
+    }
+    puts "REGION revision bit pairs placed side by side: [dict size $pairs]"
+}
+trace add execution global_placement leave place_revision_pairs

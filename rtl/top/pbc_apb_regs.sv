@@ -42,6 +42,19 @@ module pbc_apb_regs (
 
     localparam logic [31:0] BLOCK_ID = 32'h5042_4301;
 
+    // VERSION BYTE
+    // ID bits 7:0 come from tie cells, so that a metal-only release can change
+    // the version without new base layers.
+    logic [7:0] version;
+
+    for (genvar b = 0; b < 8; b++) begin : g_version
+        pbc_revision_bit #(
+            .VALUE (BLOCK_ID[b])
+        ) u_revision_bit (
+            .level (version[b])
+        );
+    end
+
     // CORE LEVELS
     logic frame_open;
     logic core_busy_sync;
@@ -296,7 +309,7 @@ module pbc_apb_regs (
 
     always_comb begin
         case (word_index)
-            10'd0:   read_value = BLOCK_ID;
+            10'd0:   read_value = {BLOCK_ID[31:8], version};
             10'd2:   read_value = {20'd0, axi_error, 5'd0, config_loaded, status_busy, frame_open};
             10'd3:   read_value = {28'd0, irq_status};
             10'd4:   read_value = {28'd0, irq_enable};

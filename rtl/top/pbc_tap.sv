@@ -87,6 +87,19 @@ module pbc_tap (
         end
     end
 
+    // VERSION FIELD
+    // Bits 31:28 come from tie cells, so that a metal-only release can change
+    // the version without new base layers.
+    logic [3:0] version;
+
+    for (genvar b = 0; b < 4; b++) begin : g_version
+        pbc_revision_bit #(
+            .VALUE (IDCODE_VALUE[28 + b])
+        ) u_revision_bit (
+            .level (version[b])
+        );
+    end
+
     // DATA REGISTERS
     // One shift register serves all four; tdi enters at the top bit of the
     // selected length and bit 0 goes to tdo.
@@ -103,7 +116,7 @@ module pbc_tap (
 
     always_comb begin
         if (select_idcode) begin
-            capture_value = {9'd0, IDCODE_VALUE};
+            capture_value = {9'd0, version, IDCODE_VALUE[27:0]};
             data_top = 6'd31;
         end else if (select_status) begin
             capture_value = mbist_status;
