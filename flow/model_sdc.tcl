@@ -1,9 +1,10 @@
 # Copies of a level's SDC files for its timing models, one model a mode.
 # write_timing_model counts the input driver into every arc, so
-# set_driving_cell goes. Bounds from ports without clock latency (resets,
-# scan inputs) go too: a model's arcs carry the latency, and the user bounds
-# those ports again. Case analysis stays: a model holds the paths of its own
-# mode only.
+# set_driving_cell goes. The copy keeps its options in ::model_driver, from
+# which the clock ports' slew is found. Bounds from ports without clock
+# latency (resets, scan inputs) go too: a model's arcs carry the latency,
+# and the user bounds those ports again. Case analysis stays: a model holds
+# the paths of its own mode only.
 proc write_model_constraints {design copies} {
     global root
     file mkdir $copies
@@ -11,7 +12,12 @@ proc write_model_constraints {design copies} {
         set source [open $root/constraints/$name]
         set copy [open $copies/$name w]
         foreach line [split [read $source] \n] {
-            if {![regexp {^\s*set_driving_cell} $line] && ![regexp {^\s*set_(max|min)_delay\M.*-ignore_clock_latency.*get_ports} $line]} {
+            if {[regexp {^\s*set_driving_cell\M} $line]} {
+                if {![regexp {^\s*set_driving_cell\s+(.*\S)\s+\[[^]]*\]\s*$} $line -> options]} {
+                    error "MODEL $name: driver not understood: $line"
+                }
+                puts $copy "set ::model_driver [list $options]"
+            } elseif {![regexp {^\s*set_(max|min)_delay\M.*-ignore_clock_latency.*get_ports} $line]} {
                 puts $copy $line
             }
         }
@@ -132,33 +138,70 @@ proc arc_loss {derated nominal arc} {
     return [expr {[dict get $nominal $arc] - [dict get $derated $arc]}]
 }
 
-# WRITING A MODEL
-# write_timing_model leaves timing derates out of its check arcs: its setup
-# and hold arcs are those of nominal delays (scan_in[1] of the slice, slow
-# corner: setup -6.8 ps in the model, +10.4 ps with the 5% derates of its
-# own STA). A user's
-# derates reach the model's delay arcs but never its check arcs. So each
-# setup and hold value moves by the loss of slack that the level's derates
-# cause on its worst path, so that the model checks what the level's own
-# STA checks.
-#
-# Its clock-to-output arcs are those of the latest path. The early model
-# (NAME_early.lib), for the min analysis, moves each of them by the earliest
-# path's lead at that port and edge.
-proc write_derated_model {design library lib_file sdc_file} {
-    write_timing_model -library_name $library -cell_name $design $lib_file.derated
-    set source [open $lib_file.derated]
+# INPUT SLEW
+# Without the driver an input has no slew, and the model is written at
+# ideal edges, while the driver gives the clock tree a slew of about 40 ps
+# (mbist_done of the slice 8.8 ps early at SS). Data inputs take their
+# driver's slew too, or their check arcs move by about 8 ps the other way.
+# Each input gets the slew that the level's driver gives it with the
+# derates off, as an input transition. OpenSTA has no command to remove a
+# driving cell, and a driving cell without a cell falls back to the
+# port's input transition.
+proc set_input_slews {} {
+    if {![info exists ::model_driver]} {
+        error "MODEL the constraints give no input driver"
+    }
+    unset_timing_derate
+    set ports [all_inputs]
+    set_driving_cell {*}$::model_driver $ports
+    set slews {}
+    foreach port $ports {
+        lappend slews [list $port [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+    }
+    set both_edges [sta::parse_rise_fall_flags none]
+    set both_delays [sta::parse_min_max_all_flags none]
+    foreach slew $slews {
+        lassign $slew port rise fall
+        sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL $both_edges $both_delays
+        set_input_transition -rise $rise $port
+        set_input_transition -fall $fall $port
+    }
+
+    # Clock ports for the log
+    set summary {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend summary [format "%s %.1f/%.1f" [get_full_name $source] \
+                [get_property $source slew_max_rise] [get_property $source slew_max_fall]]
+        }
+    }
+    return [join [lsort -unique $summary] {, }]
+}
+
+# A model written and read back as lines
+proc model_lines {design library file} {
+    write_timing_model -library_name $library -cell_name $design $file
+    set source [open $file]
     set lines [split [read $source] \n]
     close $source
+    file delete $file
+    return $lines
+}
 
-    # Arcs of the model
-    set arcs {}
-    set outputs {}
+# What each line of a model holds: {kind pin clock check edge}, where kind
+# is "check" for the value of a setup or hold arc, "delay" for the values
+# of a clock-to-output table and empty for any other line. Only scalar check
+# arcs can be moved.
+proc parse_model {lines} {
+    set tags {}
     set pin ""
     set clock ""
     set check ""
+    set edge ""
     set edge_arc 0
+    set table ""
     foreach line $lines {
+        set kind ""
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set check ""
             set edge_arc 0
@@ -175,11 +218,47 @@ proc write_derated_model {design library lib_file sdc_file} {
             if {$template ne "scalar"} {
                 error "MODEL $pin $check arc to $clock is a table ($template), only scalar arcs are derated"
             }
-            lappend arcs [list $pin $clock $check $edge]
+            set table check
         } elseif {$edge_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+            set table delay
+        } elseif {$edge_arc && [regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set table ""
+        } elseif {$table ne "" && [regexp {^\s*values\(} $line]} {
+            set kind $table
+            set table ""
+        }
+        lappend tags [list $kind $pin $clock $check $edge]
+    }
+    return $tags
+}
+
+# WRITING A MODEL
+# write_timing_model leaves timing derates out of its check arcs: its setup
+# and hold arcs are those of nominal delays (scan_in[1] of the slice, slow
+# corner: setup -6.8 ps in the model, +10.4 ps with the 5% derates of its
+# own STA). A user's derates reach the model's delay arcs but never its
+# check arcs. So each setup and hold value moves by the loss of slack that
+# the level's derates cause on its worst path, so that the model checks
+# what the level's own STA checks.
+#
+# Its clock-to-output arcs are those of the latest path. The early model
+# (NAME_early.lib), for the min analysis, moves each of them by the earliest
+# path's lead at that port and edge.
+proc write_derated_model {design library lib_file sdc_file} {
+    set slews [set_input_slews]
+
+    # Arcs of the model
+    set arcs {}
+    set outputs {}
+    foreach tag [parse_model [model_lines $design $library $lib_file.arcs]] {
+        lassign $tag kind pin clock check edge
+        if {$kind eq "check"} {
+            lappend arcs [list $pin $clock $check $edge]
+        } elseif {$kind eq "delay"} {
             lappend outputs [list $pin $edge]
         }
     }
+
     # The model's delay arcs do take the derates, and a user derates them
     # again, so the model itself is written anew with the global derates
     # off and the SRAMs' own share on, and the early model's lead is
@@ -214,57 +293,36 @@ proc write_derated_model {design library lib_file sdc_file} {
         set nominal [dict merge $nominal [arc_slacks $untimed]]
     }
     apply_derates [sdc_derates $sdc_file 1]
-    write_timing_model -library_name $library -cell_name $design $lib_file.nominal
-    set source [open $lib_file.nominal]
-    set lines [split [read $source] \n]
-    close $source
+    set lines [model_lines $design $library $lib_file.nominal]
 
     # Late and early models
     set late {}
     set early {}
     set moved 0
     set led 0
-    set pin ""
-    set clock ""
-    set check ""
-    set edge_arc 0
-    set delay_edge ""
-    foreach line $lines {
+    foreach line $lines tag [parse_model $lines] {
+        lassign $tag kind pin clock check edge
         set early_line $line
         if {[regexp {^\s*library\s*\(} $line]} {
             set early_line [string map [list $library ${library}_early] $line]
-        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-            set check ""
-            set edge_arc 0
-        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
-        } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_(rising|falling)} $line -> check]} {
-            set edge_arc 0
-        } elseif {[regexp {^\s*timing_type\s*:\s*(rising|falling)_edge} $line]} {
-            set check ""
-            set edge_arc 1
-        } elseif {[regexp {^\s*timing_type} $line]} {
-            set check ""
-            set edge_arc 0
-        } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
-            set constraint_edge $edge
-        } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
-            set arc [list $pin $clock $check $constraint_edge]
-            set loss [arc_loss $derated $nominal $arc]
+        } elseif {$kind eq "check"} {
+            if {![regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+                error "MODEL $pin $check arc to $clock has no single value: $line"
+            }
+            set loss [arc_loss $derated $nominal [list $pin $clock $check $edge]]
             set line [format "%s%.5f%s" $head [expr {$value + $loss}] $tail]
             set early_line $line
             incr moved
-        } elseif {$edge_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
-            set delay_edge $edge
-        } elseif {$edge_arc && [regexp {^\s*(rise|fall)_transition\(} $line]} {
-            set delay_edge ""
-        } elseif {$edge_arc && $delay_edge ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
-            if {![dict exists $spread [list $pin $delay_edge]]} {
+        } elseif {$kind eq "delay"} {
+            if {![dict exists $spread [list $pin $edge]]} {
                 error "MODEL $pin has a clock-to-output arc that its STA does not time"
             }
-            set lead [dict get $spread [list $pin $delay_edge]]
+            if {![regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+                error "MODEL $pin clock-to-output table is not on one line: $line"
+            }
+            set lead [dict get $spread [list $pin $edge]]
             set shifted [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $lead}]}]
             set early_line "$head[join $shifted {, }]$tail"
-            set delay_edge ""
             incr led
         }
         lappend late $line
@@ -276,6 +334,5 @@ proc write_derated_model {design library lib_file sdc_file} {
         puts -nonewline $copy [join $text \n]
         close $copy
     }
-    file delete $lib_file.derated $lib_file.nominal
-    puts "MODEL $lib_file: $moved setup and hold values derated ([llength $untimed] timed from their own clock), $led clock-to-output tables moved in the early view"
+    puts "MODEL $lib_file: clock slew $slews ps, $moved setup and hold values derated ([llength $untimed] timed from their own clock), $led clock-to-output tables moved in the early view"
 }

@@ -13,7 +13,8 @@ write_model_constraints $design $copies
 if {$stage ne "6_place"} {
     set ::clock_tree_built 1
 }
-read_sdc $copies/$design.$mode.sdc
+# The clock arrival is the mission mode's
+read_sdc $copies/$design.[expr {$mode eq "arrival" ? "func" : $mode}].sdc
 if {$stage ne "6_place"} {
     set_propagated_clock [all_clocks]
 }
@@ -44,17 +45,26 @@ if {$stage ne "6_final"} {
 # top's tree adds to its slice pins to meet its own registers, and the
 # earliest and latest arrival, with which the top's final stage keeps the
 # registers of both levels within the flat skew limit. A session of its
-# own, since the model below turns the derates off. The inputs keep the
-# level's driver here, so that the clock reaches the tree with the slew
-# that the models are written at.
+# own, since the model below turns the derates off. The clock reaches the
+# tree with the slew that the models are written at, the slew of the
+# level's driver without the driver's own delay, and the SDC is read again
+# for its derates.
 if {$mode eq "arrival"} {
-    set_driving_cell {*}$::model_driver [all_inputs]
+    puts "VIEWS input slews [set_input_slews]"
+    read_sdc $copies/$design.func.sdc
+    set_propagated_clock [all_clocks]
     set total 0.0
     set count 0
     set earliest {}
     set latest {}
     foreach pin [sta::all_registers -clock_pins] {
+        if {[string match $spare_prefix* [get_full_name $pin]]} {
+            continue
+        }
         set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival < 0.0} {
+            error "VIEWS no clock arrival at [get_full_name $pin]"
+        }
         set total [expr {$total + $arrival}]
         set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
         set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
