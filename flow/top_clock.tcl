@@ -180,14 +180,18 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # SLICE LATENCY MATCH
-# After the tree is built, the register roots are delayed by buffers until
-# the top's registers meet the slices' registers, whose own tree adds the
-# latency that the slice stage measured. Gated and free branches then
-# differ by up to 90 ps (runs/flat_timing.rst): clock gates whose registers
-# arrive late are fed from higher up their tree, and every early leaf group
-# is delayed to the same target. In shift the tester drives clk, pclk and
-# tck as one clock, so the pclk and tck trees are delayed at their ports to
-# the top's registers too.
+# After the tree is built, the top's registers are brought to the slices'
+# registers, whose own tree adds the latency that the slice stage measured.
+# Gated branches come out later than free ones, and the leaf balance can
+# only delay, so a register root is delayed only until nine in ten of its
+# registers arrive by that target. Clock gates whose registers are still
+# late are fed from higher up, as high as the tap, and every early leaf
+# group below the tap is delayed to the target. That includes the leaves
+# behind a gate fed from above the register root, such as the first AXI
+# master's write data, which otherwise arrived 50 ps before the other port
+# registers. In shift the tester drives clk, pclk and tck as one clock, so
+# the pclk and tck trees are delayed at their ports to the top's registers
+# too.
 source $::env(FLOW_DIR)/clock_balance.tcl
 
 proc estimate_clock_wires {} {
@@ -296,21 +300,28 @@ proc split_spread_leaves {reach link tag} {
     puts "CLOCK $tag: $nets leaves with registers beyond $reach um of their driver, $index twin buffers"
 }
 
+# Arrival by which the given fraction of the pins has its clock
+proc late_sink_arrival {pins fraction} {
+    set values [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
 proc after_clock_tree {} {
     global block register_root_buffer clock_leaf_buffer clock_delay_buffer
     set slice_latency [string trim [read [open $::env(BLOCK_DIR)/clock_latency.txt]]]
     split_spread_leaves 40.0 20.0 spread
     estimate_clock_wires
-    set targets {}
     for {set column 0} {$column < 4} {incr column} {
-        set slice_arrival [slice_pin_arrival $column]
-        set target [expr {$slice_arrival + $slice_latency}]
-        lappend targets $target
+        set target [expr {[slice_pin_arrival $column] + $slice_latency}]
+
+        # Register root
         for {set round 0} {$round < 12} {incr round} {
-            set register_arrival [mean_arrival [clock_sinks [$block findNet clk_register_$column]]]
-            puts [format "CLOCK column %d: slice registers at %.1f ps, top registers at %.1f ps" \
-                $column $target $register_arrival]
-            if {$register_arrival >= $target - 10.0} {
+            set sinks [clock_sinks [$block findNet clk_register_$column]]
+            set register_arrival [mean_arrival $sinks]
+            set late_arrival [late_sink_arrival $sinks 0.9]
+            puts [format "CLOCK column %d: slice registers at %.1f ps, top registers at %.1f ps, 90%% by %.1f ps" \
+                $column $target $register_arrival $late_arrival]
+            if {$late_arrival >= $target} {
                 break
             }
             set root [$block findInst clk_register_root_$column]
@@ -319,9 +330,25 @@ proc after_clock_tree {} {
                 -buffer_name clk_register_delay_${column}_$round -net_name clk_register_delay_${column}_$round
             estimate_clock_wires
         }
-        feed_gates_early clk_register_$column clk_tap_$column $target 15.0 $clock_leaf_buffer 20.0 column$column
+
+        # Late gates, early leaves
+        set branch [[[$block findInst clk_tap_$column] findITerm A] getNet]
+        feed_gates_early clk_register_$column [$branch getName] $target 15.0 $clock_leaf_buffer 20.0 column$column
         estimate_clock_wires
-        balance_leaves [list clk_register_$column] $target 15.0 $clock_leaf_buffer 6 column$column
+        balance_leaves [list clk_tap_$column] $target 15.0 $clock_leaf_buffer 6 column$column
+    }
+
+    # Legalizing the new buffers moved some leaf groups by 10 ps or more on
+    # estimated wires, so the leaves are balanced once more on the legal
+    # placement. Gates are not fed again there: on shared feed buffers, 22
+    # gates of the crossbar came out about 13 ps later.
+    detailed_placement
+    estimate_clock_wires
+    set targets {}
+    for {set column 0} {$column < 4} {incr column} {
+        set target [expr {[slice_pin_arrival $column] + $slice_latency}]
+        lappend targets $target
+        balance_leaves [list clk_tap_$column] $target 15.0 $clock_leaf_buffer 6 column${column}_legal
     }
     split_spread_leaves 40.0 20.0 spread_balanced
     estimate_clock_wires
