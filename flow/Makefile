@@ -55,8 +55,9 @@ $(1)-floorplan: $(1)-synth
 	    $$(OPENROAD) $$(FLOW_DIR)/floorplan.tcl)
 
 $(1)-scan: $(1)-floorplan
-	$$(call stage,$(1),scan,$$(BUILD)/$$($(1)_design)/floorplan.stamp $$(FLOW_DIR)/scan_swap.py,3_scan.odb,\
-	    $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py)
+	$$(call stage,$(1),scan,$$(BUILD)/$$($(1)_design)/floorplan.stamp $$(FLOW_DIR)/scan_swap.py $$($(1)_scan_after),3_scan.odb,\
+	    $$(if $$($(1)_scan_after),sh -c "$$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py && $$(OPENROAD) $$($(1)_scan_after)",\
+	    $$(OPENROAD_PYTHON) $$(FLOW_DIR)/scan_swap.py))
 
 $(1)-power: $(1)-scan
 	$$(call stage,$(1),power,$$(BUILD)/$$($(1)_design)/scan.stamp $$(FLOW_DIR)/power.tcl \
@@ -118,6 +119,10 @@ top_final_views = $(call eco_final_views,$(top_route_threads)) && \
     TOUCHUP_STEP=shift $(call route_openroad,$(top_route_threads)) $(FLOW_DIR)/top_touchup.tcl
 top_final_inputs = $(eco_final_inputs) $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_touchup.tcl
 
+# The top puts back the revision bits' open tie cells after the scan swap
+slice_scan_after :=
+top_scan_after := $(FLOW_DIR)/revision_ties.tcl
+
 slice_modes := func shift bist
 top_modes := func shift bist tap
 slice_macros := sram_placement.tcl
@@ -167,9 +172,9 @@ clean-top:
 
 # METAL-ONLY ECO
 # A change list applied on the spare cells of a level's final database
-# (integration notes, "Metal-only ECO"): edit and route in one session, then
-# extraction and timing of the start database and of the result, then the
-# GDS as the final stage writes it. ECO_BASE is the folder of the start
+# (integration notes, "Metal-only ECO"): edit and route in one session, the
+# GDS as the final stage writes it, then extraction and timing of the start
+# database and of the result. ECO_BASE is the folder of the start
 # database, ECO_OUT that of the result and ECO_BLOCKS that of the slice
 # views and GDS that the top reads. The detailed route runs on eight
 # threads, as the top's own, every other session on four.
@@ -193,6 +198,8 @@ metal-eco:
 	@$(call eco_run,edit,$(CHANGES) $(ECO_BASE)/6_final.odb $(FLOW_DIR)/metal_eco.py $(COMMON),\
 	    6_final.odb 6_final.def 6_final.v metal_eco.rpt,\
 	    env ECO_STEP=edit ECO_ROUTE_THREADS=8 openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py)
+	@$(call eco_run,gds,$(ECO_OUT)/edit.stamp $(FLOW_DIR)/gds.py,6_final.gds,\
+	    env LEF_FILES='$(eco_lefs)' GDS_FILES='$(eco_gds)' PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(FLOW_DIR)/gds.py)
 	@for timed in base eco; do \
 	    $(call eco_run,extract_$$timed,$(ECO_OUT)/edit.stamp,$$timed.spef,\
 	        env ECO_STEP=extract ECO_TIMED=$$timed openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py) \
@@ -201,6 +208,9 @@ metal-eco:
 	        env ECO_STEP=timing ECO_TIMED=$$timed openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py) \
 	        || exit 1; \
 	done
-	@$(call eco_run,gds,$(ECO_OUT)/edit.stamp $(FLOW_DIR)/gds.py,6_final.gds,\
-	    env LEF_FILES='$(eco_lefs)' GDS_FILES='$(eco_gds)' PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(FLOW_DIR)/gds.py)
 	@cat $(ECO_OUT)/metal_eco.rpt $(ECO_OUT)/timing.rpt
+
+# The change list applied in memory only, to see the spares that it takes
+.PHONY: metal-eco-check
+metal-eco-check:
+	@$(eco_session) ECO_STEP=check openroad -no_init -threads 4 -python -exit $(FLOW_DIR)/metal_eco.py
