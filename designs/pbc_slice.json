@@ -38,6 +38,7 @@
       "rtl/common/pbc_check_arm.sv",
       "rtl/common/pbc_clock_gate.sv",
       "rtl/common/pbc_reset_sync.sv",
+      "rtl/common/pbc_revision_bit.sv",
       "rtl/common/pbc_sync.sv",
       "rtl/top/graupel_pbc.sv",
       "rtl/top/pbc_allocator.sv",
