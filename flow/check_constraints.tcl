@@ -20,7 +20,7 @@ foreach line [split $read_messages \n] {
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_enable]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
             set_case_analysis 1 [get_pins [string map {\\ {}} [$inst getName]]/SE]
         }
     }
@@ -37,6 +37,23 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set floating "[string map {\\ {}} [$inst getName]]/SI" 1
     }
 }
+# Spare cells hold every input on their group's tie net, so a spare flop's
+# clock and data pins are unclocked and unconstrained by design. Those pins
+# are counted apart, and only while they are on a tie net.
+set tied_spare_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match $spare_prefix*_low [$net getName]]} {
+            dict set tied_spare_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+        }
+    }
+}
+set spare_pins 0
+
 sta::redirect_string_begin
 check_setup -verbose
 set setup_messages [sta::redirect_string_end]
@@ -50,6 +67,10 @@ foreach line [split $setup_messages \n] {
     if {$object eq ""} {
         continue
     }
+    if {[dict exists $tied_spare_pins [string map {\\ {}} $object]]} {
+        incr spare_pins
+        continue
+    }
     set unstitched_output [expr {[dict size $floating] && [string match scan_out* $object]}]
     if {[string match *unconstrained* $section] && ([dict exists $floating [string map {\\ {}} $object]] || $unstitched_output)} {
         incr unstitched
@@ -58,7 +79,7 @@ foreach line [split $setup_messages \n] {
     lappend failures "$section $object"
 }
 
-puts "CHECK constraints $mode: [llength [all_registers]] registers, $unstitched unstitched scan inputs left out"
+puts "CHECK constraints $mode: [llength [all_registers]] registers, $unstitched unstitched scan inputs and $spare_pins tied spare pins left out"
 foreach failure [lrange $failures 0 40] {
     puts "CHECK FAIL $mode: $failure"
 }
