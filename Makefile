@@ -231,10 +231,11 @@ picture-routed:
 # A change list applied on the spare cells of a level's final database
 # (integration notes, "Metal-only ECO"), for example
 #   make metal-eco LEVEL=graupel_pbc CHANGES=tests/cases/metal_eco_trial/changes.txt ECO_OUT=build/eco/trial
-# ECO_BASE is the folder of the start database. eco-synth synthesizes the
-# RTL of the change with the flow's own stage: the patch ECO_PATCH is
-# applied to a copy of the project in ECO_WORK, never to rtl/, and the
-# copy's netlist is what equivalence compares the result with.
+# ECO_BASE is the folder of the start database, and metal-eco-check shows
+# the spares that a list would take without changing anything. eco-synth
+# synthesizes the RTL of the change with the flow's own stage: the patch
+# ECO_PATCH is applied to a copy of the project in ECO_WORK, never to rtl/,
+# and the copy's netlist is what equivalence compares the result with.
 LEVEL ?= graupel_pbc
 CHANGES ?=
 ECO_OUT ?= build/eco/$(LEVEL)
@@ -243,9 +244,9 @@ ECO_PATCH ?=
 ECO_WORK ?= build/eco/synth
 eco_top := $(filter-out pbc_slice,$(LEVEL))
 
-.PHONY: metal-eco eco-synth
-metal-eco:
-	$(MAKE) -C flow metal-eco LEVEL=$(LEVEL) CHANGES=$(abspath $(CHANGES)) ECO_OUT=$(abspath $(ECO_OUT)) \
+.PHONY: metal-eco metal-eco-check eco-synth
+metal-eco metal-eco-check:
+	$(MAKE) -C flow $@ LEVEL=$(LEVEL) CHANGES=$(abspath $(CHANGES)) ECO_OUT=$(abspath $(ECO_OUT)) \
 	    ECO_BASE=$(abspath $(ECO_BASE)) ECO_BLOCKS=$(abspath $(FLOW_OUT))/pbc_slice
 
 eco-synth:
