@@ -12,7 +12,10 @@ Both levels are signed off with the release bars. These notes describe
 release 1.1 (run record "Release 1.1"), whose build from an empty folder
 gave SIGNOFF PASS at the slice and at the top with ``signoff run
 --release``. The releases are listed by commit in "Graupel-PBC releases".
-Release 1.0 (e60a643) had a top that was not signed off.
+Release 1.0 (e60a643) had a top that was not signed off. Release 1.2 adds
+spare cells and metal-programmable revision bits. Its inputs are built and
+signed off (run record "Release 1.2 record run"), and the figures below
+that name that run come from it; its release run has not run yet.
 
 Hand-off views
 --------------
@@ -104,6 +107,15 @@ How the models are made
 - The copies of the SDC files that a model is written from are in
   ``model_sdc/``. They lack ``set_driving_cell``, since
   ``write_timing_model`` would count the input driver into every arc.
+  Each input instead takes, as an input transition, the slew that the
+  SDC's BUFx4 driver gives it with the derates off (the slice's ``clk``
+  41.2 ps at SS). With ideal edges the slice's clock-to-output arcs were 7
+  to 9 ps early, and the data inputs need their slew too, or their check
+  arcs move about 8 ps the other way.
+- One script (``flow/views.tcl``) writes every view, one mode and corner a
+  session, through ``flow/write_views.py``. The slice's abstract stage
+  writes the slice's views with it, and ``make handoff`` copies them, so
+  the top is built and signed off on the views that are handed off.
 - Each model is timed on its level's SPEF as read back with ``read_spef``,
   as sign-off reads it. The parasitics that ``extract_parasitics`` leaves in
   the session hold about half of a net's capacitance (run record "Third
@@ -162,11 +174,34 @@ On release 1.1's views (run record "Release 1.1"):
      - one shift clock on three ports, so each arc took the loss of that
        clock's worst path, up to 43.5 ps
 
-The top's sign-off reads the slice views of the flow's abstract stage. At SS
-their clock-to-output tables are about 3% later than the hand-off views' (the
-check arcs are the same, and the typical and fast views are identical), which
-is pessimistic for setup from the slice outputs and optimistic by about 10
-ps for hold at SS. Flat timing covers both.
+On the release 1.2 record run's views (run record "Release 1.2 record
+run") the slice passes in every mode and corner: its largest difference is
+the ``scan_out[0]`` hold arc, 3.0 ps. The top's misses are release 1.1's,
+with this build's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Arcs over, each corner (SS, TT, FF)
+     - Largest difference
+   * - top, mission, BIST, TAP
+     - 6, 6, 6 (of 2,308)
+     - 22.9 ps at SS, arcs into a clock that the SDC does not launch the
+       port from
+   * - top, shift
+     - 140, 140, 51 (of 384)
+     - 49.4 ps at SS, one shift clock on three ports
+
+Their fix is written (branch ``views-per-clock``, ``flow/model_sdc.tcl``).
+Each clock of a model in turn launches every input and captures every
+output alone, so an arc's derate loss and early lead come from its own
+clock's paths, and the shift views get one clock on each of ``clk``,
+``pclk`` and ``tck``. On release 1.1's databases every arc of both levels
+then passes in every mode and corner. It is not in release 1.2, because it
+also moves the slice's mission views (by at most 0.0002 ps), and the
+release run must rebuild the recorded top exactly. Flat timing covers the
+top's modes in the meantime.
 
 Pin placement
 -------------
@@ -425,6 +460,210 @@ read at every corner, so every arc through a memory is an estimate.
 
 The top's SPEF holds the top's own nets only, so a flat analysis reads the
 slice's SPEF once for each of the eight instances.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells, so that a functional fix after the
+base layers are made can be done in metal alone. The place stage inserts
+them after global placement (``flow/spares.tcl``), so that the stitch
+stage's legalization, the power grid, routing, extraction and sign-off take
+them in. The core is cut into square bins (26 um at the slice, 36 um at the
+top), and a bin that holds registers gets one group for every 250 (slice) or
+300 (top) of them, placed at the register nearest the centre of its share.
+Groups are therefore densest where the registers are, and at the top they
+stand only in the spine and the channels, among the top's own units. A group
+whose register lies in one of the top's placement regions (the control
+region or a slice's lane band) joins that region.
+
+Every register must have a group within 40 um (Manhattan, cell centre to
+the group's centre). By the kit's wire estimates 40 um of M2 adds about
+7.4 fF and 1.8 kohm, a few picoseconds of wire delay, which an x1 spare
+drives far inside the 320 ps slew limit, so a fix that reaches that far
+needs no new buffer. The level figures judge this distance on the final
+databases. In the metal-only trial the farthest pin of a spare was 16.5 um
+away (run record "Metal-only ECO trial").
+
+.. list-table:: Spare group (RVT)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Fix it serves
+   * - ``flop``
+     - SDFHx1
+     - 2
+     - a register added on a path
+   * - ``icg``
+     - ICGx1
+     - 1
+     - a missing clock enable
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - a wrong or missing gate
+   * - ``inv``
+     - INVx1
+     - 2
+     - an inverted polarity
+   * - ``and2``, ``or2``
+     - AND2x2, OR2x2
+     - 1 each
+     - a missing enable or qualifier
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - a changed term of a condition
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a mux, with an ``inv`` for the select
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - a changed compare or parity
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - 1 each
+     - a long new wire
+
+Each group has 19 spare cells and one tie cell. Every spare input is tied
+low by the group's TIELOx1 (``spare_<group>_tie_low`` on net
+``spare_<group>_low``), and every output is open. The flops' clock, data and
+scan pins and the clock gate's inputs are tied with the rest, so spares load
+no clock tree and no chain. Every spare instance name begins with
+``spare_`` (``spare_<group>_<kind>_<copy>``). Spare cells are dont_touch
+from the place stage on (flops and the clock gate once the tree is built,
+since the tree builder stops at a dont_touch flop), so no repair, resize or
+removal reaches them, and the scan stitch leaves them out. Fill goes around
+them.
+
+The level figures count spares apart. Cell counts, the SLVT share and the
+slice's utilization are given without them, and spares never count toward
+size.
+
+.. list-table:: Spares in the release 1.2 record build (level figures)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Area
+     - Farthest register
+   * - ``pbc_slice``
+     - 20
+     - 380 and 20 tie cells
+     - 53.1 um2, 1.69% of the other cells
+     - 23.0 um
+   * - ``graupel_pbc``
+     - 39
+     - 741 and 39 tie cells
+     - 103.5 um2, 1.65% of the other cells
+     - 33.7 um
+
+The revision that software and the tester read changes in metal too. The
+IDCODE version field (bits 31:28) and the version byte of the ``ID``
+register (bits 7:0) each come from one ``pbc_revision_bit`` per bit, which
+holds a TIEHIx1 and a TIELOx1 side by side with the bit wired to one of
+them, so a metal change moves a bit by joining its loads to the other
+cell's output. The scan stage's clean-up of unloaded tie cells removes the
+open cell of each pair, so the top's scan stage puts it back
+(``flow/revision_ties.tcl``). The place stage holds both cells of every
+pair while it splits the other tie cells, and after global placement it
+puts each open cell beside its partner.
+
+Metal-only ECO
+--------------
+
+A functional change after a release is made in metal and vias alone, on
+the spare cells of section "Spare cells". ``make metal-eco`` applies a
+change list to a level's final database:
+
+.. code-block:: text
+
+   make metal-eco LEVEL=graupel_pbc CHANGES=tests/cases/metal_eco_trial/changes.txt \
+       ECO_OUT=build/eco/trial/graupel_pbc
+
+``ECO_BASE`` names the folder of the start database (``build/flow/<level>``
+by default). The stage (``flow/metal_eco.py``) writes ``6_final.odb``,
+``.def``, ``.v`` and ``.gds`` of the changed design into ``ECO_OUT``, the
+GDS in the same way as the final stage. ``metal_eco.rpt`` there lists the
+spares taken with their distances, the nets routed and the wire added, and
+``timing.rpt`` gives the slack before and after. ``make metal-eco-check``
+with the same variables applies the list in memory only and prints the
+spares that it would take, in about a minute. The RTL of a change is
+kept as a patch, and ``make eco-synth ECO_PATCH=... ECO_WORK=...`` applies
+it to a copy of the project and synthesizes the copy with the flow's own
+stage. That netlist is the one that the equivalence check compares the
+result with. The trial of this stage is recorded in the run record
+"Metal-only ECO trial", with its own sign-off configuration
+(``signoff/graupel_pbc_eco_trial.toml``).
+
+How the stage uses the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A spare is free while every input is on its group's tie net
+  (``spare_<group>_low``) and no output drives anything.
+- Each gate of the change list takes the free spare of its kind that lies
+  nearest to the centroid of the pins it will join: the drivers of its
+  input nets and the loads that the list puts on its output net, measured
+  from the spare's centre. Gates are taken in the order of the list, and
+  each sees the places of the spares taken before it, so a chain of gates
+  is best listed from its loads back.
+- The spare's inputs leave the tie net and go onto the nets that the list
+  names. An input given as ``low`` stays tied. The group's tie cell stays,
+  also once its last spare is taken.
+- A revision bit changes by its net, which moves from the tie cell that
+  drives it to the other cell of its pair.
+- No cell is added, moved, resized or removed, and the fill stays in place,
+  so the base layers are the release's. The frozen check of sign-off holds
+  the ECO to that.
+- Only the nets whose pins changed lose their wires. They are routed again
+  by an incremental global route and a detailed route (eight threads). If
+  the router stops with DRT-1231, the nets on the cells within 2 um of the
+  pin that it names are routed again too, and a route that ends with
+  violations is repeated on the nets that they name, up to five attempts.
+  The stage fails if violations remain.
+- Timing may be repaired only with spares and wires, so the stage repairs
+  nothing by itself. A long new net gets a ``buf2`` or ``buf4`` spare in
+  the change list. The stage reports the slack through each moved pin and
+  each spare's output in the mission mode, at the slow and fast corners on
+  extracted parasitics, for the start database and for the result.
+  Sign-off times every mode.
+
+Change list
+~~~~~~~~~~~
+
+One statement stands on each line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Effect
+   * - ``net NAME``
+     - a new net
+   * - ``gate LABEL KIND PIN=SIGNAL ...``
+     - the nearest free spare of the kind (``nand2``, ``ao22``, ``buf4``
+       and so on, as in the spare's name), with each named pin on its
+       signal. Every input must be named, ``low`` keeping it tied. An
+       output that is not named stays open
+   * - ``connect INSTANCE/PIN SIGNAL``
+     - the pin moves onto the signal
+   * - ``disconnect INSTANCE/PIN``
+     - the output pin is left open
+   * - ``revision INSTANCE VALUE``
+     - the ``pbc_revision_bit`` instance reads 0 or 1
+
+A signal is the name of a net, a net of a ``net`` line, or
+``@INSTANCE/PIN``, the net that the pin has in the start database. Every
+``@`` is resolved before the first edit, so the order of the lines never
+changes what it names. Names are written as in the netlist, without
+escapes (``@u_apb_regs/irq_status[1]_reg/QN``), and pins by the cell's own
+names (``A1``, ``A2``, ``B`` and ``Y`` on ``AOI21x1``). The stage fails on
+a line that it cannot apply, and on a net that would end with no driver
+and some loads, or with two drivers.
 
 Open items
 ----------

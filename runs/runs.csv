@@ -71,3 +71,7 @@ release_1_1,pbc_slice,sign-off,88.8,0.0,10.8,,0,3133.1
 release_1_1,graupel_pbc,detailed route,,,,,0,
 release_1_1,graupel_pbc,touch-up repaired (flow's view),5.2,,6.8,,0,
 release_1_1,graupel_pbc,sign-off,12.0,0.0,2.2,,0,6247.5
+release_1_2_record,pbc_slice,sign-off,89.3,0.0,11.9,,0,3132.9
+release_1_2_record,graupel_pbc,detailed route,,,,,0,
+release_1_2_record,graupel_pbc,touch-up repaired (flow's view),11.5,,5.9,,0,
+release_1_2_record,graupel_pbc,sign-off,12.8,0.0,6.0,,0,6277.9

@@ -5,20 +5,20 @@ graupel_pbc,bench_entries_per_cycle,8
 graupel_pbc,bench_entry_latency_max_cycles,10
 graupel_pbc,bench_workload_window_end_ns,3456
 graupel_pbc,bench_workload_window_start_ns,956
-graupel_pbc,cell_area_um2,6239.69
+graupel_pbc,cell_area_um2,6381.43
 graupel_pbc,core_area_um2,110341
 graupel_pbc,die_area_um2,111862
 graupel_pbc,excepted_endpoints,1398
 graupel_pbc,exceptions,27
-graupel_pbc,hold_slack_ns,0.007629
+graupel_pbc,hold_slack_ns,0.006036
 graupel_pbc,max_delays_ns,26
 graupel_pbc,multicycles,9
 graupel_pbc,period_ns,1
-graupel_pbc,power_mw,237.588
-graupel_pbc,setup_slack_ns,0.014946
-graupel_pbc,synth_cells,32733
+graupel_pbc,power_mw,237.769
+graupel_pbc,setup_slack_ns,0.012823
+graupel_pbc,synth_cells,32865
 graupel_pbc,timed_endpoints,75105
-graupel_pbc,wire_length_um,488803
+graupel_pbc,wire_length_um,491725
 pbc_slice,bench_code_bits_mean,27.75
 pbc_slice,bench_cycles,4865
 pbc_slice,bench_entries_per_cycle,8
