@@ -43,3 +43,20 @@ net, and the scan outputs, are counted and left out of the unconstrained
 endpoints. In shift mode the check holds the scan flops' SE at 1 instead of
 the scan_enable port, because OpenSTA passes no clock through an ICG whose SE
 is held at 1 and would leave every gated register untimed.
+
+A third allowance came with the spare cells of release 1.2: a spare's pins
+that sit on its group's tie net are counted apart, since a spare flop's
+clock and data pins are unclocked and unconstrained by design. Only tied
+pins are left out. A copy of the placed slice with the clock pin of
+``spare_3_flop_0`` moved onto a net of its own fails the check:
+
+.. code-block:: text
+
+    CHECK constraints func: 4061 registers, 4016 unstitched scan inputs and 39 tied spare pins left out
+    CHECK FAIL func: There are 40 unclocked register/latch pins. spare_3_flop_0/CLK
+    CHECK constraints func FAILED: 1 problems
+
+The level figures judge the spare groups' reach (every register within 40 um
+of a group). On release 1.1's databases, which hold no spares, they fail:
+``LEVEL pbc_slice farthest of 4,086 registers inf um from a spare group,
+limit 40 um: FAIL``.
