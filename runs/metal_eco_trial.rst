@@ -120,9 +120,8 @@ frozen,equiv,slack,electrical,clocks,constrained,routing -j 4``, with
      - PASS, 3 of 3 items (base_layers, pins, outline: 0 changes)
      - 0 cells moved or resized, 12 nets rerouted (the nine and the
        router's three); the check's figures count 3 cells added and 3
-       removed, while its base_layers item finds no change. The three
-       revision pairs whose cells changed roles are the likely reading;
-       we did not trace the figures to cells
+       removed, while its base_layers item finds no change. They match the
+       three revision pairs (see "The frozen figures" below)
    * - equiv
      - PASS, 6 of 6 items
      - against the trial's synthesized netlist, functional mode
@@ -155,6 +154,31 @@ frozen,equiv,slack,electrical,clocks,constrained,routing -j 4``, with
 
 The run took 25 minutes on four cores, started as soon as the edit session
 had written the database.
+
+The frozen figures
+------------------
+
+The stage and the frozen check were run a second time on the same start
+database (the record build's top, 6_final.odb, sha256 9a3c502c...) on
+2026-12-26, into a folder of their own (``make metal-eco`` with ``ECO_OUT``
+elsewhere, then ``signoff run signoff/graupel_pbc_eco_trial.toml --only
+frozen -D eco=...``). The stage printed the same spares, nets, wire and
+timing as above, and frozen again passed 3 of 3 with 3 cells added, 3
+removed, 0 resized, 0 moved and 12 nets rerouted.
+
+The check writes the instances of both databases with their masters,
+places and orientations (``frozen/start.txt`` and ``final.txt`` in its
+folder). The two lists are identical once the start's 802 clock buffer
+names, written with an escaped ``\/``, are read as ``/`` (the final list is
+written from the check's own export of the database, ``layout/final.odb``;
+the stage's database keeps all 802 escaped names, as the start does). The netlists that
+it writes (``start.v`` and ``final.v``) differ in the two new nets, the two
+spares' pins and the three revision pairs: in each pair one tie cell is
+written with no connection (``TIELOx1_ASAP7_75t_R ... u_tie_low ();``), and
+in each of the three pairs the ECO moved, the connected and the open cell
+swap. Three ties that lose their bit and three that take it match the 3
+removed and 3 added. Only the files that the check wrote were read, not how it
+counts.
 
 Development on release 1.1
 --------------------------
