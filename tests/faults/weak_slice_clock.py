@@ -4,7 +4,10 @@ import sys
 
 netlist_path = "build/flow/pbc_slice/6_final.v"
 instance = "clkbuf_0_clk"
-weak_cell = "BUFx2_ASAP7_75t_R"
+# A delay cell in place of the root buffer, about 100 ps later at SS. A
+# BUFx2 made the root only 19 ps later, which release 1.2's clock margins
+# absorb (flat skew 86.2 ps against 100), so flat timing rightly passed it.
+weak_cell = "HB1xp67_ASAP7_75t_R"
 
 with open(netlist_path) as handle:
     text = handle.read()
