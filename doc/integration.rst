@@ -15,7 +15,10 @@ gave SIGNOFF PASS at the slice and at the top with ``signoff run
 Release 1.0 (e60a643) had a top that was not signed off. Release 1.2 adds
 spare cells and metal-programmable revision bits. Its inputs are built and
 signed off (run record "Release 1.2 record run"), and the figures below
-that name that run come from it; its release run has not run yet.
+that name that run come from it. The first release run of 1.2 (run record
+"Release 1.2 first release run") rebuilt the same databases and figures
+from a clean clone, but its top failed the ``faults`` check on a planted
+fault too mild for the new clock margins, so 1.2 is not yet a release.
 
 Hand-off views
 --------------

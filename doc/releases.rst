@@ -53,6 +53,19 @@ line that the sign-off command prints for ``signoff/pbc_slice.toml`` and
        testbench, and the scan shift simulations in ``make signoff``. The
        top was rebuilt on the slice's new views.
      - "Release 1.1"
+   * - release run of 1.2, not a release
+     - 95a38a5
+     - SIGNOFF PASS with ``--release``, 31 checks
+     - SIGNOFF FAIL with ``--release``: 31 checks passed, ``faults``
+       failed. The planted fault ``weak_slice_clock`` (a BUFx2 slice
+       clock root) stayed inside every flat timing limit, since this
+       release's clock margins absorb it; no check failed on the design.
+     - Spare cell groups in both levels, metal-programmable revision bits,
+       one recipe for the slice's views, the top's tree balanced to the
+       slices at the tree stage, the clock slew repair by sizing, and the
+       metal-only ECO stage (tried in run record "Metal-only ECO trial").
+       Every database equals the release 1.2 record run's.
+     - "Release 1.2 first release run"
 
 Release 1.0's top was not signed off. The ``--release`` verdicts of both its
 levels come from a second build of the same commit, whose databases have the
@@ -64,3 +77,9 @@ The closure release run was built the same way and signed off both levels,
 with flat timing, flat skew, the level figures and the scan shift simulations
 of both levels passing on the same databases. It was not given a release
 number, and no ``signoff run --release`` was made of its databases.
+
+The first release run of 1.2 built both levels from an empty folder on a
+clean clone and reproduced the release 1.2 record run's databases exactly,
+but its top failed ``faults``, so 95a38a5 is not a release. 60f8530 makes
+that planted fault a delay cell in place of the root. Release 1.1 stays the
+last release until a clean release run of 1.2 passes at both levels.

@@ -6,7 +6,7 @@ design = "designs/graupel_pbc.json"
 patience = 3
 
 # The metal-only ECO trial of tests/cases/metal_eco_trial on the release's
-# final database (runs/metal_eco_trial.rst). The folders are those of
+# final database (run record "Metal-only ECO trial"). The folders are those of
 #   make eco-synth ECO_PATCH=tests/cases/metal_eco_trial/rtl.patch ECO_WORK=build/eco/trial/synth
 #   make metal-eco CHANGES=tests/cases/metal_eco_trial/changes.txt ECO_OUT=build/eco/trial/graupel_pbc
 # and -D moves them. The RTL, its bench and design.json stay the release's,
