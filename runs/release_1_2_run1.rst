@@ -111,6 +111,23 @@ flat timing then fails three ways:
 The slice's ``faults`` check and the top's other entry (``slice_off_pitch``)
 were caught in this run.
 
+After the run, the top's whole sign-off was repeated once at 60f8530 with
+``--release`` on this run's build folder, from a clone of that commit
+(``signoff run signoff/graupel_pbc.toml -j 6 --release``, its own
+``--out``, 22:41 to 00:06 UTC). Every check passed, both planted faults
+among them:
+
+.. code-block:: text
+
+    PASS  rebuilt      25 of 25 items passed, 14 s
+    PASS  drc          3 of 3 items passed, 4251 s
+    PASS  faults       2 of 2 items passed, 681 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS graupel_pbc: 32 passed; not applicable: frozen, antenna
+
+This is a second sign-off of the same databases, not a release run: the
+release asks for one clean-checkout run with no step by hand.
+
 Figures
 -------
 
@@ -154,7 +171,9 @@ each, none unknown after the resets.
 Misses and what was not run
 ---------------------------
 
-- The top is not signed off in this run (faults, above).
+- The top is not signed off in this run (faults, above). Its sign-off
+  repeated at 60f8530 on the same databases passes, outside the release
+  run.
 - The top's view comparison fails on the 385 arcs of pending row
   ``view_arcs``, as in the record run.
 - A clean release run of 60f8530 has not run. It is the next step, and
