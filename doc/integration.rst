@@ -9,16 +9,14 @@ only. It has no pads, and
 its TAP is reached through the chip's own test access.
 
 Both levels are signed off with the release bars. These notes describe
-release 1.1 (run record "Release 1.1"), whose build from an empty folder
-gave SIGNOFF PASS at the slice and at the top with ``signoff run
---release``. The releases are listed by commit in "Graupel-PBC releases".
-Release 1.0 (e60a643) had a top that was not signed off. Release 1.2 adds
-spare cells and metal-programmable revision bits. Its inputs are built and
-signed off (run record "Release 1.2 record run"), and the figures below
-that name that run come from it. The first release run of 1.2 (run record
-"Release 1.2 first release run") rebuilt the same databases and figures
-from a clean clone, but its top failed the ``faults`` check on a planted
-fault too mild for the new clock margins, so 1.2 is not yet a release.
+release 1.2 (commit ca4b848, run record "Release 1.2"), whose build from an
+empty folder gave SIGNOFF PASS at the slice and at the top with ``signoff
+run --release``. The releases are listed by commit in "Graupel-PBC
+releases". Release 1.0 (e60a643) had a top that was not signed off.
+Release 1.2 adds spare cells and metal-programmable revision bits to
+release 1.1. Its databases and figures equal those of its record run
+(run record "Release 1.2 record run"), and the figures below that name
+that run hold for the release too.
 
 Hand-off views
 --------------
@@ -211,7 +209,8 @@ Pin placement
 
 Every signal pin of the top is on the south, west or east edge. The north
 edge has none. Positions are in um from the southwest corner, as
-``flow/top_pins.tcl`` places them and release 1.1's LEF shows them.
+``flow/top_pins.tcl`` places them and the LEF of releases 1.1 and 1.2
+shows them.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +270,7 @@ shift the three clocks must be one tester clock. The lockup latches carry
 the skew between the three trees, and they hold for half a shift period.
 
 The block's own tree, flat across both levels, at SS in the mission mode
-(run record "Release 1.1", flat timing):
+(run record "Release 1.2", flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -280,26 +279,26 @@ The block's own tree, flat across both levels, at SS in the mission mode
      - Measured
      - Limit or budget
    * - insertion to the latest register
-     - 540.7 ps
+     - 515.2 ps
      - 595 ps
    * - earliest register
-     - 444.1 ps
+     - 444.2 ps
      -
    * - skew over 40,541 clock pins
-     - 96.6 ps
+     - 70.9 ps
      - 100 ps
    * - port to a slice pin
-     - 297.0 ps
+     - 272.8 ps
      - 350 ps
    * - inside a slice
-     - 221.2 ps
+     - 219.4 ps
      - 220 ps (budget)
 
-The chip's tree should treat the ``clk`` pin as a sink with about 490 ps of
-insertion, the middle of the band from 444.1 to 540.7 ps. The top's
+The chip's tree should treat the ``clk`` pin as a sink with about 480 ps of
+insertion, the middle of the band from 444.2 to 515.2 ps. The top's
 sign-off gives these mean arrivals at the port registers at SS, with the
-slices read as their timing views: ``clk`` 464.9 ps, ``pclk`` 482.9 ps and
-``tck`` 335.1 ps.
+slices read as their timing views: ``clk`` 446.7 ps, ``pclk`` 467.9 ps and
+``tck`` 332.2 ps.
 
 Resets
 ------
@@ -360,12 +359,12 @@ drops add (specification, section "Power and IR drop"):
      - Slice sign-off
    * - top, from the bumps
      - 1.8%
-     - 1.38% (VSS, 9.65 mV), 1.38% (VDD), worst inside slices 2 and 4
-     - Release 1.1
+     - 1.38% (VSS, 9.65 mV), 1.38% (VDD)
+     - Release 1.2
 
-Both shares are met. The block draws 237.7 mW at TT in the sustained
+Both shares are met. The block draws 237.8 mW at TT in the sustained
 workload, the slices included, and a slice 27.6 mW (run record "Release
-1.1", estimates on the typical-only SRAM Liberty). Of a slice's
+1.2", estimates on the typical-only SRAM Liberty). Of a slice's
 power, 22.2 mW is memory (run record "Slice sign-off").
 
 SRAM power is taken as 2.5 mW per two-port and 3.0 mW per single-port
@@ -397,17 +396,17 @@ Scan
      - chain outputs, 4 ns external delay
 
 There are 16 chains of 2,548 to 2,549 flops, spread 0.04% (run record
-"Release 1.1", level figures). Chain c runs through a top
+"Release 1.2", level figures). Chain c runs through a top
 segment and then segment ``c mod 2`` of slice ``c / 2``, whose segments
 hold 2,008 flops each. The scan shift simulation passes through all 16
-chains on release 1.1's final netlists, 5,162 shift cycles with no error.
+chains on release 1.2's final netlists, 5,162 shift cycles with no error.
 The stitched order of each level is in its ``scan_chains.json`` beside the
 flow's databases. No pattern generator has been run, so no pattern count or
 fault coverage exists yet. The tester time for an assumed pattern count is
 worked out in the specification, section "Tester time".
 
 Capture uses ``clk`` as the tester drives it and is not a signed-off mode.
-Shift hold passes at every corner, +2.2 ps at FF.
+Shift hold passes at every corner, +6.0 ps at FF.
 
 Memory BIST and TAP
 -------------------
@@ -434,7 +433,7 @@ record "Slice gate simulation: random starts"), and the slice's gate
 simulation is part of its SIGNOFF PASS (run record "Slice sign-off"). At
 the top, the gate simulation passes every bench run on the synthesized and
 final netlists, the BIST through the TAP with planted faults among them
-(run record "Release 1.1").
+(run record "Release 1.2").
 
 Timing models
 -------------
@@ -671,7 +670,7 @@ and some loads, or with two drivers.
 Open items
 ----------
 
-The figures are from release 1.1 (run record "Release 1.1").
+The figures are from release 1.2 (run record "Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -679,17 +678,11 @@ The figures are from release 1.1 (run record "Release 1.1").
    * - Item
      - Figure
      - Limit
-   * - clock inside a slice, flat
-     - 221.2 ps to the latest register
-     - 220 ps budget
    * - view arcs over the comparison's tolerance
-     - slice 4 at SS a mode, top 6 or 7 a corner in mission, BIST and TAP,
-       up to 153 in shift (section "Hand-off views")
+     - top 6 a corner in mission, BIST and TAP (22.9 ps at SS), 140, 140
+       and 51 in shift (49.4 ps at SS); the slice passes (section
+       "Hand-off views")
      - 5 ps or 2%; flat timing covers the modes
-   * - slice view read by the top's sign-off
-     - the abstract's SS view, clock-to-output 3% later than the hand-off
-       view
-     - flat timing covers it
    * - mutant survivors
      - top 0 and 105, slice 7, 18, 22 and 94, each proved equivalent under
        stated rules

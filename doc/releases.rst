@@ -66,6 +66,15 @@ line that the sign-off command prints for ``signoff/pbc_slice.toml`` and
        metal-only ECO stage (tried in run record "Metal-only ECO trial").
        Every database equals the release 1.2 record run's.
      - "Release 1.2 first release run"
+   * - release 1.2
+     - ca4b848
+     - SIGNOFF PASS with ``--release``, 31 checks
+     - SIGNOFF PASS with ``--release``, 32 checks
+     - The same stage inputs as 95a38a5, with the planted fault
+       ``weak_slice_clock`` made a delay cell at the slice's clock root so
+       that flat timing still fails on it. Every database equals the
+       release 1.2 record run's.
+     - "Release 1.2"
 
 Release 1.0's top was not signed off. The ``--release`` verdicts of both its
 levels come from a second build of the same commit, whose databases have the
@@ -81,5 +90,6 @@ number, and no ``signoff run --release`` was made of its databases.
 The first release run of 1.2 built both levels from an empty folder on a
 clean clone and reproduced the release 1.2 record run's databases exactly,
 but its top failed ``faults``, so 95a38a5 is not a release. 60f8530 makes
-that planted fault a delay cell in place of the root. Release 1.1 stays the
-last release until a clean release run of 1.2 passes at both levels.
+that planted fault a delay cell in place of the root, and the clean release
+run of ca4b848 signed off both levels with ``--release`` on the same
+databases.

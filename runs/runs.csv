@@ -75,3 +75,5 @@ release_1_2_record,pbc_slice,sign-off,89.3,0.0,11.9,,0,3132.9
 release_1_2_record,graupel_pbc,detailed route,,,,,0,
 release_1_2_record,graupel_pbc,touch-up repaired (flow's view),11.5,,5.9,,0,
 release_1_2_record,graupel_pbc,sign-off,12.8,0.0,6.0,,0,6277.9
+release_1_2,pbc_slice,sign-off,89.3,0.0,11.9,,0,3132.9
+release_1_2,graupel_pbc,sign-off,12.8,0.0,6.0,,0,6277.9
