@@ -171,7 +171,8 @@ order or in the same cycle. Once either of ``axiN_awvalid`` or
 ``axiN_wvalid`` is high it stays high with its payload until accepted, also
 through ``rst_n``, and the port issues no new write until both halves of the
 current one are accepted. The port counts writes whose response has not
-returned. That count is cleared only by a power-on reset (``rst_n`` and
+returned. A port has at most 255 such writes, and the next write waits for
+a response. That count is cleared only by a power-on reset (``rst_n`` and
 ``presetn`` both asserted). Through ``rst_n`` alone it keeps counting, so a
 response that returns after the release is matched to its own write.
 
@@ -212,10 +213,11 @@ APB port
    * - ``apb_pready``
      - out
      - 1
-     - Low while the APB logic is in reset, from the second ``pclk`` edge
-       after ``presetn`` falls to the second edge after it rises, so no
-       transfer completes in reset. Otherwise every access completes in its
-       first access cycle.
+     - Low from the second ``pclk`` edge after ``presetn`` falls, so no
+       transfer completes in reset. It rises on the third edge after
+       ``presetn`` rises, and an access that waits at the release completes
+       on the fourth. Otherwise every access completes in its first access
+       cycle.
    * - ``apb_pslverr``
      - out
      - 1
@@ -223,8 +225,8 @@ APB port
    * - ``apb_irq``
      - out
      - 1
-     - Interrupt, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
-       Registered in ``pclk``.
+     - Interrupt, level. It follows ``IRQ_STATUS & IRQ_ENABLE`` (high when
+       not zero) one ``pclk`` edge later.
 
 Registers
 ~~~~~~~~~
@@ -296,13 +298,18 @@ Registers
      - ``BLOCKS_USED``
      - RO
      - 0
-     - bits 17:0: blocks handed out in the current frame.
+     - bits 17:0: blocks handed out in the current frame. 0 after ``rst_n``
+       or ``ABORT``.
+
+Bits outside the fields read 0 and are ignored on writes (``CTRL`` bits 31:3
+included).
 
 The core samples ``TILES``, ``BUFFER_BASE`` and ``DIR_BASE`` on ``START``
 and when ``rst_n`` is released, through a handshake from ``pclk``.
-``BUFFER_LIMIT`` is passed on every write. A write to these registers while a
-frame is open changes the register at once and the core's copy at the next
-``START`` (``BUFFER_LIMIT`` aside). ``BLOCKS_USED`` counts every block granted,
+``BUFFER_LIMIT`` is passed with every ``BUFFER_LIMIT`` write and every
+``START`` and ``FLUSH``. A write to these registers while a frame is open
+changes the register at once and the core's copy at the next ``START``
+(``BUFFER_LIMIT`` aside). ``BLOCKS_USED`` counts every block granted,
 spares that were never linked included, so at the end of a frame it exceeds
 the blocks in the streams by at most 16 a slice.
 
@@ -421,6 +428,8 @@ in a register and every output leaves from a register.
      - in
      - 1
      - An entry arrives. At most as many entries as credits are in flight.
+       No entry arrives from a ``frame_clear`` until ``frame_busy`` falls,
+       nor after a ``frame_flush`` until the next clear walk has ended.
    * - ``entry_tile``
      - in
      - 8
@@ -487,7 +496,9 @@ in a register and every output leaves from a register.
    * - ``frame_clear``
      - in
      - 1
-     - Pulse: empty the spare queue and run the clear walk.
+     - Pulse: empty the spare queue and run the clear walk. Requests in
+       flight stay counted. A grant in the pulse's cycle or earlier fills the
+       queue that the pulse empties, and a later one fills the new queue.
    * - ``frame_flush``
      - in
      - 1
@@ -600,15 +611,18 @@ APB writes while the core is busy
 - ``TILES``, ``BUFFER_BASE`` and ``DIR_BASE`` may be written at any time. A
   read returns the new value at once. The core uses it from the next
   ``START``.
-- A ``BUFFER_LIMIT`` write reaches the allocator within 40 ``clk`` cycles
-  after its APB transfer. A write that arrives while an earlier one is still
+- A command, like a ``BUFFER_LIMIT`` write, reaches the core within 40
+  ``clk`` cycles of its APB transfer. An event sets its ``IRQ_STATUS`` bit
+  within 12 ``pclk`` cycles of the ``clk`` cycle that raises it.
+- A ``BUFFER_LIMIT`` write that arrives while an earlier one is still
   crossing is sent when that crossing ends, so the core may skip values
   written in between but always ends with the last one.
 - ``STATUS.BUSY`` is set by the write that issues a command and stays high
   until the command has finished: ``START`` when the clear walks are done and
   the frame is open, ``FLUSH`` at ``FLUSH_DONE``, ``ABORT`` when
   ``CONFIG_LOADED`` is set again. It is also high while a BIST run is in
-  progress.
+  progress. ``STATUS`` reads ``FRAME_OPEN`` 0 and ``BUSY`` 0 by the time
+  ``IRQ_STATUS`` shows ``FLUSH_DONE``, so ``START`` may be written at once.
 - A command is checked when it is written, against ``STATUS`` as a read
   would return it then:
 
@@ -687,14 +701,16 @@ section "Resets".
    * - AXI write ports
      - An ``awvalid`` or ``wvalid`` already high stays high with its payload
        until accepted, and the other half of that write is presented until it
-       is accepted too, in either order or together. No new write starts.
+       is accepted too, in either order or together. A write can still
+       start on the second ``clk`` edge after ``rst_n`` falls, and none
+       starts from the third.
        ``bready`` stays high, responses keep being counted, and an error
        response still sets the port's ``AXI_ERROR`` bit and the interrupt.
    * - APB
      - Works as usual. ``CONFIG_LOADED`` and ``FRAME_OPEN`` read 0 within 4
        ``pclk`` cycles of the core entering reset. After the release the core
        reloads ``TILES``, ``BUFFER_BASE``, ``DIR_BASE`` and ``BUFFER_LIMIT``
-       and ``CONFIG_LOADED`` returns to 1. No register changes. A command
+       and ``CONFIG_LOADED`` returns to 1. No RW register changes. A command
        being passed to the core when it enters reset is dropped.
    * - TAP
      - Works as usual. A BIST run ends as described above.
@@ -712,13 +728,16 @@ section "Resets".
    * - Ports
      - Behaviour
    * - APB
-     - ``apb_pready`` and ``apb_irq`` are low in reset and every register
-       returns to its reset value. An access started in the first cycle after
-       the release waits with ``apb_pready`` low until the logic leaves reset,
-       then completes. ``FRAME_OPEN``, ``BUSY`` and ``CONFIG_LOADED`` show the
-       core's state again within 3 ``pclk`` cycles after that.
+     - ``apb_pready`` is low from the second ``pclk`` edge after ``presetn``
+       falls and ``apb_irq`` from the third, and every register returns to
+       its reset value. An access started in the first cycle after the
+       release waits for ``apb_pready`` and then completes. ``FRAME_OPEN``,
+       ``BUSY`` and ``CONFIG_LOADED`` show the core's state again within 3
+       ``pclk`` cycles after that.
    * - patch input, AXI write ports
-     - Unaffected. The core keeps its configuration copy and a running frame.
+     - Unaffected. The core keeps its configuration copy, its limit and a
+       running frame, and the next ``START``, ``FLUSH`` or ``BUFFER_LIMIT``
+       write passes the register's value (0 until written).
        Events raised while the APB logic is in reset (``FLUSH_DONE``,
        ``OVERFLOW``, ``AXI_ERROR``) are lost. A command being passed to the
        core when the reset arrives is either carried out or dropped.
@@ -735,10 +754,9 @@ section "Resets".
      - Behaviour
    * - TAP
      - The controller goes to Test-Logic-Reset with ``IDCODE`` selected and
-       ``tdo`` at 0. ``tms`` is ignored until the second ``tck`` edge after
-       the release, so holding it high there keeps the controller in
-       Test-Logic-Reset. A BIST start still crossing into ``clk`` is either
-       taken or dropped.
+       ``tdo`` at 0. The controller ignores ``tms`` on the first two ``tck``
+       edges after ``trst_n`` rises and samples it from the third. A BIST
+       start still crossing into ``clk`` is either taken or dropped.
    * - all other ports
      - Unaffected. A BIST run goes on, and its result is read after the
        release.
