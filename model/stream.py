@@ -16,7 +16,7 @@ def word_capacity(word):
 
 
 def start_offset(local):
-    return 8 * (local % 8)
+    return 8 * ((local ^ (local >> 3) ^ (local >> 6)) % 8)
 
 
 def block_word_address(buffer_base, block, word):

@@ -143,8 +143,29 @@ def allocator(blocks):
     return lambda: queue.pop(0)
 
 
+def test_start_offset_hand_values():
+    offsets = {0: 0, 7: 56, 8: 8, 11: 16, 64: 8, 111: 24, 133: 56, 153: 0, 255: 24}
+    for local, offset in offsets.items():
+        assert stream.start_offset(local) == offset, local
+
+
+def test_start_offsets_differ_within_aligned_boxes():
+    # the eight tiles of a slice in an aligned 8 x 8 box start at eight different bits
+    for tiles_x in (8, 16, 32, 64):
+        tiles_y = min(tiles.MAX_SIDE, tiles.MAX_TILES // tiles_x)
+        for top in range(0, tiles_y, 8):
+            for left in range(0, tiles_x, 8):
+                offsets = {}
+                for y in range(top, top + 8):
+                    for x in range(left, left + 8):
+                        local = tiles.local_index(x, y, tiles_x)
+                        offsets.setdefault(tiles.slice_of(x, y), []).append(stream.start_offset(local))
+                for slice_offsets in offsets.values():
+                    assert sorted(slice_offsets) == list(range(0, 64, 8)), (tiles_x, left, top)
+
+
 def test_pack_start_offset_and_exact_word():
-    tile = stream.TileStream(local=11)
+    tile = stream.TileStream(local=111)
     assert tile.fill == 24
     assert tile.append((1 << 40) - 1, 40, allocator([9])) == [(9, 0, 0xFFFFFFFFFF000000)]
     assert (tile.word, tile.fill, tile.partial) == (1, 0, 0)

@@ -72,6 +72,11 @@ module pbc_frame_ctl
     context_t     clear_context0;
     context_t     clear_context1;
 
+    // Stream start bit of a local tile
+    function automatic logic [5:0] start_fill(input logic [7:0] local_tile);
+        return {local_tile[2:0] ^ local_tile[5:3] ^ {1'b0, local_tile[7:6]}, 3'd0};
+    endfunction
+
     // INPUT REGISTERS
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -157,10 +162,10 @@ module pbc_frame_ctl
     always_comb begin
         clear_context0 = '0;
         clear_context0.block = NO_BLOCK;
-        clear_context0.fill = {tile[1:0], 1'b0, 3'd0};
+        clear_context0.fill = start_fill({tile[6:0], 1'b0});
         clear_context1 = '0;
         clear_context1.block = NO_BLOCK;
-        clear_context1.fill = {tile[1:0], 1'b1, 3'd0};
+        clear_context1.fill = start_fill({tile[6:0], 1'b1});
     end
 
     assign walk_write_enable = {2{(state == CLEAR) & ~tile[7]}};
