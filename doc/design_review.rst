@@ -194,14 +194,21 @@ Review of the changed plan
        lengths include those stages.
      - ``test=reset_min``, sign-off clock-domain crossing check
    * - 18
-     - An even sweep that gives every tile codes of one length. Every tile
-       starts at bit 0, so all tiles complete a word on the same pass. Each
-       slice then emits a word every cycle (8 words a cycle against 4 ports)
-       and none on the passes between, and the slices stall.
+     - An even sweep that gives every tile codes of one length, in patches
+       that cover the screen or in aligned 8 x 8 boxes. If the tiles that a
+       slice receives in one walk of a box start at the same bit, they all
+       complete a word and fill a block on the same pass. Each slice then
+       emits a word every cycle (8 words a cycle against 4 ports) and queues
+       a head update every cycle (the head memory takes one every two), while
+       the passes between carry none, and the slices stall.
      - medium
-     - A tile starts its stream at bit ``8 * (local mod 8)``, which spreads
-       the word boundaries of such tiles over the passes.
-     - ``test=rowsweep`` (even sweep of all tiles)
+     - A tile starts its stream at a start offset that mixes all eight bits
+       of its local index (specification, "Streams, blocks and directory").
+       On screens 8, 16, 32 and 64 tiles wide the eight tiles of a slice in
+       an aligned 8 x 8 box start at eight different bits, so a box visit
+       completes 3 to 6 words and fills at most 4 blocks per slice.
+     - ``test=rowsweep`` (even sweep of all tiles), the start offset check
+       in ``model/``
 
 Candidates that did not hold
 ----------------------------
