@@ -90,7 +90,7 @@
       "+test=workload",
       "+test=hazards",
       "+test=rowsweep",
-      "+test=allocator",
+      "+test=allocator,transfer_sweep",
       "+test=backpressure",
       "+test=frame",
       "+test=reset_core",

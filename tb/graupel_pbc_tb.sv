@@ -209,6 +209,7 @@ module graupel_pbc_tb;
     bit          flush_waiting = 1'b0;
     logic [31:0] irq_enable_shadow = '0;
     longint      watchdog_ns = 200000;
+    int          last_blocks_used = 0;
     longint      test_start_ns = 0;
 
     // Shadow of the programmed registers
@@ -530,6 +531,7 @@ module graupel_pbc_tb;
         frame_state = FRAME_CLOSED;
         apb.expect_read(REG_STATUS, 32'h0, STATUS_FRAME_OPEN | STATUS_BUSY, "STATUS after FLUSH_DONE");
         apb.read(REG_BLOCKS_USED, value);
+        last_blocks_used = int'(value[17:0]);
         if (int'(value[17:0]) > model.frame_limit)
             fail($sformatf("BLOCKS_USED %0d above the limit %0d", value[17:0], model.frame_limit));
         model.check_frame(int'(value[17:0]));
@@ -1264,6 +1266,123 @@ module graupel_pbc_tb;
         apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_FLUSH_DONE, "no FLUSH_DONE while first entries wait for blocks");
         set_limit(4000);
         flush_finish(100000);
+    endtask
+
+    // TRANSFERS WHILE THE ALLOCATOR GRANTS
+    longint pclk_count = 0;
+    longint setup_cycle = 0;        // clk cycle of the last APB write's setup phase
+
+    always @(posedge pclk) begin
+        pclk_count <= pclk_count + 1;
+        if (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1)
+            setup_cycle = cycle;
+    end
+
+    // A whole-screen box takes a head block in every slice on each cycle of
+    // its walk, so the allocator grants eight blocks a cycle for about 300
+    // cycles. Each frame places a FLUSH and two BUFFER_LIMIT writes a third of
+    // the sweep apart and the next frame moves all three 9 clk cycles later,
+    // so that together they start on every third cycle of the sweep. The patch
+    // is offered 0 to 4 cycles later to reach the clk cycles between pclk edges.
+    localparam int TRANSFER_FRAMES = 35;
+    localparam int TRANSFER_STEP = 9;
+    localparam int TRANSFER_SPAN = TRANSFER_FRAMES * TRANSFER_STEP;
+    localparam int TRANSFER_LIMIT = 24436;
+    localparam int TRANSFER_PATCH_LEAD = 15;
+
+    task automatic sweep_write(string kind, int frame, inout int limit, output longint setup);
+        if (kind == "FLUSH") begin
+            flush_begin();
+        end else begin
+            if (kind == "higher")
+                limit = limit + 1000 + frame;
+            set_limit(limit);
+        end
+        setup = setup_cycle;
+    endtask
+
+    task automatic test_transfer_sweep();
+        string  kinds [3] = '{"FLUSH", "same", "higher"};
+        int     position [3];
+        int     edge_of [3];
+        int     shift;
+        int     limit;
+        int     errors_before;
+        int     offset_low;
+        int     offset_high;
+        longint setup [3];
+        longint base_pclk;
+        longint accepted_before;
+        bit     done [3];
+
+        watchdog_ns = 300000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(64, 32, 26'h1EF_1D81, TRANSFER_LIMIT, 18'h3D1A3);
+        offset_low = 1000;
+        offset_high = -1000;
+
+        for (int frame = 0; frame < TRANSFER_FRAMES; frame++) begin
+            errors_before = error_count;
+            limit = TRANSFER_LIMIT;
+            if (reg_limit != limit)
+                set_limit(limit);
+            start_frame();
+            while (patch_ready !== 1'b1)
+                @(posedge clk);
+
+            // Start cycles of the three writes, in clk cycles from the first pclk edge
+            for (int n = 0; n < 3; n++) begin
+                position[n] = (TRANSFER_STEP * frame + n * TRANSFER_SPAN / 3) % TRANSFER_SPAN;
+                done[n] = 1'b0;
+            end
+            shift = (5 - position[0] % 5) % 5;
+            for (int n = 0; n < 3; n++)
+                edge_of[n] = (position[n] + shift) / 5;
+
+            @(posedge pclk);
+            base_pclk = pclk_count;
+            accepted_before = source.accepted;
+            fork
+                begin
+                    clk_cycles(TRANSFER_PATCH_LEAD + shift);
+                    queue_patch(0, 0, 63, 31, 100 + frame, 30);
+                end
+                for (int edge_index = 0; edge_index <= TRANSFER_SPAN / 5 + 1; edge_index++) begin
+                    while (pclk_count < base_pclk + edge_index)
+                        @(posedge pclk);
+                    for (int n = 0; n < 3; n++)
+                        if (!done[n] && edge_of[n] <= edge_index) begin
+                            sweep_write(kinds[n], frame, limit, setup[n]);
+                            done[n] = 1'b1;
+                        end
+                end
+            join
+            flush_finish(100000);
+
+            if (source.accepted == accepted_before) begin
+                $display("transfer sweep frame %0d: FLUSH reached the core before the patch", frame);
+            end else begin
+                for (int n = 0; n < 3; n++) begin
+                    if (setup[n] - source.last_accept_cycle < offset_low)
+                        offset_low = int'(setup[n] - source.last_accept_cycle);
+                    if (setup[n] - source.last_accept_cycle > offset_high)
+                        offset_high = int'(setup[n] - source.last_accept_cycle);
+                end
+            end
+
+            // Every slice ends the frame with a full spare queue, since the limit was never reached
+            if (last_blocks_used != model.block_seen.size() + SLICES * SPARE_DEPTH)
+                fail($sformatf("transfer sweep frame %0d: BLOCKS_USED %0d, but %0d blocks linked and %0d spares held",
+                               frame, last_blocks_used, model.block_seen.size(), SLICES * SPARE_DEPTH));
+            $display("transfer sweep frame %0d: APB setup of FLUSH %0d, BUFFER_LIMIT same %0d, higher %0d clk cycles after the patch, BLOCKS_USED %0d, %0d blocks linked, %0d errors",
+                     frame, setup[0] - source.last_accept_cycle, setup[1] - source.last_accept_cycle,
+                     setup[2] - source.last_accept_cycle, last_blocks_used, model.block_seen.size(),
+                     error_count - errors_before);
+        end
+        $display("transfer sweep: %0d frames, writes set up from %0d to %0d clk cycles after the patch, each kind every %0d cycles",
+                 TRANSFER_FRAMES, offset_low, offset_high, TRANSFER_STEP);
     endtask
 
     // BACK-PRESSURE AND ERROR RESPONSES
@@ -2252,7 +2371,7 @@ module graupel_pbc_tb;
         foreach (test_list[step])
             if (!(test_list[step] inside {"workload", "hazards", "rowsweep", "allocator", "backpressure",
                                           "frame", "reset_core", "reset_apb_tap", "reset_min", "tap_bist",
-                                          "bist_fault", "random", "wready_toggle"})) begin
+                                          "bist_fault", "random", "wready_toggle", "transfer_sweep"})) begin
                 fail($sformatf("unknown test %s", test_list[step]));
                 finish_bench();
             end
@@ -2389,6 +2508,17 @@ module graupel_pbc_tb;
                 wait (test_step == step);
                 test_start_ns = $time;
                 test_random();
+                test_step++;
+            end
+    end
+
+    initial begin
+        wait (test_go);
+        foreach (test_list[step])
+            if (test_list[step] == "transfer_sweep") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_transfer_sweep();
                 test_step++;
             end
     end

@@ -43,6 +43,7 @@ package pbc_bench_pkg;
     localparam int ALL_TILES       = SLICES * TILES_PER_SLICE;
     localparam logic [17:0] NO_BLOCK = 18'h3FFFF;
     localparam int MEMORIES        = 40;
+    localparam int SPARE_DEPTH     = 16;
 
     typedef struct packed {
         logic [17:0] patch;
@@ -606,7 +607,7 @@ package pbc_bench_pkg;
                 if (block >= blocks_used)
                     fail($sformatf("block %0d is linked but BLOCKS_USED reads %0d", block, blocks_used));
             // Unlinked spares are at most 16 a slice
-            if (blocks_used > block_seen.size() + SLICES * 16)
+            if (blocks_used > block_seen.size() + SLICES * SPARE_DEPTH)
                 fail($sformatf("BLOCKS_USED %0d but only %0d blocks linked", blocks_used,
                                block_seen.size()));
             $display("[%0t] frame %0d decoded: %0d patches, %0d tiles with entries, %0d blocks linked, %0d errors",
