@@ -89,7 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
-      "+test=rowsweep",
+      "+test=rowsweep,even_sweep",
       "+test=allocator,transfer_sweep",
       "+test=backpressure",
       "+test=frame",

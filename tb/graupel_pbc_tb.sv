@@ -1149,6 +1149,85 @@ module graupel_pbc_tb;
         run_model_case("rowsweep");
     endtask
 
+    // EVEN SWEEP
+    // Passes of equal boxes over the whole screen. Every tile of a box sees
+    // the same patch distance and, after the first pass, only C2 codes, so
+    // the tiles of a slice fill their words in step unless the start offsets
+    // spread them.
+    localparam int EVEN_PASSES = 20;
+    localparam int EVEN_MEASURED_FROM = 2;
+    localparam real EVEN_MIN_RATE = 7.6;
+
+    task automatic wait_accepted(longint count, output longint accept_cycle);
+        longint limit_cycle;
+        limit_cycle = cycle + 40000;
+        while (source.accepted < count && cycle < limit_cycle)
+            @(posedge clk);
+        if (source.accepted != count)
+            fail($sformatf("even sweep: %0d patches accepted while waiting for patch %0d", source.accepted,
+                           count));
+        accept_cycle = source.last_accept_cycle;
+    endtask
+
+    task automatic even_sweep(int width, int height, int pass_base, output real rate);
+        int     boxes_x;
+        int     boxes_y;
+        longint accepted_before;
+        longint first_cycle;
+        longint last_cycle;
+        longint entries;
+
+        boxes_x = 64 / width;
+        boxes_y = 32 / height;
+        accepted_before = source.accepted;
+        for (int pass = 0; pass < EVEN_PASSES; pass++)
+            for (int g = 0; g < boxes_y; g++)
+                for (int b = 0; b < boxes_x; b++)
+                    queue_patch(width * b, height * g, width * b + width - 1, height * g + height - 1,
+                                (100 * (pass_base + pass) + g) % 1024, (37 * b) % 1024);
+
+        // Passes 3 to 20, until the walk of the last patch ends
+        wait_accepted(accepted_before + EVEN_MEASURED_FROM * boxes_x * boxes_y + 1, first_cycle);
+        wait_accepted(accepted_before + EVEN_PASSES * boxes_x * boxes_y, last_cycle);
+        entries = longint'(EVEN_PASSES - EVEN_MEASURED_FROM) * boxes_x * boxes_y * width * height;
+        rate = real'(entries) / real'(last_cycle - first_cycle + walk_cycles(0, 0, width - 1, height - 1));
+        $display("even sweep of %0d x %0d boxes: %0d entries from cycle %0d to the end of the walk after cycle %0d, %0.3f entries a cycle",
+                 width, height, entries, first_cycle, last_cycle, rate);
+        if (rate < EVEN_MIN_RATE)
+            fail($sformatf("even sweep of %0d x %0d boxes takes %0.3f entries a cycle, at least %0.1f required",
+                           width, height, rate, EVEN_MIN_RATE));
+    endtask
+
+    task automatic test_even_sweep();
+        real    rate_square;
+        real    rate_wide;
+        longint class_before [4];
+
+        watchdog_ns = 60000;
+        power_on();
+        l2_ideal();
+        for (int port = 0; port < 4; port++)
+            axi_b_latency_max[port] = 1;
+        set_irq_enable(IRQ_FLUSH_DONE);
+        configure(64, 32, 26'h080_0000, 262143, 18'h0C000);
+        class_before = model.stat_class;
+        start_frame();
+
+        even_sweep(8, 8, 0, rate_square);
+        even_sweep(16, 8, EVEN_PASSES, rate_wide);
+        wait_source_idle(20000);
+        flush_frame();
+
+        // Only the first pass may code C3, and nothing may fit C0 or C1
+        if (model.stat_class[3] - class_before[3] != ALL_TILES ||
+            model.stat_class[2] - class_before[2] != longint'(2 * EVEN_PASSES - 1) * ALL_TILES)
+            fail($sformatf("even sweep codes: %0d C2 and %0d C3, want %0d and %0d",
+                           model.stat_class[2] - class_before[2], model.stat_class[3] - class_before[3],
+                           (2 * EVEN_PASSES - 1) * ALL_TILES, ALL_TILES));
+        $display("FIGURE even_sweep_entries_per_cycle %0.3f", rate_square);
+        $display("FIGURE even_sweep_wide_entries_per_cycle %0.3f", rate_wide);
+    endtask
+
     // ALLOCATOR
     task automatic test_allocator();
         logic [31:0] value;
@@ -2371,7 +2450,8 @@ module graupel_pbc_tb;
         foreach (test_list[step])
             if (!(test_list[step] inside {"workload", "hazards", "rowsweep", "allocator", "backpressure",
                                           "frame", "reset_core", "reset_apb_tap", "reset_min", "tap_bist",
-                                          "bist_fault", "random", "wready_toggle", "transfer_sweep"})) begin
+                                          "bist_fault", "random", "wready_toggle", "transfer_sweep",
+                                          "even_sweep"})) begin
                 fail($sformatf("unknown test %s", test_list[step]));
                 finish_bench();
             end
@@ -2519,6 +2599,17 @@ module graupel_pbc_tb;
                 wait (test_step == step);
                 test_start_ns = $time;
                 test_transfer_sweep();
+                test_step++;
+            end
+    end
+
+    initial begin
+        wait (test_go);
+        foreach (test_list[step])
+            if (test_list[step] == "even_sweep") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_even_sweep();
                 test_step++;
             end
     end
