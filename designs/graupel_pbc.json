@@ -92,7 +92,7 @@
       "+test=rowsweep,even_sweep",
       "+test=allocator,transfer_sweep",
       "+test=backpressure",
-      "+test=frame",
+      "+test=frame,back_to_back",
       "+test=reset_core",
       "+test=reset_apb_tap",
       "+test=reset_min",

@@ -435,7 +435,8 @@ module graupel_pbc_tb;
 
     // Poll a register until (value & mask) == want
     task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] want,
-                                 int timeout_clk, string what, output logic [31:0] value);
+                                 int timeout_clk, string what, output logic [31:0] value,
+                                 input int gap_pclk = 8);
         longint limit_cycle;
         limit_cycle = cycle + timeout_clk;
         forever begin
@@ -447,7 +448,7 @@ module graupel_pbc_tb;
                                value, timeout_clk));
                 return;
             end
-            pclk_cycles(8);
+            pclk_cycles(gap_pclk);
         end
     endtask
 
@@ -1644,6 +1645,95 @@ module graupel_pbc_tb;
         apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_OVERFLOW | IRQ_AXI_ERROR, "IRQ_STATUS after the frames");
     endtask
 
+    // COMMANDS AT ONCE
+    // Each command goes out in the APB access right after the read that shows
+    // the previous one finished, so STATUS must agree with IRQ_STATUS there.
+    task automatic expect_no_cmd_error(string what);
+        logic [31:0] value;
+        apb.read(REG_IRQ_STATUS, value);
+        if (value & IRQ_CMD_ERROR) begin
+            fail($sformatf("%s: CMD_ERROR raised (IRQ_STATUS 0x%08h)", what, value));
+            clear_irq(IRQ_CMD_ERROR);
+        end
+    endtask
+
+    task automatic chase_start(string what);
+        logic [31:0] value;
+        model.begin_frame(reg_tiles_x, reg_tiles_y, reg_buffer_base, reg_dir_base, reg_limit);
+        frame_state = FRAME_OPEN;
+        ready_allowed = 1'b1;
+        apb.write(REG_CTRL, CTRL_START);
+        wait_register(REG_STATUS, 32'h7, STATUS_FRAME_OPEN | STATUS_CONFIG_LOADED, 3000, what, value, 0);
+    endtask
+
+    // Either STATUS is polled until idle and FLUSH_DONE after it, or FLUSH_DONE
+    // first and STATUS in the next access. Both leave START as the next access.
+    task automatic chase_flush_done(bit status_first, string what, output logic [31:0] blocks);
+        logic [31:0] value;
+        if (status_first) begin
+            wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 100000, what, value, 0);
+            apb.read(REG_BLOCKS_USED, blocks);
+            wait_register(REG_IRQ_STATUS, IRQ_FLUSH_DONE, IRQ_FLUSH_DONE, 2000, what, value, 0);
+        end else begin
+            wait_register(REG_IRQ_STATUS, IRQ_FLUSH_DONE, IRQ_FLUSH_DONE, 100000, what, value, 0);
+            apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, {what, ", STATUS read next"});
+            apb.read(REG_BLOCKS_USED, blocks);
+        end
+        flush_waiting = 1'b0;
+        frame_state = FRAME_CLOSED;
+        for (int port = 0; port < 4; port++)
+            if (axi_outstanding[port] != 0 || axi_half_pending[port] != 0)
+                fail($sformatf("%s: FLUSH_DONE read with %0d responses pending on port %0d", what,
+                               axi_outstanding[port], port));
+    endtask
+
+    task automatic test_back_to_back();
+        logic [31:0] value;
+        logic [31:0] blocks;
+
+        watchdog_ns = 100000;
+        power_on();
+        l2_ideal();
+        set_irq_enable(IRQ_FLUSH_DONE | IRQ_CMD_ERROR);
+        configure(24, 16, 26'h0C0_0000, 8000, 18'h0E000);
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 2000, "STATUS before the first START", value);
+
+        // START, FLUSH as soon as the frame is open and idle, START as soon as the flush is done
+        random_traffic(40, 4, 4, 30, 0);
+        chase_start("frame open after START");
+        for (int round = 0; round < 4; round++) begin
+            flush_begin();
+            chase_flush_done(round % 2 == 0, $sformatf("round %0d: flush", round), blocks);
+            model.check_frame(int'(blocks[17:0]));
+            random_traffic(40, 4, 4, 30, 0);
+            chase_start($sformatf("round %0d: START right after the flush", round));
+            clear_irq(IRQ_FLUSH_DONE);
+            expect_no_cmd_error($sformatf("round %0d: START right after the flush", round));
+        end
+
+        // ABORT, then START as soon as STATUS shows the core loaded and idle
+        random_traffic(200, 4, 4, 30, 0);
+        clk_cycles(300);
+        apb.write(REG_CTRL, CTRL_ABORT);
+        source.check_timing = 1'b0;
+        frame_state = FRAME_LOST;
+        fork
+            begin
+                clk_cycles(COMMAND_CYCLES);
+                ready_allowed = 1'b0;
+                source.drop_all();
+            end
+            wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000, "idle after ABORT", value, 0);
+        join
+        frame_state = FRAME_CLOSED;
+        random_traffic(40, 4, 4, 30, 0);
+        chase_start("START right after ABORT");
+        expect_no_cmd_error("START right after ABORT");
+        wait_source_idle(20000);
+        flush_frame();
+        expect_no_cmd_error("FLUSH after the START that followed ABORT");
+    endtask
+
     // CORE RESET
     // Leave a write pending on each port in a different order, then reset the core.
     task automatic hold_writes_outstanding();
@@ -2451,7 +2541,7 @@ module graupel_pbc_tb;
             if (!(test_list[step] inside {"workload", "hazards", "rowsweep", "allocator", "backpressure",
                                           "frame", "reset_core", "reset_apb_tap", "reset_min", "tap_bist",
                                           "bist_fault", "random", "wready_toggle", "transfer_sweep",
-                                          "even_sweep"})) begin
+                                          "even_sweep", "back_to_back"})) begin
                 fail($sformatf("unknown test %s", test_list[step]));
                 finish_bench();
             end
@@ -2610,6 +2700,17 @@ module graupel_pbc_tb;
                 wait (test_step == step);
                 test_start_ns = $time;
                 test_even_sweep();
+                test_step++;
+            end
+    end
+
+    initial begin
+        wait (test_go);
+        foreach (test_list[step])
+            if (test_list[step] == "back_to_back") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_back_to_back();
                 test_step++;
             end
     end
