@@ -110,6 +110,11 @@ package pbc_bench_pkg;
         return (y >> 3) * tiles_x + prefix + (x >> 3);
     endfunction
 
+    // Bit of word 0 of the head block at which a tile's stream starts
+    function automatic int start_offset(int local_tile);
+        return 8 * ((local_tile ^ (local_tile >> 3) ^ (local_tile >> 6)) % 8);
+    endfunction
+
     // Walk cycles of a box: raster order, a new cycle at the first tile whose slice repeats
     function automatic int walk_cycles(int x0, int y0, int x1, int y1);
         int cycles;
@@ -494,7 +499,7 @@ package pbc_bench_pkg;
             read_tile = local_tile;
             read_block = head;
             read_word = 0;
-            read_bit = 8 * (local_tile % 8);
+            read_bit = start_offset(local_tile);
             read_blocks = 1;
             read_end_blocks = count;
             read_end_word = tail_word;
@@ -667,7 +672,7 @@ package pbc_bench_pkg;
                     reported[slice][bank] = 1'b0;
                 end
                 for (int t = 0; t < TILES_PER_SLICE; t++) begin
-                    fill[t] = 8 * (t % 8);
+                    fill[t] = start_offset(t);
                     word[t] = 0;
                     block_index[t] = 0;
                     next_entry[t] = 0;
