@@ -59,8 +59,12 @@ module pbc_allocator (
     logic [3:0]  active_count;
     logic [3:0]  grant_count;
     logic        refused;
+    logic        grant_hold;
 
-    assign active = pending_nonzero & {8{~stopped & ~recompute & ~resume_check}};
+    // Requests also wait in the frame_start and limit_update cycles, whose
+    // branches below leave pointer, room and stopped as they are.
+    assign grant_hold = stopped | recompute | resume_check | frame_start | limit_update;
+    assign active = pending_nonzero & {8{~grant_hold}};
 
     always_comb begin
         logic [2:0] running;
@@ -135,11 +139,19 @@ module pbc_allocator (
     assign blocks_used = pointer;
 
     // ASSERTIONS
+    logic [17:0] pointer_last;
+    logic [3:0]  granted_last;
+
     always_ff @(posedge clk) begin
+        pointer_last <= pointer;
+        granted_last <= rst_n ? 4'($countones(grant_now)) : 4'd0;
         if (rst_n) begin
             for (int s = 0; s < 8; s++) begin
                 a_pending_range: assert (pending[s] <= 5'd16);
             end
+        end
+        if (granted_last != 4'd0) begin
+            a_pointer_step: assert (pointer == pointer_last + {14'd0, granted_last});
         end
     end
 
