@@ -142,9 +142,7 @@ module graupel_pbc (
     logic         bist_request;
     logic         bist_run_start;
     logic         bist_run_end;
-    logic         status_frame_open;
-    logic         status_busy;
-    logic         status_config_loaded;
+    logic [2:0]   status_phase;
     logic         flush_done_request;
     logic         flush_done_acknowledge;
     logic         overflow_request;
@@ -158,6 +156,7 @@ module graupel_pbc (
     pbc_core_ctl u_core_ctl (
         .clk                    (clk),
         .rst_sync_n             (rst_sync_n),
+        .power_on_reset         (power_on_reset),
         .scan_mode              (scan_mode),
         .scan_enable            (scan_enable),
         .core_rst_n             (core_rst_n),
@@ -185,9 +184,7 @@ module graupel_pbc (
         .bist_request           (bist_request),
         .bist_run_start         (bist_run_start),
         .bist_run_end           (bist_run_end),
-        .status_frame_open      (status_frame_open),
-        .status_busy            (status_busy),
-        .status_config_loaded   (status_config_loaded),
+        .status_phase           (status_phase),
         .flush_done_request     (flush_done_request),
         .flush_done_acknowledge (flush_done_acknowledge),
         .overflow_request       (overflow_request),
@@ -516,9 +513,7 @@ module graupel_pbc (
         .config_request         (config_request),
         .config_acknowledge     (config_acknowledge),
         .config_data            (config_data),
-        .core_frame_open        (status_frame_open),
-        .core_busy              (status_busy),
-        .core_config_loaded     (status_config_loaded),
+        .core_status_phase      (status_phase),
         .flush_done_request     (flush_done_request),
         .flush_done_acknowledge (flush_done_acknowledge),
         .overflow_request       (overflow_request),

@@ -19,10 +19,8 @@ module pbc_apb_regs (
     input  logic        config_acknowledge,
     output logic [71:0] config_data,
 
-    // core levels
-    input  logic        core_frame_open,
-    input  logic        core_busy,
-    input  logic        core_config_loaded,
+    // core status
+    input  logic [2:0]  core_status_phase,
 
     // core events
     input  logic        flush_done_request,
@@ -55,28 +53,25 @@ module pbc_apb_regs (
         );
     end
 
-    // CORE LEVELS
-    logic frame_open;
-    logic core_busy_sync;
-    logic config_loaded;
+    // CORE STATUS
+    // The phase code changes one bit per clk edge, so the three bits may
+    // pass separate synchronizers and still decode to one core state.
+    logic [2:0] phase;
+    logic       frame_open;
+    logic       core_busy;
+    logic       config_loaded;
 
-    pbc_sync u_sync_frame_open (
-        .clk      (pclk),
-        .async_in (core_frame_open),
-        .sync_out (frame_open)
-    );
+    for (genvar b = 0; b < 3; b++) begin : g_phase
+        pbc_sync u_sync_phase (
+            .clk      (pclk),
+            .async_in (core_status_phase[b]),
+            .sync_out (phase[b])
+        );
+    end
 
-    pbc_sync u_sync_busy (
-        .clk      (pclk),
-        .async_in (core_busy),
-        .sync_out (core_busy_sync)
-    );
-
-    pbc_sync u_sync_config_loaded (
-        .clk      (pclk),
-        .async_in (core_config_loaded),
-        .sync_out (config_loaded)
-    );
+    assign config_loaded = ~phase[2];
+    assign frame_open = ~phase[2] & phase[1];
+    assign core_busy = phase[2] ? (phase[1:0] != 2'b00) : (phase[1] ^ phase[0]);
 
     // CORE EVENTS
     logic       flush_done_event;
@@ -212,7 +207,7 @@ module pbc_apb_regs (
     logic take_abort;
     logic local_cmd_error;
 
-    assign status_busy = core_busy_sync | pending_start | pending_flush | pending_abort
+    assign status_busy = core_busy | pending_start | pending_flush | pending_abort
                          | (command_sent & sender_busy);
 
     assign take_abort = write_ctrl & apb_pwdata[2] & config_loaded;
@@ -332,6 +327,31 @@ module pbc_apb_regs (
             if (apb_psel) begin
                 apb_prdata <= apb_pwrite ? 32'd0 : read_value;
                 apb_pslverr <= ~mapped;
+            end
+        end
+    end
+
+    // ASSERTIONS
+    logic checks_armed;
+    logic flush_done_shown;
+
+    pbc_check_arm u_check_arm (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
+    // A command's own BUSY term ends with its handshake, by which time the
+    // core's busy must be seen, unless rst_n dropped the command (phase 100).
+    // FLUSH_DONE reaches IRQ_STATUS only after STATUS shows the frame closed.
+    always_ff @(posedge pclk) begin
+        flush_done_shown <= rst_n & flush_done_event;
+        if (checks_armed && rst_n) begin
+            if (command_sent && !sender_busy) begin
+                a_command_busy: assert (core_busy || phase == 3'b100);
+            end
+            if (flush_done_shown) begin
+                a_flush_done_closed: assert (!frame_open && !core_busy);
             end
         end
     end

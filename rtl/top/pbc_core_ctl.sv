@@ -2,6 +2,7 @@
 module pbc_core_ctl (
     input  logic         clk,
     input  logic         rst_sync_n,        // from the reset synchronizer
+    input  logic         power_on_reset,
     input  logic         scan_mode,
     input  logic         scan_enable,
     output logic         core_rst_n,        // datapath reset, rst_n or ABORT
@@ -38,10 +39,8 @@ module pbc_core_ctl (
     output logic         bist_run_start,
     output logic         bist_run_end,
 
-    // levels and events toward pclk
-    output logic         status_frame_open,
-    output logic         status_busy,
-    output logic         status_config_loaded,
+    // status and events toward pclk
+    output logic [2:0]   status_phase,      // Gray-stepped CONFIG_LOADED, FRAME_OPEN, BUSY
     output logic         flush_done_request,
     input  logic         flush_done_acknowledge,
     output logic         overflow_request,
@@ -303,16 +302,88 @@ module pbc_core_ctl (
         end
     end
 
-    // STATUS LEVELS
-    always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-            status_frame_open <= 1'b0;
-            status_busy <= 1'b0;
-            status_config_loaded <= 1'b0;
+    // STATUS PHASE
+    // CONFIG_LOADED, FRAME_OPEN and BUSY pass one synchronizer per bit into
+    // pclk. They travel as one code that changes a single bit per clk edge,
+    // so a pclk sample always decodes to a state the core has shown.
+    //   loaded:     000 closed, 001 closed busy, 011 open, 010 open busy
+    //   not loaded: 100 idle, 101 111 110 busy
+    logic       target_loaded;
+    logic       target_open;
+    logic       target_busy;
+    logic [2:0] phase_target;
+    logic [2:0] phase_next;
+    logic [2:0] ring_forward;
+    logic [2:0] ring_back;
+
+    // While the core is in reset, only the ABORT hold reads busy
+    always_comb begin
+        if (core_rst_n) begin
+            target_loaded = config_loaded | load_config;
+            target_open = state_next == OPEN || state_next == DRAINING || state_next == FLUSHING;
+            target_busy = (state_next != CLOSED && state_next != OPEN) || abort_busy || abort_event;
         end else begin
-            status_frame_open <= state_next == OPEN || state_next == DRAINING || state_next == FLUSHING;
-            status_busy <= (state_next != CLOSED && state_next != OPEN) || abort_busy || abort_event;
-            status_config_loaded <= config_loaded | load_config;
+            target_loaded = 1'b0;
+            target_open = 1'b0;
+            target_busy = abort_busy;
+        end
+    end
+
+    assign phase_target = target_loaded ? {1'b0, target_open, target_open ^ target_busy} : {2'b10, target_busy};
+
+    // Neighbours on the loaded ring 000, 001, 011, 010
+    always_comb begin
+        case (status_phase[1:0])
+            2'b00: begin
+                ring_forward = 3'b001;
+                ring_back = 3'b010;
+            end
+            2'b01: begin
+                ring_forward = 3'b011;
+                ring_back = 3'b000;
+            end
+            2'b11: begin
+                ring_forward = 3'b010;
+                ring_back = 3'b001;
+            end
+            default: begin
+                ring_forward = 3'b000;
+                ring_back = 3'b011;
+            end
+        endcase
+    end
+
+    // One step toward the target. From 000 toward 101 the step passes 001,
+    // so that BUSY rises before CONFIG_LOADED falls, and 111 leaves through
+    // 101 rather than 011, so that FRAME_OPEN cannot read 1 again.
+    always_comb begin
+        phase_next = status_phase;
+        if (phase_target != status_phase) begin
+            case (status_phase)
+                3'b000, 3'b001, 3'b011, 3'b010: begin
+                    if (!phase_target[2]) begin
+                        phase_next = (phase_target == ring_back) ? ring_back : ring_forward;
+                    end else if (status_phase == 3'b000 && phase_target == 3'b101) begin
+                        phase_next = 3'b001;
+                    end else begin
+                        phase_next = {1'b1, status_phase[1:0]};
+                    end
+                end
+                3'b100: phase_next = phase_target[2] ? 3'b101 : 3'b000;
+                3'b101: phase_next = phase_target[2] ? 3'b100 : 3'b001;
+                3'b111: phase_next = 3'b101;
+                3'b110: phase_next = (phase_target == 3'b100) ? 3'b100 : 3'b111;
+            endcase
+        end
+    end
+
+    // Reset by a power-on reset alone. After rst_n or ABORT it walks to the
+    // reset code itself, which keeps BUSY high through the ABORT hold.
+    always_ff @(posedge clk) begin
+        if (power_on_reset) begin
+            status_phase <= 3'b100;
+        end else begin
+            status_phase <= phase_next;
         end
     end
 
@@ -364,6 +435,26 @@ module pbc_core_ctl (
     always_ff @(posedge clk) begin
         if (blocks_launch) begin
             blocks_hold <= blocks_used;
+        end
+    end
+
+    // ASSERTIONS
+    logic       checks_armed;
+    logic [2:0] phase_last;
+    logic       phase_checked;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (~power_on_reset),
+        .armed (checks_armed)
+    );
+
+    always_ff @(posedge clk) begin
+        phase_last <= status_phase;
+        phase_checked <= ~power_on_reset;
+        if (checks_armed && phase_checked) begin
+            a_status_one_bit: assert ($countones(status_phase ^ phase_last) <= 1)
+                else $error("status phase %b to %b", phase_last, status_phase);
         end
     end
 

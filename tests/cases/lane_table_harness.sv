@@ -34,6 +34,7 @@ module lane_table_harness (
     pbc_core_ctl u_core_ctl (
         .clk                    (clk),
         .rst_sync_n             (rst_sync_n),
+        .power_on_reset         (1'b0),
         .scan_mode              (1'b0),
         .scan_enable            (1'b0),
         .core_rst_n             (core_rst_n),
@@ -61,9 +62,7 @@ module lane_table_harness (
         .bist_request           (bist_request),
         .bist_run_start         (),
         .bist_run_end           (),
-        .status_frame_open      (),
-        .status_busy            (),
-        .status_config_loaded   (),
+        .status_phase           (),
         .flush_done_request     (),
         .flush_done_acknowledge (flush_done_acknowledge),
         .overflow_request       (),
