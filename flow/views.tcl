@@ -8,7 +8,9 @@ load_stage $stage $corner
 
 # CONSTRAINTS FOR THE VIEWS
 source $::env(FLOW_DIR)/model_sdc.tcl
-set copies $views/model_sdc
+# Each session writes its own copies, since sessions run side by side and
+# a copy read while another session rewrites it can lose its lines.
+set copies $views/model_sdc/${mode}_$corner
 write_model_constraints $design $copies
 if {$stage ne "6_place"} {
     set ::clock_tree_built 1
