@@ -569,10 +569,14 @@ A fill and a flush on one tile
 Allocator requests in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- In one cycle every slice with a pending request gets one block. Lower
-  slice numbers get lower block indices, starting at the pointer, and the
-  pointer moves by the number of grants. A slice's grants come in the order of
-  its requests.
+- In each cycle in which the allocator grants, every slice with a pending
+  request gets one block. Lower slice numbers get lower block indices,
+  starting at the pointer, and the pointer moves by the number of grants. A
+  slice's grants come in the order of its requests.
+- No block is granted in the three ``clk`` cycles that follow the core taking
+  a configuration transfer other than ``ABORT`` (``START``, ``FLUSH``, a
+  ``BUFFER_LIMIT`` write, the reload after ``rst_n``), and requests wait
+  meanwhile.
 - If the limit falls inside the cycle's grants, the lower slices up to the
   limit are granted and the rest keep their requests. ``OVERFLOW`` is raised
   once for each stop, and no block is granted until
@@ -619,9 +623,10 @@ APB writes while the core is busy
   written in between but always ends with the last one.
 - ``STATUS.BUSY`` is set by the write that issues a command and stays high
   until the command has finished: ``START`` when the clear walks are done and
-  the frame is open, ``FLUSH`` at ``FLUSH_DONE``, ``ABORT`` when
-  ``CONFIG_LOADED`` is set again. It is also high while a BIST run is in
-  progress. ``STATUS`` reads ``FRAME_OPEN`` 0 and ``BUSY`` 0 by the time
+  the frame is open, ``FLUSH`` at ``FLUSH_DONE``, ``ABORT`` one ``clk``
+  cycle after ``CONFIG_LOADED`` is set again, so a read can return
+  ``CONFIG_LOADED`` 1 with ``BUSY`` still 1. It is also high while a BIST
+  run is in progress. ``STATUS`` reads ``FRAME_OPEN`` 0 and ``BUSY`` 0 by the time
   ``IRQ_STATUS`` shows ``FLUSH_DONE``, so ``START`` may be written at once.
 - A command is checked when it is written, against ``STATUS`` as a read
   would return it then:
@@ -708,7 +713,9 @@ section "Resets".
        response still sets the port's ``AXI_ERROR`` bit and the interrupt.
    * - APB
      - Works as usual. ``CONFIG_LOADED`` and ``FRAME_OPEN`` read 0 within 4
-       ``pclk`` cycles of the core entering reset. After the release the core
+       ``pclk`` cycles of the core entering reset. As the core enters reset
+       from an open frame, ``BUSY`` can read 1 with ``CONFIG_LOADED`` 0 for
+       up to two ``clk`` cycles, and then reads 0 until a command is written. After the release the core
        reloads ``TILES``, ``BUFFER_BASE``, ``DIR_BASE`` and ``BUFFER_LIMIT``
        and ``CONFIG_LOADED`` returns to 1. No RW register changes. A command
        being passed to the core when it enters reset is dropped.
