@@ -332,15 +332,19 @@ directly, so the tester controls reset.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9, in groups of five straps 1.8 um wide
-and 1.2 um apart (13.8 um across), one group every 50 um for each rail, with
-the two rails offset by 25 um. The block was analysed with a bump every
-50 um along each of its rail's groups, the pad covering the whole group, so
-each rail's bumps form a 50 um grid. ``flow/bump_sources.py`` writes these feed points for
-the top's sign-off run (run record "Top sign-off"). The chip must place
-its bumps on the M9 strap groups at that pitch. The block's budget takes the bumps
-as ideal sources, so a chip grid between the bumps and the straps adds a
-drop of its own on top of it.
+``VDD`` and ``VSS`` are pins on M9, an even mesh of straps 2.0 um wide
+across the die, the two rails alternating, 16 straps to every 50 um. The
+block takes its supply from one 50 um bump array, centred on the die, in
+which every site over the block is a supply bump and the rails alternate in
+both directions: the site in column ``i`` and row ``j`` (counted from the
+southwest one, at 8.28 um and 19.88 um from the die's corner) is ``VDD``
+where ``i + j`` is even and ``VSS`` where it is odd. That is 10 columns and
+5 rows, 25 bumps a rail. The block needs no signal bump. Each column of
+sites lies midway between a ``VDD`` and a ``VSS`` strap, so a 16 um pad
+covers two straps of its rail. ``flow/bump_sources.py`` writes the feed
+points of this array for the top's sign-off run. The block's budget takes
+the bumps as ideal sources, so a chip grid between the bumps and the straps
+adds a drop of its own on top of it.
 
 The static IR limit is 3% per rail at 1.25 times the workload's power, so
 2.4% at the workload's own power. It is shared between the levels, whose
