@@ -159,6 +159,26 @@ if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
+# SHIFT ENABLE
+# The shift SDC holds scan_enable at 1, which is also the test enable of
+# every clock gate, and OpenSTA passes no clock edge through a gate whose
+# test enable is held at 1. The case is lifted here and the scan flops' SE
+# pins are held instead, so that the gated registers are timed in shift.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_enable]
+    set scan_enables {}
+    foreach cell [get_cells -hier -filter "ref_name =~ SDF*"] {
+        if {![regexp "(^|/)$spare_prefix" [get_full_name $cell]]} {
+            lappend scan_enables [get_pins [get_full_name $cell]/SE]
+        }
+    }
+    if {![llength $scan_enables]} {
+        stop "no scan flop found"
+    }
+    set_case_analysis 1 $scan_enables
+    puts "FLAT shift: scan_enable free, SE held at 1 on [llength $scan_enables] scan flops"
+}
+
 # SLICE SETTINGS
 # The slice's own SDC is not read in a flat session. Its SRAM derate and the
 # BIST select case of the matching mode are set here, on every copy.
@@ -201,6 +221,47 @@ if {$mode ne "shift"} {
 if {$parasitics eq "spef"} {
     read_spef $joined
     file delete $joined
+}
+
+# UNCLOCKED REGISTERS
+# Every register and latch clock pin must see both edges of a clock, or its
+# paths are not timed at all. A clock gate with its test enable held at 1
+# passes no rising edge. Spare flops hold their clock on a tie net.
+proc clocked {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set found 0
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {\(clock (?:prop|ideal)\)} [$path tag]]} {
+                set found 1
+                break
+            }
+        }
+        $paths finish
+        if {!$found} {
+            return 0
+        }
+    }
+    return 1
+}
+
+report_checks -path_delay max -group_path_count 1 > /dev/null
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+set spare_pins 0
+foreach pin $clock_pins {
+    if {[regexp "(^|/)$spare_prefix" [get_full_name $pin]]} {
+        incr spare_pins
+    } elseif {![clocked $pin]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+judge [format "%s %s unclocked register and latch clock pins: %d of %d (%d spare pins apart)" \
+    $mode $corner [llength $unclocked] [llength $clock_pins] $spare_pins] [expr {[llength $unclocked] == 0}]
+foreach name [lrange $unclocked 0 9] {
+    puts "  unclocked $name"
 }
 
 # TIMING

@@ -324,6 +324,15 @@ says = "FLAT result func slow: FAIL"
 needs = ["build/flow/pbc_slice/6_final.odb", "build/flow/pbc_slice/6_final.v", "build/flow/graupel_pbc/6_final.odb", "build/flow/graupel_pbc/6_final.v"]
 release = true
 
+# Flat timing, shift at the fast corner, with the clock pin of a register behind a clock gate tied low
+[[fault]]
+name = "unclocked_register"
+build = "python3 tests/faults/unclocked_register.py"
+command = "make flat-spef && make flat-timing flat_modes=shift flat_corners=fast"
+says = "unclocked register and latch clock pins: 1 of"
+needs = ["build/flow/pbc_slice/6_final.odb", "build/flow/pbc_slice/6_final.v", "build/flow/graupel_pbc/6_final.odb", "build/flow/graupel_pbc/6_final.v"]
+release = true
+
 # Level figures on a top database with slice 1 moved 5.4 um east, leaving channels of 5.4 and 16.2 um
 [[fault]]
 name = "slice_off_pitch"
