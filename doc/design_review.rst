@@ -84,7 +84,8 @@ Review of the plan
        a 357 ps slew at SS, over the 320 ps slew limit, and uses most of the
        220 ps slice insertion budget (estimate, typical-only SRAM Liberty).
      - medium
-     - The memory wrappers use ``ICGx4``.
+     - The memory wrappers use ``ICGx4`` on the write clocks and the larger
+       ``ICGx6p67DC`` and ``ICGx8DC`` on the read and single-port clocks.
      - flow run: slice clock tree synthesis (insertion, slew at the SRAM
        clock pins)
    * - 8

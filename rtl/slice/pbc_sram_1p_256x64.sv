@@ -36,7 +36,7 @@ module pbc_sram_1p_256x64 (
 
     // CLOCK GATE
     pbc_clock_gate #(
-        .DRIVE (4)
+        .DRIVE (8)
     ) u_gate (
         .clk         (clk),
         .rst_n       (rst_n),

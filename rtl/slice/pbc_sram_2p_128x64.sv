@@ -41,7 +41,7 @@ module pbc_sram_2p_128x64 (
 
     // CLOCK GATES
     pbc_clock_gate #(
-        .DRIVE (4)
+        .DRIVE (6)
     ) u_read_gate (
         .clk         (clk),
         .rst_n       (rst_n),

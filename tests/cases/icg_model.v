@@ -22,3 +22,19 @@ module ICGx4_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
             open = ENA | SE;
     assign GCLK = CLK & open;
 endmodule
+
+module ICGx6p67DC_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+    reg open;
+    always @*
+        if (!CLK)
+            open = ENA | SE;
+    assign GCLK = CLK & open;
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (output GCLK, input CLK, input ENA, input SE);
+    reg open;
+    always @*
+        if (!CLK)
+            open = ENA | SE;
+    assign GCLK = CLK & open;
+endmodule
