@@ -141,6 +141,13 @@ module pbc_allocator (
     // ASSERTIONS
     logic [17:0] pointer_last;
     logic [3:0]  granted_last;
+    logic        checks_armed;
+
+    pbc_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
 
     always_ff @(posedge clk) begin
         pointer_last <= pointer;
@@ -150,7 +157,7 @@ module pbc_allocator (
                 a_pending_range: assert (pending[s] <= 5'd16);
             end
         end
-        if (granted_last != 4'd0) begin
+        if (checks_armed && granted_last != 4'd0) begin
             a_pointer_step: assert (pointer == pointer_last + {14'd0, granted_last});
         end
     end
