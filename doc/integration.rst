@@ -99,7 +99,11 @@ The top's sign-off takes one slice view a corner (its ``[[macro]]``), so it
 reads the late mission view in every mode and in the min analysis too. The
 top's shift, BIST and TAP timing and its hold checks at the slice ports are
 covered by flat timing, which reads both levels' netlists and SPEF (run
-record "Flat timing on the routed levels"). The top's own views are written
+record "Flat timing on the routed levels"). In shift it leaves
+``scan_enable`` free and holds every scan flop's SE pin at 1 instead, so the
+registers behind clock gates are timed, and in every mode it fails on a
+register or latch clock pin that sees no clock (run record "Flat shift
+timing behind clock gates"). The top's own views are written
 with the slice read as its late mission view.
 
 How the models are made
