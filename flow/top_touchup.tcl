@@ -7,7 +7,8 @@
 # step's database, repairs the few misses left on those wires, and routes
 # the nets whose pins changed (every net, if that route does not come out
 # clean), in three sessions (TOUCHUP_STEP
-# extract; func, which repairs slew, setup and hold in the mission mode;
+# extract; func, which repairs slew, clock sink slew, setup and hold in the
+# mission mode;
 # shift, which repairs shift hold, routes and writes the final database).
 # A step that delayed the top's early clock sinks for flat skew was tried
 # here and left out, since its route did not come out clean
@@ -148,6 +149,10 @@ if {$step eq "func"} {
     drive_long_wires 290.0 BUFx12f_ASAP7_75t_R touchup_wire
     repair_design
     hold_clock_nets 0
+    # The mission step routes every net again, and a leaf net of an AXI
+    # master's clock that its repair had passed then reached 63 ps at TT
+    # (limit 60), so the clock sinks are judged once more on these wires.
+    split_slow_clock_loads $eco_clock_slew_limit touchup_clk_twin
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5.0} {
         repair_timing -setup -setup_margin 5
     }
