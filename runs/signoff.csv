@@ -3,6 +3,8 @@ graupel_pbc,bench_code_bits_mean,27.75
 graupel_pbc,bench_cycles,4865
 graupel_pbc,bench_entries_per_cycle,8
 graupel_pbc,bench_entry_latency_max_cycles,10
+graupel_pbc,bench_even_sweep_entries_per_cycle,7.907
+graupel_pbc,bench_even_sweep_wide_entries_per_cycle,7.795
 graupel_pbc,bench_workload_window_end_ns,3456
 graupel_pbc,bench_workload_window_start_ns,956
 graupel_pbc,cell_area_um2,6381.43
