@@ -150,9 +150,11 @@ if {$step eq "func"} {
     repair_design
     hold_clock_nets 0
     # The mission step routes every net again, and a leaf net of an AXI
-    # master's clock that its repair had passed then reached 63 ps at TT
-    # (limit 60), so the clock sinks are judged once more on these wires.
-    split_slow_clock_loads $eco_clock_slew_limit touchup_clk_twin
+    # master's clock that its repair had passed then read 64.4 ps here at
+    # SS and 63.0 ps at TT in sign-off (limit 60), since the wire sets such
+    # a slew at every corner. The clock sinks are judged once more on these
+    # wires, against 55 ps.
+    split_slow_clock_loads 55.0 touchup_clk_twin
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 5.0} {
         repair_timing -setup -setup_margin 5
     }
