@@ -198,15 +198,15 @@ with this build's figures:
      - 140, 140, 51 (of 384)
      - 49.4 ps at SS, one shift clock on three ports
 
-Their fix is written (branch ``views-per-clock``, ``flow/model_sdc.tcl``).
-Each clock of a model in turn launches every input and captures every
-output alone, so an arc's derate loss and early lead come from its own
-clock's paths, and the shift views get one clock on each of ``clk``,
-``pclk`` and ``tck``. On release 1.1's databases every arc of both levels
-then passes in every mode and corner. It is not in release 1.2, because it
-also moves the slice's mission views (by at most 0.0002 ps), and the
-release run must rebuild the recorded top exactly. Flat timing covers the
-top's modes in the meantime.
+A fix was written and tried on release 1.1's databases (in
+``flow/model_sdc.tcl``). Each clock of a model in turn launches every input
+and captures every output alone, so an arc's derate loss and early lead come
+from its own clock's paths, and the shift views get one clock on each of
+``clk``, ``pclk`` and ``tck``. Every arc of both levels then passed in every
+mode and corner. The fix was held back from release 1.2, because it also
+moves the slice's mission views (by at most 0.0002 ps), and it never reached
+the repository, so it has to be written again. Flat timing covers the top's
+modes in the meantime.
 
 Pin placement
 -------------
@@ -367,8 +367,8 @@ drops add (specification, section "Power and IR drop"):
      - Slice sign-off
    * - top, from the bumps
      - 1.8%
-     - 1.38% (VSS, 9.65 mV), 1.38% (VDD)
-     - Release 1.2
+     - 1.34% (VSS, 9.39 mV), 1.22% (VDD, 8.51 mV)
+     - Release 1.3 trial, on the bump array above
 
 Both shares are met. The block draws 237.8 mW at TT in the sustained
 workload, the slices included, and a slice 27.6 mW (run record "Release

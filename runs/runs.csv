@@ -77,3 +77,6 @@ release_1_2_record,graupel_pbc,touch-up repaired (flow's view),11.5,,5.9,,0,
 release_1_2_record,graupel_pbc,sign-off,12.8,0.0,6.0,,0,6277.9
 release_1_2,pbc_slice,sign-off,89.3,0.0,11.9,,0,3132.9
 release_1_2,graupel_pbc,sign-off,12.8,0.0,6.0,,0,6277.9
+release_1_3_trial,pbc_slice,sign-off,49.1,0.0,10.8,,0,3223.8
+release_1_3_trial,graupel_pbc,sign-off,17.9,0.0,6.0,,0,6342.7
+release_1_3_trial,graupel_pbc,touch-up split at 55 ps on a copy (clocks slack electrical routing),21.1,0.0,3.7,,0,
