@@ -75,6 +75,20 @@ line that the sign-off command prints for ``signoff/pbc_slice.toml`` and
        that flat timing still fails on it. Every database equals the
        release 1.2 record run's.
      - "Release 1.2"
+   * - release 1.3
+     - b1f87f2
+     - SIGNOFF PASS with ``--release``, 31 checks
+     - SIGNOFF PASS with ``--release``, 32 checks, all three planted faults
+       caught
+     - Allocator grants held in the cycles of a configuration transfer,
+       ``STATUS`` crossed as one Gray-stepped phase, stream start offsets
+       from every bit of the local tile index, flat shift timing over the
+       registers behind clock gates, one 50 um bump array with the rails
+       alternating, memory clock gates sized in synthesis, and the
+       touch-up's clock leaf split on the final wires. Built in the two
+       halves of ``make signoff`` with the top's views committed between
+       them, as release 1.1.
+     - "Release 1.3"
 
 Release 1.0's top was not signed off. The ``--release`` verdicts of both its
 levels come from a second build of the same commit, whose databases have the
@@ -93,3 +107,9 @@ but its top failed ``faults``, so 95a38a5 is not a release. 60f8530 makes
 that planted fault a delay cell in place of the root, and the clean release
 run of ca4b848 signed off both levels with ``--release`` on the same
 databases.
+
+Release 1.3 was laid out once before its release run (run record "Release
+1.3 trial"), from a commit whose top differed from the release's in an
+assertion arm and the touch-up's last step. The release run built 411af55
+from an empty folder and judged b1f87f2, which adds only the top's views
+that the run wrote.

@@ -80,3 +80,5 @@ release_1_2,graupel_pbc,sign-off,12.8,0.0,6.0,,0,6277.9
 release_1_3_trial,pbc_slice,sign-off,49.1,0.0,10.8,,0,3223.8
 release_1_3_trial,graupel_pbc,sign-off,17.9,0.0,6.0,,0,6342.7
 release_1_3_trial,graupel_pbc,touch-up split at 55 ps on a copy (clocks slack electrical routing),21.1,0.0,3.7,,0,
+release_1_3,pbc_slice,sign-off,49.1,0.0,10.8,,0,3223.8
+release_1_3,graupel_pbc,sign-off,4.9,0.0,5.5,,0,6356.2
