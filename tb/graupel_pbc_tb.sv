@@ -452,6 +452,57 @@ module graupel_pbc_tb;
         end
     endtask
 
+    // Read STATUS back to back while the core walks a command or reset. Each
+    // read must show FRAME_OPEN, BUSY and CONFIG_LOADED as one of the states of
+    // the path, at or after the last one read, and the walk ends at the last state.
+    task automatic follow_status(logic [2:0] path [$], int timeout_clk, string what,
+                                 output logic [2:0] reads [$], output realtime read_times [$]);
+        logic [31:0] value;
+        longint      limit_cycle;
+        int          place;
+        int          found;
+        string       states;
+
+        states = "";
+        foreach (path[index])
+            states = {states, (index == 0) ? "" : " ", $sformatf("%03b", path[index])};
+        reads.delete();
+        read_times.delete();
+        limit_cycle = cycle + timeout_clk;
+        place = 0;
+        forever begin
+            read_times.push_back($realtime);
+            apb.read(REG_STATUS, value);
+            reads.push_back(value[2:0]);
+            found = -1;
+            for (int index = place; index < path.size() && found < 0; index++)
+                if (path[index] == value[2:0])
+                    found = index;
+            if (found < 0) begin
+                fail($sformatf("%s: STATUS reads 0x%08h after %03b, not on the path %s", what, value,
+                               path[place], states));
+                return;
+            end
+            place = found;
+            if (place == path.size() - 1)
+                return;
+            if (cycle > limit_cycle) begin
+                fail($sformatf("%s: STATUS still 0x%08h after %0d cycles, path %s", what, value,
+                               timeout_clk, states));
+                return;
+            end
+        end
+    endtask
+
+    function automatic int count_reads(logic [2:0] reads [$], logic [2:0] state);
+        int count;
+        count = 0;
+        foreach (reads[index])
+            if (reads[index] == state)
+                count++;
+        return count;
+    endfunction
+
     task automatic wait_irq_status(logic [31:0] mask, int timeout_clk, string what,
                                    output logic [31:0] value);
         longint limit_cycle;
@@ -616,6 +667,7 @@ module graupel_pbc_tb;
             axi_okay_kind[port] = 0;
             axi_aw_toggle[port] = -1;
             axi_w_toggle[port] = -1;
+            axi_b_hold[port] = 1'b0;
         end
     endfunction
 
@@ -1687,9 +1739,122 @@ module graupel_pbc_tb;
                                axi_outstanding[port], port));
     endtask
 
+    // The flush walk has written everything it can once the ports have taken
+    // a write and then nothing for 32 cycles
+    task automatic wait_writes_quiet(string what);
+        longint writes_before;
+        longint limit_cycle;
+        int     quiet;
+        bit     writing;
+        writes_before = axi_writes[0] + axi_writes[1] + axi_writes[2] + axi_writes[3];
+        quiet = 0;
+        limit_cycle = cycle + 20000;
+        while (quiet < 32 && cycle < limit_cycle) begin
+            @(posedge clk);
+            writing = 1'b0;
+            for (int port = 0; port < 4; port++)
+                if (awvalid[port] === 1'b1 || wvalid[port] === 1'b1)
+                    writing = 1'b1;
+            if (writing || axi_writes[0] + axi_writes[1] + axi_writes[2] + axi_writes[3] == writes_before)
+                quiet = 0;
+            else
+                quiet++;
+        end
+        if (quiet < 32)
+            fail($sformatf("%s: the flush walk still writes after 20000 cycles", what));
+    endtask
+
+    // Every ABORT read path starts busy and passes CONFIG_LOADED 0, because the
+    // 16-cycle ABORT reset and the reload handshake from pclk together last
+    // longer than the 15 cycles between two reads
+    function automatic void check_abort_reads(logic [2:0] reads [$], string what);
+        if (reads.size() > 0 && !reads[0][1])
+            fail($sformatf("%s: first STATUS read after the write shows %03b, want BUSY", what, reads[0]));
+        if (count_reads(reads, 3'b010) == 0)
+            fail($sformatf("%s: CONFIG_LOADED never read 0", what));
+    endfunction
+
+    // ABORT AT THE END OF A FLUSH
+    // Once the flush walk has written its last word, the responses still due
+    // are held and let go so that the last one returns delay cycles after the
+    // pclk edge from which the ABORT write starts. With these clock phases,
+    // delay 19 closes the frame in the cycle in which the core takes the ABORT,
+    // and the delays run from two cycles before that to four after.
+    localparam int ABORT_FIRST_DELAY = 17;
+    localparam int ABORT_LAST_DELAY = 23;
+
+    task automatic abort_at_flush_end(int delay);
+        logic [31:0] value;
+        logic [2:0]  path [$];
+        logic [2:0]  reads [$];
+        realtime     read_times [$];
+        longint      release_cycle;
+        int          held_max;
+        string       what;
+
+        what = $sformatf("ABORT %0d cycles into the end of a flush", delay);
+        random_traffic(20, 4, 4, 30, 0);
+        chase_start({what, ", START"});
+        wait_source_idle(20000);
+        for (int port = 0; port < 4; port++) begin
+            axi_b_latency_min[port] = 40;
+            axi_b_latency_max[port] = 40;
+        end
+
+        flush_begin();
+        wait_writes_quiet(what);
+        for (int port = 0; port < 4; port++)
+            axi_b_hold[port] = 1'b1;
+        clk_cycles(2);
+        held_max = 0;
+        for (int port = 0; port < 4; port++)
+            if (axi_outstanding[port] > held_max)
+                held_max = axi_outstanding[port];
+        if (held_max == 0)
+            fail($sformatf("%s: no response left to hold", what));
+
+        @(posedge pclk);
+        release_cycle = cycle + delay - held_max;
+        if (release_cycle <= cycle)
+            fail($sformatf("%s: %0d responses held, more than the delay", what, held_max));
+        fork
+            begin
+                frame_state = FRAME_LOST;
+                apb.write(REG_CTRL, CTRL_ABORT);
+                path = {3'b111, 3'b110, 3'b010, 3'b110, 3'b100};
+                follow_status(path, 4000, what, reads, read_times);
+            end
+            begin
+                while (cycle < release_cycle)
+                    @(posedge clk);
+                for (int port = 0; port < 4; port++)
+                    axi_b_hold[port] = 1'b0;
+            end
+        join
+        check_abort_reads(reads, what);
+        flush_waiting = 1'b0;
+        frame_state = FRAME_CLOSED;
+
+        // FLUSH_DONE may be raised or lost, CMD_ERROR never
+        apb.read(REG_IRQ_STATUS, value);
+        if (value & IRQ_CMD_ERROR) begin
+            fail($sformatf("%s: CMD_ERROR raised (IRQ_STATUS 0x%08h)", what, value));
+            clear_irq(IRQ_CMD_ERROR);
+        end
+        clear_irq(IRQ_FLUSH_DONE);
+        apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'h3FFFF, {what, ", BLOCKS_USED"});
+        for (int port = 0; port < 4; port++)
+            if (axi_outstanding[port] != 0)
+                fail($sformatf("%s: %0d responses still due on port %0d", what, axi_outstanding[port], port));
+        l2_ideal();
+    endtask
+
     task automatic test_back_to_back();
         logic [31:0] value;
         logic [31:0] blocks;
+        logic [2:0]  path [$];
+        logic [2:0]  reads [$];
+        realtime     read_times [$];
 
         watchdog_ns = 100000;
         power_on();
@@ -1732,6 +1897,32 @@ module graupel_pbc_tb;
         wait_source_idle(20000);
         flush_frame();
         expect_no_cmd_error("FLUSH after the START that followed ABORT");
+
+        // ABORT while closed and idle with the configuration loaded
+        apb.read(REG_BLOCKS_USED, blocks);
+        if (blocks[17:0] == 0)
+            fail("BLOCKS_USED 0 before the ABORT while closed, so its clearing goes unchecked");
+        apb.write(REG_CTRL, CTRL_ABORT);
+        apb.write(REG_CTRL, CTRL_START);
+        path = {3'b110, 3'b010, 3'b110, 3'b100};
+        follow_status(path, 4000, "ABORT while closed", reads, read_times);
+        check_abort_reads(reads, "ABORT while closed");
+        wait_irq_status(IRQ_CMD_ERROR, 2000, "CMD_ERROR for START during ABORT", value);
+        clear_irq(IRQ_CMD_ERROR);
+        expect_status_stays(STATUS_CONFIG_LOADED, "no late START after ABORT while closed");
+        apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'h3FFFF, "BLOCKS_USED after ABORT while closed");
+
+        // ABORT in each cycle around the end of a flush
+        for (int delay = ABORT_FIRST_DELAY; delay <= ABORT_LAST_DELAY; delay++)
+            abort_at_flush_end(delay);
+
+        // A frame after both
+        random_traffic(40, 4, 4, 30, 0);
+        chase_start("START after ABORT at the end of a flush");
+        expect_no_cmd_error("START after ABORT at the end of a flush");
+        wait_source_idle(20000);
+        flush_frame();
+        expect_no_cmd_error("FLUSH after ABORT at the end of a flush");
     endtask
 
     // CORE RESET
@@ -1780,8 +1971,75 @@ module graupel_pbc_tb;
         frame_state = FRAME_CLOSED;
     endtask
 
+    // RESET IN THE FLUSH WALK
+    // The responses are held, so the walk cannot end, and rst_n falls offset
+    // cycles after the pclk edge from which STATUS is read, once every 15
+    // cycles. Over 15 offsets the reads sample each cycle after the reset once.
+    task automatic reset_in_flush_walk(int offset, output bit unloaded_busy);
+        logic [2:0] path [$];
+        logic [2:0] reads [$];
+        realtime    read_times [$];
+        realtime    reset_entry;
+        longint     limit_cycle;
+        string      what;
+
+        what = $sformatf("rst_n %0d cycles into a STATUS read in the flush walk", offset);
+        start_frame();
+        random_traffic(30, 4, 4, 30, 5);
+        wait_source_idle(20000);
+        for (int port = 0; port < 4; port++)
+            axi_b_hold[port] = 1'b1;
+        flush_begin();
+        wait_writes_quiet(what);
+
+        @(posedge pclk);
+        fork
+            begin
+                clk_cycles(offset);
+                core_reset(48);
+            end
+            begin
+                @(negedge rst_n);
+                clk_cycles(2);
+                reset_entry = $realtime;
+            end
+            begin
+                path = {3'b111, 3'b010, 3'b000, 3'b100};
+                follow_status(path, 4000, what, reads, read_times);
+            end
+        join
+        flush_waiting = 1'b0;
+        clear_frame_state();
+
+        if (reads[0] != 3'b111)
+            fail($sformatf("%s: STATUS %03b before the reset, want open, busy and loaded", what, reads[0]));
+        if (count_reads(reads, 3'b010) > 1)
+            fail($sformatf("%s: BUSY with CONFIG_LOADED 0 in %0d reads, 15 cycles apart", what,
+                           count_reads(reads, 3'b010)));
+        unloaded_busy = count_reads(reads, 3'b010) > 0;
+        if (count_reads(reads, 3'b000) == 0)
+            fail($sformatf("%s: CONFIG_LOADED never read 0 in a 48-cycle reset", what));
+        foreach (reads[index])
+            if (reads[index] == 3'b111 && read_times[index] >= reset_entry + 4 * 5.0)
+                fail($sformatf("%s: STATUS %03b in a read from %0t, 4 pclk cycles into the reset from %0t",
+                               what, reads[index], read_times[index], reset_entry));
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, IRQ_FLUSH_DONE | IRQ_CMD_ERROR, {what, ", IRQ_STATUS"});
+
+        // The held responses return after the release and are counted
+        for (int port = 0; port < 4; port++)
+            axi_b_hold[port] = 1'b0;
+        limit_cycle = cycle + 4000;
+        while (cycle < limit_cycle &&
+               axi_outstanding[0] + axi_outstanding[1] + axi_outstanding[2] + axi_outstanding[3] != 0)
+            @(posedge clk);
+        if (cycle >= limit_cycle)
+            fail($sformatf("%s: held responses still due 4000 cycles after their release", what));
+    endtask
+
     task automatic test_reset_core();
         logic [31:0] value;
+        int          unloaded_busy_offsets;
+        bit          unloaded_busy;
 
         watchdog_ns = 150000;
         power_on();
@@ -1840,6 +2098,20 @@ module graupel_pbc_tb;
         clear_frame_state();
         wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000,
                       "CONFIG_LOADED after the second rst_n", value);
+
+        // rst_n in the flush walk, in each cycle of the STATUS read period. The
+        // phase shows BUSY with CONFIG_LOADED 0 for at most two clk cycles, so
+        // at most two offsets read it.
+        unloaded_busy_offsets = 0;
+        for (int offset = 0; offset < 15; offset++) begin
+            reset_in_flush_walk(offset, unloaded_busy);
+            if (unloaded_busy)
+                unloaded_busy_offsets++;
+        end
+        if (unloaded_busy_offsets > 2)
+            fail($sformatf("rst_n in the flush walk: BUSY with CONFIG_LOADED 0 read at %0d of 15 offsets",
+                           unloaded_busy_offsets));
+        short_frame(100);
 
         // ABORT with writes pending
         start_frame();

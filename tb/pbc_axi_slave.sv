@@ -161,7 +161,7 @@ module pbc_axi_slave #(
                 axi_outstanding[PORT]--;
                 axi_last_response_cycle = cycle;
             end
-            if (response_due.size() > 0 && response_due[0] <= cycle + 1) begin
+            if (!axi_b_hold[PORT] && response_due.size() > 0 && response_due[0] <= cycle + 1) begin
                 bvalid <= #(clk_drive_delay) 1'b1;
                 bresp <= #(clk_drive_delay) response_code[0];
             end else begin

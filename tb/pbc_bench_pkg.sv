@@ -190,6 +190,7 @@ package pbc_bench_pkg;
     int          axi_okay_kind [4] = '{0, 0, 0, 0};      // 0 OKAY, 1 EXOKAY, 2 random mix
     int          axi_aw_toggle [4] = '{-1, -1, -1, -1};  // ready in cycles of this parity, -1 off
     int          axi_w_toggle [4] = '{-1, -1, -1, -1};
+    bit          axi_b_hold [4] = '{0, 0, 0, 0};        // responses wait while set
 
     // AXI SLAVE STATE
     int          axi_outstanding [4] = '{0, 0, 0, 0};   // writes accepted, response not yet sent
