@@ -1777,13 +1777,8 @@ module graupel_pbc_tb;
     // ABORT AT THE END OF A FLUSH
     // Once the flush walk has written its last word, the responses still due
     // are held and let go so that the last one returns delay cycles after the
-    // pclk edge from which the ABORT write starts. With these clock phases,
-    // delay 19 closes the frame in the cycle in which the core takes the ABORT,
-    // and the delays run from two cycles before that to four after.
-    localparam int ABORT_FIRST_DELAY = 17;
-    localparam int ABORT_LAST_DELAY = 23;
-
-    task automatic abort_at_flush_end(int delay);
+    // pclk edge from which the ABORT write starts.
+    task automatic abort_at_flush_end(int delay, output bit flush_done_seen);
         logic [31:0] value;
         logic [2:0]  path [$];
         logic [2:0]  reads [$];
@@ -1837,6 +1832,7 @@ module graupel_pbc_tb;
 
         // FLUSH_DONE may be raised or lost, CMD_ERROR never
         apb.read(REG_IRQ_STATUS, value);
+        flush_done_seen = (value & IRQ_FLUSH_DONE) != 0;
         if (value & IRQ_CMD_ERROR) begin
             fail($sformatf("%s: CMD_ERROR raised (IRQ_STATUS 0x%08h)", what, value));
             clear_irq(IRQ_CMD_ERROR);
@@ -1855,6 +1851,9 @@ module graupel_pbc_tb;
         logic [2:0]  path [$];
         logic [2:0]  reads [$];
         realtime     read_times [$];
+        int          first_missed;
+        int          sweep_first;
+        bit          flush_done_seen;
 
         watchdog_ns = 100000;
         power_on();
@@ -1912,9 +1911,24 @@ module graupel_pbc_tb;
         expect_status_stays(STATUS_CONFIG_LOADED, "no late START after ABORT while closed");
         apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'h3FFFF, "BLOCKS_USED after ABORT while closed");
 
-        // ABORT in each cycle around the end of a flush
-        for (int delay = ABORT_FIRST_DELAY; delay <= ABORT_LAST_DELAY; delay++)
-            abort_at_flush_end(delay);
+        // ABORT in each cycle around the end of a flush, for six delays after
+        // the first that raises no FLUSH_DONE. A FLUSH_DONE request that lasts a
+        // pclk period is always seen, so those six pass the cycle in which the
+        // flush closes the frame as the ABORT is taken. From delay 8 the sweep
+        // also meets FLUSH_DONE requests still crossing when the core takes the
+        // ABORT, where a_flush_done_closed fails, so the default starts at 17.
+        if (!$value$plusargs("abort_sweep_first=%d", sweep_first))
+            sweep_first = 17;
+        first_missed = -1;
+        for (int delay = sweep_first; delay < 32 && (first_missed < 0 || delay <= first_missed + 6); delay++) begin
+            abort_at_flush_end(delay, flush_done_seen);
+            if (delay == 8 && !flush_done_seen)
+                fail("ABORT at the end of a flush: no FLUSH_DONE at delay 8, the sweep starts too late");
+            if (!flush_done_seen && first_missed < 0)
+                first_missed = delay;
+        end
+        if (first_missed < 0)
+            fail("ABORT at the end of a flush: FLUSH_DONE at every delay, the ABORT never came first");
 
         // A frame after both
         random_traffic(40, 4, 4, 30, 0);
