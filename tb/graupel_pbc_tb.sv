@@ -390,8 +390,9 @@ module graupel_pbc_tb;
         tap.reset_state(1'b0);
     endtask
 
-    // tms is ignored up to the second tck edge after the release, so the first
-    // access holds it high there and then enters Run-Test/Idle.
+    // tms is ignored on the first two tck edges after the release and sampled
+    // from the third, so the first access holds it high on those two edges and
+    // then enters Run-Test/Idle.
     task automatic tap_settle();
         bit unused;
         tap.step(1'b1, 1'b0, unused);
