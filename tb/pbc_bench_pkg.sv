@@ -111,8 +111,8 @@ package pbc_bench_pkg;
     endfunction
 
     // Bit of word 0 of the head block at which a tile's stream starts
-    function automatic int start_offset(int local_tile);
-        return 8 * ((local_tile ^ (local_tile >> 3) ^ (local_tile >> 6)) % 8);
+    function automatic int start_offset(int x, int y);
+        return 8 * (((x >> 3) ^ y) % 8);
     endfunction
 
     // Walk cycles of a box: raster order, a new cycle at the first tile whose slice repeats
@@ -223,6 +223,8 @@ package pbc_bench_pkg;
         int          frame_last_patch = -1;
 
         entry_t      expected [ALL_TILES][$];
+        int          tile_column [ALL_TILES];
+        int          tile_row [ALL_TILES];
         bit          tile_started [ALL_TILES];
         int          tile_prev_patch [ALL_TILES];
         int          tile_prev_first [ALL_TILES];
@@ -257,11 +259,18 @@ package pbc_bench_pkg;
             frame_last_patch = -1;
             for (int t = 0; t < ALL_TILES; t++) begin
                 expected[t].delete();
+                tile_column[t] = 0;
+                tile_row[t] = 0;
                 tile_started[t] = 1'b0;
                 tile_prev_patch[t] = 0;
                 tile_prev_first[t] = 0;
                 tile_prev_count[t] = 0;
             end
+            for (int y = 0; y < tiles_y; y++)
+                for (int x = 0; x < tiles_x; x++) begin
+                    tile_column[tile_key(x, y)] = x;
+                    tile_row[tile_key(x, y)] = y;
+                end
             image.delete();
             for (int slice = 0; slice < SLICES; slice++)
                 merge_order[slice].delete();
@@ -500,7 +509,7 @@ package pbc_bench_pkg;
             read_tile = local_tile;
             read_block = head;
             read_word = 0;
-            read_bit = start_offset(local_tile);
+            read_bit = start_offset(tile_column[key], tile_row[key]);
             read_blocks = 1;
             read_end_blocks = count;
             read_end_word = tail_word;
@@ -673,7 +682,8 @@ package pbc_bench_pkg;
                     reported[slice][bank] = 1'b0;
                 end
                 for (int t = 0; t < TILES_PER_SLICE; t++) begin
-                    fill[t] = start_offset(t);
+                    key = slice * TILES_PER_SLICE + t;
+                    fill[t] = start_offset(tile_column[key], tile_row[key]);
                     word[t] = 0;
                     block_index[t] = 0;
                     next_entry[t] = 0;
