@@ -4,7 +4,7 @@ space := $(empty) $(empty)
 PYTHON := python3
 OUT := build/signoff
 
-.PHONY: ci test-model bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice signoff-slice-run signoff-top-run scan-sim-slice scan-sim-top signoff-flat signoff-build signoff-judge view-compare-top flat-spef flat-timing level-figures handoff view-compare
+.PHONY: ci test-model sweep bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice signoff-slice-run signoff-top-run scan-sim-slice scan-sim-top signoff-flat signoff-build signoff-judge view-compare-top flat-spef flat-timing level-figures handoff view-compare
 
 # CONTINUOUS INTEGRATION
 ci: bench test-model floorplan-check early
@@ -15,6 +15,27 @@ bench:
 
 test-model:
 	$(PYTHON) -m pytest -q model
+
+# FULL WIDTH SWEEP
+# The even sweep on every screen width from 8 to 64 columns, about a minute
+# of simulation and too long for the sign-off runs, which take a few widths.
+# The bench is built with Verilator as sign-off builds it, packages first,
+# with the project's clock gate models and the kit's tie cells.
+SWEEP := build/sweep
+KIT_SIMPLE_CELLS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+sweep_sources = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/graupel_pbc.json")); f = d["files"] + d["bench"]["files"]; print(" ".join(sorted(f, key=lambda n: not n.endswith("_pkg.sv"))))')
+
+sweep:
+	mkdir -p $(SWEEP)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 3 \
+	    --Mdir $(SWEEP)/obj --top-module graupel_pbc_tb -o bench \
+	    -Irtl/models -Itb -Irtl/common -Irtl/slice -Irtl/top \
+	    $(sweep_sources) rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
+	    tests/cases/icg_model.v -v $(KIT_SIMPLE_CELLS) > $(SWEEP)/build.log 2>&1
+	$(SWEEP)/obj/bench +test=width_sweep +period_ns=1 > $(SWEEP)/width_sweep.log 2>&1; \
+	grep -E "^width sweep|^BENCH" $(SWEEP)/width_sweep.log; \
+	grep -q "^BENCH PASS" $(SWEEP)/width_sweep.log
 
 # FLOW
 slice-place:

@@ -1204,13 +1204,21 @@ module graupel_pbc_tb;
     endtask
 
     // EVEN SWEEP
-    // Passes of equal boxes over the whole screen. Every tile of a box sees
-    // the same patch distance and, after the first pass, only C2 codes, so
-    // the tiles of a slice fill their words in step unless the start offsets
-    // spread them.
+    // Passes of equal boxes, aligned to their width from column 0 and row 0.
+    // Every tile of a box sees the same patch distance and, after the first
+    // pass, only C2 codes, so the tiles of a slice fill their words in step
+    // unless the start offsets spread them.
     localparam int EVEN_PASSES = 20;
     localparam int EVEN_MEASURED_FROM = 2;
     localparam real EVEN_MIN_RATE = 7.6;
+
+    typedef struct {
+        int width;
+        int height;
+    } box_shape_t;
+
+    real   even_rate_min = 0.0;
+    string even_rate_min_where = "";
 
     task automatic wait_accepted(longint count, output longint accept_cycle);
         longint limit_cycle;
@@ -1223,16 +1231,34 @@ module graupel_pbc_tb;
         accept_cycle = source.last_accept_cycle;
     endtask
 
-    task automatic even_sweep(int width, int height, int pass_base, output real rate);
+    // Boxes fill rows from row 0 and columns from column 0, as many as fit
+    task automatic even_sweep(int columns, int rows, int width, int height, int pass_base,
+                              output real rate);
         int     boxes_x;
         int     boxes_y;
+        int     pass_tiles;
+        int     new_tiles;
         longint accepted_before;
         longint first_cycle;
         longint last_cycle;
         longint entries;
+        longint class_before [4];
+        string  what;
 
-        boxes_x = 64 / width;
-        boxes_y = 32 / height;
+        boxes_x = columns / width;
+        boxes_y = rows / height;
+        pass_tiles = boxes_x * boxes_y * width * height;
+        what = $sformatf("even sweep of %0d x %0d boxes on %0d x %0d tiles", width, height, columns,
+                         model.frame_tiles_y);
+
+        // Tiles without an entry yet take C3 once
+        new_tiles = 0;
+        for (int y = 0; y < boxes_y * height; y++)
+            for (int x = 0; x < boxes_x * width; x++)
+                if (!model.tile_started[model.tile_key(x, y)])
+                    new_tiles++;
+        class_before = model.stat_class;
+
         accepted_before = source.accepted;
         for (int pass = 0; pass < EVEN_PASSES; pass++)
             for (int g = 0; g < boxes_y; g++)
@@ -1243,43 +1269,85 @@ module graupel_pbc_tb;
         // Passes 3 to 20, until the walk of the last patch ends
         wait_accepted(accepted_before + EVEN_MEASURED_FROM * boxes_x * boxes_y + 1, first_cycle);
         wait_accepted(accepted_before + EVEN_PASSES * boxes_x * boxes_y, last_cycle);
-        entries = longint'(EVEN_PASSES - EVEN_MEASURED_FROM) * boxes_x * boxes_y * width * height;
+        entries = longint'(EVEN_PASSES - EVEN_MEASURED_FROM) * pass_tiles;
         rate = real'(entries) / real'(last_cycle - first_cycle + walk_cycles(0, 0, width - 1, height - 1));
-        $display("even sweep of %0d x %0d boxes: %0d entries from cycle %0d to the end of the walk after cycle %0d, %0.3f entries a cycle",
-                 width, height, entries, first_cycle, last_cycle, rate);
+        $display("%s: %0d entries from cycle %0d to the end of the walk after cycle %0d, %0.3f entries a cycle",
+                 what, entries, first_cycle, last_cycle, rate);
         if (rate < EVEN_MIN_RATE)
-            fail($sformatf("even sweep of %0d x %0d boxes takes %0.3f entries a cycle, at least %0.1f required",
-                           width, height, rate, EVEN_MIN_RATE));
+            fail($sformatf("%s takes %0.3f entries a cycle, at least %0.1f required", what, rate,
+                           EVEN_MIN_RATE));
+        if (even_rate_min_where == "" || rate < even_rate_min) begin
+            even_rate_min = rate;
+            even_rate_min_where = what;
+        end
+
+        if (model.stat_class[0] != class_before[0] || model.stat_class[1] != class_before[1] ||
+            model.stat_class[2] - class_before[2] != longint'(EVEN_PASSES) * pass_tiles - new_tiles ||
+            model.stat_class[3] - class_before[3] != new_tiles)
+            fail($sformatf("%s codes C0 %0d, C1 %0d, C2 %0d, C3 %0d, want C2 %0d and C3 %0d", what,
+                           model.stat_class[0] - class_before[0], model.stat_class[1] - class_before[1],
+                           model.stat_class[2] - class_before[2], model.stat_class[3] - class_before[3],
+                           longint'(EVEN_PASSES) * pass_tiles - new_tiles, new_tiles));
     endtask
 
-    task automatic test_even_sweep();
-        real    rate_square;
-        real    rate_wide;
-        longint class_before [4];
+    // A frame of its own for each sweep, so that every tile starts at its start offset
+    task automatic even_frame(int columns, int width, int height);
+        real rate;
+        configure(columns, (2048 / columns < 64) ? 2048 / columns : 64, 26'h080_0000, 262143, 18'h0C000);
+        start_frame();
+        even_sweep(columns, height, width, height, 0, rate);
+        wait_source_idle(20000);
+        flush_frame();
+    endtask
 
-        watchdog_ns = 60000;
-        power_on();
+    task automatic even_setup();
         l2_ideal();
         for (int port = 0; port < 4; port++)
             axi_b_latency_max[port] = 1;
         set_irq_enable(IRQ_FLUSH_DONE);
-        configure(64, 32, 26'h080_0000, 262143, 18'h0C000);
-        class_before = model.stat_class;
-        start_frame();
+    endtask
 
-        even_sweep(8, 8, 0, rate_square);
-        even_sweep(16, 8, EVEN_PASSES, rate_wide);
+    task automatic test_even_sweep();
+        real rate_square;
+        real rate_wide;
+
+        watchdog_ns = 80000;
+        power_on();
+        even_setup();
+
+        // Whole 64 x 32 screen
+        configure(64, 32, 26'h080_0000, 262143, 18'h0C000);
+        start_frame();
+        even_sweep(64, 32, 8, 8, 0, rate_square);
+        even_sweep(64, 32, 16, 8, EVEN_PASSES, rate_wide);
         wait_source_idle(20000);
         flush_frame();
-
-        // Only the first pass may code C3, and nothing may fit C0 or C1
-        if (model.stat_class[3] - class_before[3] != ALL_TILES ||
-            model.stat_class[2] - class_before[2] != longint'(2 * EVEN_PASSES - 1) * ALL_TILES)
-            fail($sformatf("even sweep codes: %0d C2 and %0d C3, want %0d and %0d",
-                           model.stat_class[2] - class_before[2], model.stat_class[3] - class_before[3],
-                           (2 * EVEN_PASSES - 1) * ALL_TILES, ALL_TILES));
         $display("FIGURE even_sweep_entries_per_cycle %0.3f", rate_square);
         $display("FIGURE even_sweep_wide_entries_per_cycle %0.3f", rate_wide);
+
+        // Seven 8 x 24 boxes on 56 x 36 tiles, then widths that are no
+        // multiple of 8, from the part of the width sweep that needs the
+        // start offsets most
+        even_frame(56, 8, 24);
+        even_frame(58, 8, 16);
+        even_frame(57, 16, 16);
+        even_frame(27, 8, 32);
+        $display("FIGURE even_sweep_min_entries_per_cycle %0.3f", even_rate_min);
+    endtask
+
+    // Every width from 8 to 64 columns, with every shape that fits across
+    task automatic test_width_sweep();
+        box_shape_t shapes [6] = '{'{8, 8}, '{8, 16}, '{8, 24}, '{8, 32}, '{16, 8}, '{16, 16}};
+
+        watchdog_ns = 5000000;
+        power_on();
+        even_setup();
+        for (int columns = 8; columns <= 64; columns++)
+            foreach (shapes[index])
+                if (shapes[index].width <= columns)
+                    even_frame(columns, shapes[index].width, shapes[index].height);
+        $display("width sweep: lowest %0.3f entries a cycle, %s", even_rate_min, even_rate_min_where);
+        $display("FIGURE width_sweep_min_entries_per_cycle %0.3f", even_rate_min);
     endtask
 
     // ALLOCATOR
@@ -2828,7 +2896,7 @@ module graupel_pbc_tb;
             if (!(test_list[step] inside {"workload", "hazards", "rowsweep", "allocator", "backpressure",
                                           "frame", "reset_core", "reset_apb_tap", "reset_min", "tap_bist",
                                           "bist_fault", "random", "wready_toggle", "transfer_sweep",
-                                          "even_sweep", "back_to_back"})) begin
+                                          "even_sweep", "back_to_back", "width_sweep"})) begin
                 fail($sformatf("unknown test %s", test_list[step]));
                 finish_bench();
             end
@@ -2987,6 +3055,17 @@ module graupel_pbc_tb;
                 wait (test_step == step);
                 test_start_ns = $time;
                 test_even_sweep();
+                test_step++;
+            end
+    end
+
+    initial begin
+        wait (test_go);
+        foreach (test_list[step])
+            if (test_list[step] == "width_sweep") begin
+                wait (test_step == step);
+                test_start_ns = $time;
+                test_width_sweep();
                 test_step++;
             end
     end
