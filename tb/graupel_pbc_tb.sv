@@ -1844,49 +1844,83 @@ module graupel_pbc_tb;
     endfunction
 
     // ABORT AT THE END OF A FLUSH
-    // Once the flush walk has written its last word, the responses still due
-    // are held and let go so that the last one returns delay cycles after the
-    // pclk edge from which the ABORT write starts.
-    task automatic abort_at_flush_end(int delay, output bit flush_done_seen);
+    // Once the flush walk has written its last word, the frame is decoded and
+    // the responses still due on the held ports are kept back, then let go so
+    // that the last one returns delay cycles after the pclk edge from which the
+    // ABORT write starts. Where the held responses need more cycles than the
+    // delay, the write starts whole pclk cycles later instead, so a delay below
+    // zero lets the flush end before the write.
+    task automatic abort_at_flush_end(int delay, logic [3:0] held_ports, int latency,
+                                      output bit flush_done_seen, output real irq_ns,
+                                      output real write_ns);
         logic [31:0] value;
+        logic [31:0] blocks;
         logic [2:0]  path [$];
         logic [2:0]  reads [$];
         realtime     read_times [$];
         longint      release_cycle;
+        longint      limit_cycle;
         int          held_max;
+        int          lead;
+        int          others;
+        bit          following;
         string       what;
+        string       states;
+        string       flush_done_note;
 
-        what = $sformatf("ABORT %0d cycles into the end of a flush", delay);
+        what = $sformatf("ABORT %0d cycles into the end of a flush on %0d x %0d tiles", delay, reg_tiles_x,
+                         reg_tiles_y);
         random_traffic(20, 4, 4, 30, 0);
         chase_start({what, ", START"});
         wait_source_idle(20000);
         for (int port = 0; port < 4; port++) begin
-            axi_b_latency_min[port] = 40;
-            axi_b_latency_max[port] = 40;
+            axi_b_latency_min[port] = latency;
+            axi_b_latency_max[port] = latency;
         end
 
         flush_begin();
         wait_writes_quiet(what);
         for (int port = 0; port < 4; port++)
-            axi_b_hold[port] = 1'b1;
-        clk_cycles(2);
+            axi_b_hold[port] = held_ports[port];
+
+        // The other ports answer first. No block is granted after the walk, so
+        // BLOCKS_USED is exact 40 cycles later and the streams are complete.
+        limit_cycle = cycle + latency + 1000;
+        do begin
+            @(posedge clk);
+            others = 0;
+            for (int port = 0; port < 4; port++)
+                if (!held_ports[port])
+                    others += axi_outstanding[port];
+        end while (others != 0 && cycle < limit_cycle);
+        if (others != 0)
+            fail($sformatf("%s: %0d responses of the ports not held still due", what, others));
+        clk_cycles(40);
+        apb.read(REG_BLOCKS_USED, blocks);
+        model.check_frame(int'(blocks[17:0]));
+
         held_max = 0;
         for (int port = 0; port < 4; port++)
-            if (axi_outstanding[port] > held_max)
+            if (held_ports[port] && axi_outstanding[port] > held_max)
                 held_max = axi_outstanding[port];
         if (held_max == 0)
             fail($sformatf("%s: no response left to hold", what));
+        lead = (delay > held_max) ? 0 : (held_max - delay) / 5 + 1;
 
+        // apb_irq shows whether and when FLUSH_DONE is set, seen on pclk edges
         @(posedge pclk);
-        release_cycle = cycle + delay - held_max;
-        if (release_cycle <= cycle)
-            fail($sformatf("%s: %0d responses held, more than the delay", what, held_max));
+        release_cycle = cycle + 5 * lead + delay - held_max;
+        following = 1'b1;
+        irq_ns = -1.0;
         fork
             begin
+                pclk_cycles(lead);
                 frame_state = FRAME_LOST;
                 apb.write(REG_CTRL, CTRL_ABORT);
+                write_ns = apb.last_done_ns;
                 path = {3'b111, 3'b110, 3'b010, 3'b110, 3'b100};
                 follow_status(path, 4000, what, reads, read_times);
+                following = 1'b0;
             end
             begin
                 while (cycle < release_cycle)
@@ -1894,25 +1928,57 @@ module graupel_pbc_tb;
                 for (int port = 0; port < 4; port++)
                     axi_b_hold[port] = 1'b0;
             end
+            while (following && irq_ns < 0.0) begin
+                @(posedge pclk);
+                if (apb_irq === 1'b1)
+                    irq_ns = $realtime;
+            end
         join
         check_abort_reads(reads, what);
         flush_waiting = 1'b0;
         frame_state = FRAME_CLOSED;
 
-        // FLUSH_DONE may be raised or lost, CMD_ERROR never
+        // FLUSH_DONE may be raised or not, within 12 pclk cycles of the close, and CMD_ERROR never
+        for (int edge_index = 0; edge_index < 12; edge_index++) begin
+            @(posedge pclk);
+            if (apb_irq === 1'b1 && irq_ns < 0.0)
+                irq_ns = $realtime;
+        end
         apb.read(REG_IRQ_STATUS, value);
         flush_done_seen = (value & IRQ_FLUSH_DONE) != 0;
+        if (flush_done_seen && irq_ns < 0.0)
+            fail($sformatf("%s: IRQ_STATUS 0x%08h, but apb_irq stayed low", what, value));
+        if (!flush_done_seen && irq_ns >= 0.0)
+            fail($sformatf("%s: apb_irq rose, but IRQ_STATUS reads 0x%08h", what, value));
         if (value & IRQ_CMD_ERROR) begin
             fail($sformatf("%s: CMD_ERROR raised (IRQ_STATUS 0x%08h)", what, value));
             clear_irq(IRQ_CMD_ERROR);
         end
+        if (((value & irq_enable_shadow) != 0) !== apb_irq)
+            fail($sformatf("%s: apb_irq %b with IRQ_STATUS 0x%08h under IRQ_ENABLE 0x%08h", what, apb_irq,
+                           value, irq_enable_shadow));
         clear_irq(IRQ_FLUSH_DONE);
+        apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'hF, {what, ", IRQ_STATUS cleared"});
+        apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'hF07, {what, ", STATUS after the ABORT"});
         apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'h3FFFF, {what, ", BLOCKS_USED"});
         for (int port = 0; port < 4; port++)
             if (axi_outstanding[port] != 0)
                 fail($sformatf("%s: %0d responses still due on port %0d", what, axi_outstanding[port], port));
+
+        states = "";
+        foreach (reads[index])
+            states = {states, (index == 0) ? "" : " ", $sformatf("%03b", reads[index])};
+        if (flush_done_seen)
+            flush_done_note = $sformatf("FLUSH_DONE, apb_irq seen %0.1f ns after the write completed",
+                                        irq_ns - write_ns);
+        else
+            flush_done_note = "no FLUSH_DONE";
+        $display("%s: %0d responses held, write started %0d pclk cycles after the edge, STATUS %s, %s", what,
+                 held_max, lead, states, flush_done_note);
         l2_ideal();
     endtask
+
+    localparam int ABORT_SWEEP_FIRST = -10;
 
     task automatic test_back_to_back();
         logic [31:0] value;
@@ -1923,6 +1989,8 @@ module graupel_pbc_tb;
         int          first_missed;
         int          sweep_first;
         bit          flush_done_seen;
+        real         irq_ns;
+        real         write_ns;
 
         watchdog_ns = 100000;
         power_on();
@@ -1980,24 +2048,30 @@ module graupel_pbc_tb;
         expect_status_stays(STATUS_CONFIG_LOADED, "no late START after ABORT while closed");
         apb.expect_read(REG_BLOCKS_USED, 32'h0, 32'h3FFFF, "BLOCKS_USED after ABORT while closed");
 
-        // ABORT in each cycle around the end of a flush, for six delays after
-        // the first that raises no FLUSH_DONE. A FLUSH_DONE request that lasts a
-        // pclk period is always seen, so those six pass the cycle in which the
-        // flush closes the frame as the ABORT is taken. From delay 8 the sweep
-        // also meets FLUSH_DONE requests still crossing when the core takes the
-        // ABORT, where a_flush_done_closed fails, so the default starts at 17.
+        // ABORT in each clk cycle around the end of a flush. The sweep starts
+        // where FLUSH_DONE is raised before the write and runs six delays past
+        // the first without FLUSH_DONE, where the ABORT comes first.
         if (!$value$plusargs("abort_sweep_first=%d", sweep_first))
-            sweep_first = 17;
+            sweep_first = ABORT_SWEEP_FIRST;
         first_missed = -1;
-        for (int delay = sweep_first; delay < 32 && (first_missed < 0 || delay <= first_missed + 6); delay++) begin
-            abort_at_flush_end(delay, flush_done_seen);
-            if (delay == 8 && !flush_done_seen)
-                fail("ABORT at the end of a flush: no FLUSH_DONE at delay 8, the sweep starts too late");
+        for (int delay = sweep_first; delay < 40 && (first_missed < 0 || delay <= first_missed + 6); delay++) begin
+            abort_at_flush_end(delay, 4'b1111, 40, flush_done_seen, irq_ns, write_ns);
+            if (delay == sweep_first && !(flush_done_seen && irq_ns <= write_ns))
+                fail($sformatf("ABORT at the end of a flush: FLUSH_DONE not shown before the ABORT write at delay %0d, the sweep starts too late",
+                               delay));
             if (!flush_done_seen && first_missed < 0)
                 first_missed = delay;
         end
         if (first_missed < 0)
             fail("ABORT at the end of a flush: FLUSH_DONE at every delay, the ABORT never came first");
+
+        // A small screen with every interrupt enabled and slow responses, the
+        // last ones held on ports 2 and 3 until just before the ABORT write completes
+        configure(6, 10, 26'h0C4_0000, 8000, 18'h0E400);
+        set_irq_enable(32'hF);
+        for (int delay = 11; delay <= 14; delay++)
+            abort_at_flush_end(delay, 4'b1100, 150, flush_done_seen, irq_ns, write_ns);
+        set_irq_enable(IRQ_FLUSH_DONE | IRQ_CMD_ERROR);
 
         // A frame after both
         random_traffic(40, 4, 4, 30, 0);

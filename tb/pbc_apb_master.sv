@@ -18,6 +18,7 @@ module pbc_apb_master (
     int     timeout_cycles = 4000;
     longint accesses = 0;
     longint last_wait_cycles = 0;         // pclk cycles with pready low in the last access
+    realtime last_done_ns = 0.0;          // pclk edge on which the last access completed
 
     // Request to the transfer process. The tasks below only post a request and
     // wait, because Verilator inlines every task call with its timing.
@@ -66,6 +67,7 @@ module pbc_apb_master (
             end
         end while (pready !== 1'b1);
         last_wait_cycles = waited - 1;
+        last_done_ns = $realtime;
         response_data = prdata;
         response_slverr = pslverr;
         if (!request_write && pready === 1'b1 && $isunknown(prdata))
