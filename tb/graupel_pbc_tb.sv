@@ -2621,7 +2621,7 @@ module graupel_pbc_tb;
         logic [40:0] status;
         logic [31:0] value;
 
-        watchdog_ns = 150000;
+        watchdog_ns = 300000;
         power_on();
         l2_ideal();
 
@@ -2718,6 +2718,231 @@ module graupel_pbc_tb;
         wait_source_idle(20000);
         flush_frame();
         mbist_run('0, "third BIST run", 1'b1);
+
+        bist_during_abort();
+    endtask
+
+    // BIST START DURING AN ABORT
+    // The TAP's start request rises a swept delay after the pclk edge on which
+    // an ABORT write completes, and the core takes it on the second clk edge
+    // after the request, or the third if its synchronizer goes metastable. A
+    // start taken while the ABORT runs is dropped, and one taken after it
+    // runs. The bench sees the end of the ABORT only through STATUS, and a read
+    // shows the core's state at a time from four to one pclk cycles before it
+    // completes, so a start taken between the two bounds may go either way.
+    localparam real BIST_ABORT_STEP_NS = 2.0;
+    localparam real BIST_ABORT_LAST_NS = 160.0;
+    localparam real STATUS_AGE_MAX_NS = 20.0;
+    localparam real STATUS_AGE_MIN_NS = 5.0;
+    localparam real SCAN_LEAD_NS = 126.0;
+
+    realtime pclk_edge_ns = 0.0;
+
+    always @(posedge pclk)
+        pclk_edge_ns = $realtime;
+
+    // STATUS back to back until until_ns. Each read must follow the ABORT's
+    // path, then maybe a BIST run, and is kept with the pclk edge on which it
+    // completed, relative to from_ns.
+    task automatic abort_status_reads(realtime from_ns, realtime until_ns, string what,
+                                      output logic [2:0] reads [$], output real read_ns [$]);
+        logic [2:0]  path [5] = '{3'b110, 3'b010, 3'b110, 3'b100, 3'b110};
+        logic [31:0] value;
+        int          place;
+        int          found;
+        reads.delete();
+        read_ns.delete();
+        place = 0;
+        while ($realtime < until_ns) begin
+            apb.read(REG_STATUS, value);
+            reads.push_back(value[2:0]);
+            read_ns.push_back(apb.last_done_ns - from_ns);
+            found = -1;
+            for (int index = place; index < 5 && found < 0; index++)
+                if (path[index] == value[2:0])
+                    found = index;
+            if (found < 0 || value[31:3] != 0) begin
+                fail($sformatf("%s: STATUS reads 0x%08h %0.1f ns after the ABORT write, after %03b", what,
+                               value, apb.last_done_ns - from_ns, path[place]));
+                return;
+            end
+            place = found;
+        end
+    endtask
+
+    function automatic string status_list(logic [2:0] reads [$], real read_ns [$]);
+        string text;
+        text = "";
+        foreach (reads[index])
+            text = {text, (index == 0) ? "" : " ", $sformatf("%03b@%0.0f", reads[index], read_ns[index])};
+        return text;
+    endfunction
+
+    task automatic abort_until_idle(string what);
+        logic [31:0] value;
+        apb.write(REG_CTRL, CTRL_ABORT);
+        wait_register(REG_STATUS, 32'h7, STATUS_CONFIG_LOADED, 4000, what, value, 0);
+    endtask
+
+    task automatic bist_during_abort();
+        logic [63:0] data;
+        logic [40:0] status;
+        logic [2:0]  reads [$];
+        real         read_ns [$];
+        real         busy_last;
+        real         idle_first;
+        real         delay;
+        real         write_ns;
+        real         rise_ns;
+        real         edge_ns;
+        real         take_first;
+        real         take_last;
+        realtime     t0;
+        realtime     abort_edge;
+        realtime     request_ns;
+        bit          unloaded;
+        bit          ran;
+        int          runs_after;
+        int          dropped;
+        int          free_runs;
+        int          free_drops;
+        string       what;
+        string       verdict;
+        string       outcome;
+
+        set_irq_enable(IRQ_CMD_ERROR);
+        configure(6, 9, 26'h0A8_0000, 262143, 18'h0B400);
+        abort_until_idle("idle before the BIST starts during ABORT");
+        mbist_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS 0x%011h after ABORT, want 0", status));
+
+        // Bounds of the ABORT, from reads in three pclk phases: it still runs
+        // STATUS_AGE_MAX_NS before the last BUSY read that follows CONFIG_LOADED 0,
+        // and it has ended STATUS_AGE_MIN_NS before the first idle read.
+        busy_last = -1.0;
+        idle_first = 1.0e9;
+        for (int phase = 0; phase < 3; phase++) begin
+            apb.write(REG_CTRL, CTRL_ABORT);
+            write_ns = apb.last_done_ns;
+            pclk_cycles(phase);
+            abort_status_reads(write_ns, write_ns + 150.0, "ABORT without a BIST start", reads, read_ns);
+            unloaded = 1'b0;
+            foreach (reads[index]) begin
+                if (reads[index] == 3'b010)
+                    unloaded = 1'b1;
+                if (unloaded && reads[index][1] && read_ns[index] > busy_last)
+                    busy_last = read_ns[index];
+                if (reads[index] == 3'b100 && read_ns[index] < idle_first)
+                    idle_first = read_ns[index];
+            end
+            $display("ABORT without a BIST start, reads from pclk phase %0d: STATUS %s", phase,
+                     status_list(reads, read_ns));
+        end
+        if (busy_last < 0.0 || idle_first > 1.0e8 || idle_first < busy_last)
+            fail($sformatf("ABORT bounds not found: last BUSY read at %0.1f ns, first idle read at %0.1f ns",
+                           busy_last, idle_first));
+        $display("ABORT bounds: running %0.1f ns after the write completes, ended by %0.1f ns",
+                 busy_last - STATUS_AGE_MAX_NS, idle_first - STATUS_AGE_MIN_NS);
+
+        runs_after = 0;
+        dropped = 0;
+        free_runs = 0;
+        free_drops = 0;
+        delay = 0.0;
+        while (runs_after < 2 && delay <= BIST_ABORT_LAST_NS) begin
+            what = $sformatf("BIST start %0.1f ns after an ABORT write", delay);
+
+            // The request rises on the seventh tck edge after t0, after a
+            // stretched low phase. The ABORT write starts from a pclk edge about
+            // SCAN_LEAD_NS later and completes three pclk edges after that.
+            tap.load_ir(IR_MBIST_CTRL);
+            @(posedge tck);
+            t0 = $realtime;
+            abort_edge = pclk_edge_ns + 5.0 * $ceil((t0 + SCAN_LEAD_NS - pclk_edge_ns) / 5.0);
+            request_ns = abort_edge + 15.0 + delay;
+            tck_stretch_ns = request_ns - t0 - 7.0 * TCK_PERIOD_NS;
+            fork
+                begin
+                    tap.shift_dr(1, 64'h1, data);
+                    if (data[0] !== 1'b0)
+                        fail($sformatf("%s: MBIST_CTRL captures 1, want 0", what));
+                    @(posedge tck);
+                    rise_ns = $realtime;
+                    @(posedge clk);
+                    edge_ns = $realtime;
+                end
+                begin
+                    #(abort_edge - $realtime - 1.0);
+                    @(posedge pclk);
+                    apb.write(REG_CTRL, CTRL_ABORT);
+                    write_ns = apb.last_done_ns;
+                    abort_status_reads(write_ns, request_ns + 200.0, what, reads, read_ns);
+                end
+            join
+            if ((write_ns - abort_edge - 15.0) ** 2 > 0.0001 || (rise_ns - request_ns) ** 2 > 0.0001)
+                fail($sformatf("%s: the ABORT write completed at %0.1f ns and the request rose at %0.1f ns, planned %0.1f and %0.1f",
+                               what, write_ns, rise_ns, abort_edge + 15.0, request_ns));
+            take_first = edge_ns + 2.0 * clk_period_ns - write_ns;
+            take_last = edge_ns + 3.0 * clk_period_ns - write_ns;
+            ran = reads.size() > 0 && reads[reads.size() - 1][1];
+
+            // A read with CONFIG_LOADED 0 shows the ABORT later than the take, so no run may follow
+            foreach (reads[index])
+                if (ran && reads[index] == 3'b010 && read_ns[index] - STATUS_AGE_MAX_NS > take_last)
+                    fail($sformatf("%s: a run, although STATUS reads CONFIG_LOADED 0 %0.1f ns after the write, after the take",
+                                   what, read_ns[index]));
+
+            if (ran) begin
+                // The run ends on the 2,578th clk edge from the first stage's, and passes
+                mbist_done_ns = edge_ns + MBIST_RUN_CYCLES * clk_period_ns;
+                tap.load_ir(IR_MBIST_STATUS);
+                mbist_sample_status(mbist_done_ns + 0.5 * clk_period_ns, status);
+                if (status !== {40'd0, 1'b1})
+                    fail($sformatf("%s: MBIST_STATUS 0x%011h half a clk cycle after edge %0d of the run, want done",
+                                   what, status, MBIST_RUN_CYCLES));
+                apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, {what, ", STATUS after the run"});
+                abort_until_idle({what, ", ABORT after the run"});
+            end else begin
+                // Dropped: nothing runs and MBIST_STATUS stays 0
+                mbist_status(status);
+                if (status !== '0)
+                    fail($sformatf("%s: MBIST_STATUS 0x%011h after a start that was dropped, want 0", what,
+                                   status));
+                apb.expect_read(REG_STATUS, STATUS_CONFIG_LOADED, 32'h7, {what, ", no late run"});
+            end
+
+            if (take_last <= busy_last - STATUS_AGE_MAX_NS) begin
+                verdict = "taken while the ABORT runs";
+                if (ran)
+                    fail($sformatf("%s: taken %0.1f ns after the write, while the ABORT runs, and the run started",
+                                   what, take_first));
+                dropped++;
+            end else if (take_first > idle_first - STATUS_AGE_MIN_NS) begin
+                verdict = "taken after the ABORT";
+                if (!ran)
+                    fail($sformatf("%s: taken %0.1f ns after the write, after the ABORT ended, and dropped", what,
+                                   take_first));
+                else
+                    runs_after++;
+            end else begin
+                verdict = "taken at the end of the ABORT, free";
+                if (ran)
+                    free_runs++;
+                else
+                    free_drops++;
+            end
+            outcome = ran ? "ran" : "dropped";
+            $display("%s: request at %0.1f ns, taken %0.1f to %0.1f ns after the write, %s, %s, STATUS %s", what,
+                     rise_ns, take_first, take_last, verdict, outcome, status_list(reads, read_ns));
+            delay += BIST_ABORT_STEP_NS;
+        end
+        if (runs_after < 2 || dropped == 0)
+            fail($sformatf("BIST starts during ABORT: %0d delays dropped while it runs and %0d runs after it, up to %0.1f ns",
+                           dropped, runs_after, delay));
+        $display("BIST starts during ABORT: %0d dropped while it ran, %0d ran and %0d dropped at its end, %0d ran after it",
+                 dropped, free_runs, free_drops, runs_after);
+        expect_no_cmd_error("BIST starts during ABORT");
     endtask
 
     // PLANTED FAULTS
