@@ -12,7 +12,7 @@ set period [get_property [get_clocks clk] period]
 set lane_budget [expr {0.6 * $period}]
 
 # ENTRY LANE
-set entry_inputs [get_ports {entry_valid entry_tile* entry_patch* entry_first* entry_count*}]
+set entry_inputs [get_ports {entry_valid entry_tile* entry_patch* entry_first* entry_count* entry_start*}]
 set_input_delay {*}$outside -max $lane_budget $entry_inputs
 set_input_delay {*}$outside -min 0 $entry_inputs
 set_output_delay {*}$outside -max $lane_budget [get_ports entry_credit]

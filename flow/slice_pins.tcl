@@ -4,7 +4,7 @@
 # leave from the east half, in the order the spine runs. clk is at the middle.
 source $::env(FLOW_DIR)/pin_rows.tcl
 set west_pins [port_bits {
-    entry_valid entry_tile entry_patch entry_first entry_count entry_credit
+    entry_valid entry_tile entry_patch entry_first entry_count entry_start entry_credit
     cfg_buffer_base cfg_dir_base frame_clear frame_flush frame_busy
     mbist_start mbist_done mbist_fail rst_n scan_mode scan_enable scan_in scan_out
 }]

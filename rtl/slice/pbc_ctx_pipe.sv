@@ -13,6 +13,7 @@ module pbc_ctx_pipe
     input  logic [17:0]  head_patch,
     input  logic [9:0]   head_first,
     input  logic [9:0]   head_count,
+    input  logic [2:0]   head_start,
     output logic         head_pop,
 
     // CONTEXT MEMORIES, PAIR BY TILE PARITY
@@ -53,6 +54,7 @@ module pbc_ctx_pipe
     logic [17:0]  lookup_patch;
     logic [9:0]   lookup_first;
     logic [9:0]   lookup_count;
+    logic [2:0]   lookup_start;
     logic [4:1]   lookup_match;         // same tile as the entry n ahead
     logic         lookup_clk;
     logic [7:0]   read_tile;
@@ -69,6 +71,7 @@ module pbc_ctx_pipe
     logic [17:0]  encode_patch;
     logic [9:0]   encode_first;
     logic [9:0]   encode_count;
+    logic [2:0]   encode_start;         // start byte of a tile's first entry
     logic [3:1]   encode_match;
     logic         encode_forwarded;     // an older entry of the tile is in flight
     context_t     encode_context;
@@ -171,6 +174,7 @@ module pbc_ctx_pipe
         lookup_patch <= head_patch;
         lookup_first <= head_first;
         lookup_count <= head_count;
+        lookup_start <= head_start;
     end
 
     // MATCHES AGAINST OLDER ENTRIES
@@ -235,6 +239,7 @@ module pbc_ctx_pipe
         encode_patch <= lookup_patch;
         encode_first <= lookup_first;
         encode_count <= lookup_count;
+        encode_start <= lookup_start;
         encode_match <= lookup_match[3:1];
         encode_forwarded <= |lookup_match;
         encode_context <= encode_context_next;
@@ -307,7 +312,7 @@ module pbc_ctx_pipe
             pack_fill <= written_context.fill;
             pack_word <= written_context.word;
         end else begin
-            pack_fill <= encode_context.fill;
+            pack_fill <= encode_started ? encode_context.fill : {encode_start, 3'd0};
             pack_word <= encode_context.word;
         end
 

@@ -69,13 +69,7 @@ module pbc_frame_ctl
     logic [35:0]  held_head;
     logic         held_started;
     logic         held_partial;
-    context_t     clear_context0;
-    context_t     clear_context1;
-
-    // Stream start bit of a local tile
-    function automatic logic [5:0] start_fill(input logic [7:0] local_tile);
-        return {local_tile[2:0] ^ local_tile[5:3] ^ {1'b0, local_tile[7:6]}, 3'd0};
-    endfunction
+    context_t     clear_context;
 
     // INPUT REGISTERS
     always_ff @(posedge clk) begin
@@ -160,18 +154,14 @@ module pbc_frame_ctl
     // CLEAR WALK
     // Each register file row holds an even tile in pair 0 and the next odd tile in pair 1.
     always_comb begin
-        clear_context0 = '0;
-        clear_context0.block = NO_BLOCK;
-        clear_context0.fill = start_fill({tile[6:0], 1'b0});
-        clear_context1 = '0;
-        clear_context1.block = NO_BLOCK;
-        clear_context1.fill = start_fill({tile[6:0], 1'b1});
+        clear_context = '0;
+        clear_context.block = NO_BLOCK;
     end
 
     assign walk_write_enable = {2{(state == CLEAR) & ~tile[7]}};
     assign walk_write_row = tile[6:0];
-    assign walk_write_data0 = clear_context0;
-    assign walk_write_data1 = clear_context1;
+    assign walk_write_data0 = clear_context;
+    assign walk_write_data1 = clear_context;
 
     // FLUSH READ
     assign walk_read_enable[0] = (state == FLUSH_READ) & ~tile[0];

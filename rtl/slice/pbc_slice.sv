@@ -21,6 +21,7 @@ module pbc_slice #(
     input  logic [17:0] entry_patch,
     input  logic [9:0]  entry_first,
     input  logic [9:0]  entry_count,
+    input  logic [2:0]  entry_start,
     output logic        entry_credit,
 
     // ALLOCATOR
@@ -62,6 +63,7 @@ module pbc_slice #(
     logic [17:0]      head_patch;
     logic [9:0]       head_first;
     logic [9:0]       head_count;
+    logic [2:0]       head_start;
     logic             head_pop;
     logic             head_direct;
     logic             queue_empty;
@@ -185,12 +187,14 @@ module pbc_slice #(
         .entry_patch  (entry_patch),
         .entry_first  (entry_first),
         .entry_count  (entry_count),
+        .entry_start  (entry_start),
         .entry_credit (entry_credit),
         .head_valid   (head_valid),
         .head_tile    (head_tile),
         .head_patch   (head_patch),
         .head_first   (head_first),
         .head_count   (head_count),
+        .head_start   (head_start),
         .head_pop     (head_pop),
         .head_direct  (head_direct),
         .queue_empty  (queue_empty)
@@ -206,6 +210,7 @@ module pbc_slice #(
         .head_patch       (head_patch),
         .head_first       (head_first),
         .head_count       (head_count),
+        .head_start       (head_start),
         .head_pop         (head_pop),
         .ctx_read_enable  (pipe_read_enable),
         .ctx_read_row     (pipe_read_row),

@@ -12,6 +12,7 @@ module pbc_slice_ingress #(
     input  logic [17:0] entry_patch,
     input  logic [9:0]  entry_first,
     input  logic [9:0]  entry_count,
+    input  logic [2:0]  entry_start,
     output logic        entry_credit,
 
     // QUEUE HEAD
@@ -20,12 +21,13 @@ module pbc_slice_ingress #(
     output logic [17:0] head_patch,
     output logic [9:0]  head_first,
     output logic [9:0]  head_count,
+    output logic [2:0]  head_start,
     input  logic        head_pop,
     output logic        head_direct,     // head is the entry taken on the last edge
     output logic        queue_empty
 );
 
-    localparam int ENTRY_BITS = 46;
+    localparam int ENTRY_BITS = 49;
     localparam int POINTER_BITS = $clog2(ENTRY_CREDITS);
     localparam int COUNT_BITS = $clog2(ENTRY_CREDITS + 1);
 
@@ -51,7 +53,7 @@ module pbc_slice_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        input_entry <= {entry_tile, entry_patch, entry_first, entry_count};
+        input_entry <= {entry_tile, entry_patch, entry_first, entry_count, entry_start};
     end
 
     // QUEUE
@@ -61,7 +63,7 @@ module pbc_slice_ingress #(
     assign head_direct = store_empty & input_valid;
     assign head_valid = ~store_empty | input_valid;
     assign head_entry = store_empty ? input_entry : store[read_pointer];
-    assign {head_tile, head_patch, head_first, head_count} = head_entry;
+    assign {head_tile, head_patch, head_first, head_count, head_start} = head_entry;
     assign pop_stored = head_pop & ~store_empty;
     assign push = input_valid & ~(head_pop & store_empty);
     assign queue_empty = store_empty & ~input_valid;

@@ -314,6 +314,7 @@ module graupel_pbc (
         logic [17:0] entry_patch;
         logic [9:0]  entry_first;
         logic [9:0]  entry_count;
+        logic [2:0]  entry_start;
         logic        entry_credit;
         logic        frame_clear;
         logic        frame_flush;
@@ -353,6 +354,7 @@ module graupel_pbc (
             .entry_patch   (entry_patch),
             .entry_first   (entry_first),
             .entry_count   (entry_count),
+            .entry_start   (entry_start),
             .frame_clear   (frame_clear),
             .frame_flush   (frame_flush),
             .mbist_start   (mbist_start),
@@ -408,6 +410,7 @@ module graupel_pbc (
             .entry_patch     (entry_patch),
             .entry_first     (entry_first),
             .entry_count     (entry_count),
+            .entry_start     (entry_start),
             .entry_credit    (entry_credit),
             .alloc_req       (request),
             .alloc_grant     (grant),

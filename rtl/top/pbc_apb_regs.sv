@@ -334,6 +334,7 @@ module pbc_apb_regs (
     // ASSERTIONS
     logic checks_armed;
     logic flush_done_shown;
+    logic abort_after_flush;
 
     pbc_check_arm u_check_arm (
         .clk   (pclk),
@@ -343,14 +344,20 @@ module pbc_apb_regs (
 
     // A command's own BUSY term ends with its handshake, by which time the
     // core's busy must be seen, unless rst_n dropped the command (phase 100).
-    // FLUSH_DONE reaches IRQ_STATUS only after STATUS shows the frame closed.
+    // FLUSH_DONE reaches IRQ_STATUS only after STATUS shows the frame closed,
+    // unless an ABORT written after the FLUSH has made the core busy again.
     always_ff @(posedge pclk) begin
         flush_done_shown <= rst_n & flush_done_event;
+        if (!rst_n || take_flush) begin
+            abort_after_flush <= 1'b0;
+        end else if (take_abort) begin
+            abort_after_flush <= 1'b1;
+        end
         if (checks_armed && rst_n) begin
             if (command_sent && !sender_busy) begin
                 a_command_busy: assert (core_busy || phase == 3'b100);
             end
-            if (flush_done_shown) begin
+            if (flush_done_shown && !abort_after_flush) begin
                 a_flush_done_closed: assert (!frame_open && !core_busy);
             end
         end

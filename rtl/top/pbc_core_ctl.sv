@@ -132,7 +132,9 @@ module pbc_core_ctl (
     assign start_now = config_event & ~command_abort & command_start & (state == CLOSED);
     assign flush_now = config_event & ~command_abort & command_flush & ~command_start & (state == OPEN);
     assign refuse = config_event & ~command_abort & ((command_start & ~start_now) | (command_flush & ~flush_now));
-    assign bist_now = bist_request & ~start_now & (state == CLOSED);
+    // A BIST start is dropped while any command runs, ABORT included up to
+    // the cycle after its reload.
+    assign bist_now = bist_request & ~start_now & ~abort_event & ~abort_busy & (state == CLOSED);
     assign load_config = start_now | (config_event & ~command_abort & ~config_loaded);
     assign slices_idle = ~|slice_busy;
 

@@ -22,6 +22,7 @@ module pbc_lane_stage #(
     output logic [17:0] entry_patch,
     output logic [9:0]  entry_first,
     output logic [9:0]  entry_count,
+    output logic [2:0]  entry_start,
     output logic        frame_clear,
     output logic        frame_flush,
     output logic        mbist_start,
@@ -67,13 +68,19 @@ module pbc_lane_stage #(
     logic [7:0]  group_base;
     logic [5:0]  row_prefix;
     logic [7:0]  local_tile;
+    logic [2:0]  start_offset;
 
     assign group_base = row_base[8 * in_row[5:3] +: 8];
     assign row_prefix = prefix_table[6 * in_row[2:0] +: 6];
     assign local_tile = group_base + {2'b00, row_prefix} + {5'd0, in_column};
 
+    // Start offset by row within the group and column group, so the eight tiles that a
+    // slice owns in an aligned box eight tiles wide start at eight different bytes.
+    assign start_offset = in_row[2:0] ^ in_column;
+
     logic        stage_valid;
     logic [7:0]  stage_tile;
+    logic [2:0]  stage_start;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -82,6 +89,7 @@ module pbc_lane_stage #(
             stage_valid <= in_valid;
         end
         stage_tile <= local_tile;
+        stage_start <= start_offset;
     end
 
     // STAGE 2: SLICE BOUNDARY
@@ -98,6 +106,7 @@ module pbc_lane_stage #(
             mbist_start <= stage_control[2];
         end
         entry_tile <= stage_tile;
+        entry_start <= stage_start;
         {entry_count, entry_first, entry_patch} <= stage_fields;
     end
 
