@@ -85,9 +85,9 @@ def decode_codes(bits, length, offset, where):
     return entries
 
 
-def decode_tile(memory, directory, local, buffer_base, where="tile"):
+def decode_tile(memory, directory, x, y, buffer_base, where="tile"):
     bits, length, blocks = tile_bits(memory, directory, buffer_base, where)
-    offset = stream.start_offset(local)
+    offset = stream.start_offset(x, y)
     if length < offset:
         raise StreamError(f"{where}: stream ends inside the start offset")
     return TileResult(directory, blocks[:directory.count], decode_codes(bits, length, offset, where))
@@ -118,7 +118,8 @@ def decode_image(memory, tiles_x, tiles_y, buffer_base, dir_base):
             if (slice_index, local) not in screen:
                 raise StreamError(f"{where}: tile outside the screen has a stream")
 
-            result = decode_tile(memory, directory, local, buffer_base, where)
+            x, y = screen[(slice_index, local)]
+            result = decode_tile(memory, directory, x, y, buffer_base, where)
             for block in result.blocks:
                 if block in owners:
                     raise StreamError(f"{where}: block {block} also belongs to {owners[block]}")

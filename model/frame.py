@@ -96,15 +96,15 @@ class FrameModel:
             lanes = []
             for x, y in cycle:
                 key = (tiles.slice_of(x, y), tiles.local_index(x, y, self.tiles_x))
-                self.add_entry(key, patch.entry())
+                self.add_entry(key, x, y, patch.entry())
                 lanes.append(key)
             cycles.append(lanes)
         self.walk_cycles += len(cycles)
         return cycles
 
-    def add_entry(self, key, entry):
+    def add_entry(self, key, x, y, entry):
         slice_index, local = key
-        tile = self.streams.setdefault(key, stream.TileStream(local))
+        tile = self.streams.setdefault(key, stream.TileStream(x, y))
         previous = self.previous.get(key)
         value, length = vlc.encode(entry, previous)
         self.class_counts[value & 3] += 1

@@ -70,7 +70,7 @@ class CaseBuilder:
         """Stream bit position of a tile, counted from its head block's bit 0."""
         tile = self.model.streams.get(self.key(x, y))
         if tile is None:
-            return stream.start_offset(self.key(x, y)[1])
+            return stream.start_offset(x, y)
         in_block = tile.word * stream.WORD_BITS + tile.fill
         return (len(tile.blocks) - 1) * stream.BLOCK_CODE_BITS + in_block
 

@@ -15,8 +15,8 @@ def word_capacity(word):
     return LAST_WORD_CODE_BITS if word == LAST_WORD else WORD_BITS
 
 
-def start_offset(local):
-    return 8 * ((local ^ (local >> 3) ^ (local >> 6)) % 8)
+def start_offset(x, y):
+    return 8 * (((x >> 3) ^ y) % 8)
 
 
 def block_word_address(buffer_base, block, word):
@@ -48,7 +48,8 @@ class DirectoryEntry:
 @dataclass
 class TileStream:
     """Partial word, tail and block chain of one tile, as the slice keeps them."""
-    local: int
+    x: int
+    y: int
     blocks: list = field(default_factory=list)
     word: int = 0
     fill: int = 0
@@ -57,7 +58,7 @@ class TileStream:
     code_bits: int = 0
 
     def __post_init__(self):
-        self.fill = start_offset(self.local)
+        self.fill = start_offset(self.x, self.y)
 
     @property
     def started(self):

@@ -144,28 +144,45 @@ def allocator(blocks):
 
 
 def test_start_offset_hand_values():
-    offsets = {0: 0, 7: 56, 8: 8, 11: 16, 64: 8, 111: 24, 133: 56, 153: 0, 255: 24}
-    for local, offset in offsets.items():
-        assert stream.start_offset(local) == offset, local
+    offsets = {(0, 0): 0, (7, 0): 0, (8, 0): 8, (0, 1): 8, (8, 1): 0, (63, 0): 56, (9, 6): 56,
+               (24, 3): 0, (31, 10): 8, (50, 12): 16, (17, 1): 24, (40, 33): 32, (56, 7): 0, (63, 63): 0}
+    for (x, y), offset in offsets.items():
+        assert stream.start_offset(x, y) == offset, (x, y)
 
 
-def test_start_offsets_differ_within_aligned_boxes():
-    # the eight tiles of a slice in an aligned 8 x 8 box start at eight different bits
-    for tiles_x in (8, 16, 32, 64):
+def test_start_offsets_spread_evenly_in_aligned_boxes():
+    # Only the tallest screen of each width is walked. Neither the offset nor
+    # the local index depends on tiles_y, so every box of a shorter screen is
+    # among these.
+    box_shapes = [(8, 8), (8, 16), (8, 24), (8, 32), (16, 8), (16, 16)]
+    for tiles_x in range(8, tiles.MAX_SIDE + 1):
         tiles_y = min(tiles.MAX_SIDE, tiles.MAX_TILES // tiles_x)
-        for top in range(0, tiles_y, 8):
-            for left in range(0, tiles_x, 8):
+
+        # boxes on the 8-tile grid
+        for width, height in box_shapes:
+            expected = sorted(list(range(0, 64, 8)) * (width * height // 64))
+            for top in range(0, tiles_y - height + 1, 8):
+                for left in range(0, tiles_x - width + 1, 8):
+                    offsets = {}
+                    for y in range(top, top + height):
+                        for x in range(left, left + width):
+                            offsets.setdefault(tiles.slice_of(x, y), []).append(stream.start_offset(x, y))
+                    assert len(offsets) == tiles.SLICES
+                    for slice_offsets in offsets.values():
+                        assert sorted(slice_offsets) == expected, (tiles_x, width, height, left, top)
+
+        # rows of 64 columns
+        if tiles_x == 64:
+            for y in range(tiles_y):
                 offsets = {}
-                for y in range(top, top + 8):
-                    for x in range(left, left + 8):
-                        local = tiles.local_index(x, y, tiles_x)
-                        offsets.setdefault(tiles.slice_of(x, y), []).append(stream.start_offset(local))
+                for x in range(tiles_x):
+                    offsets.setdefault(tiles.slice_of(x, y), []).append(stream.start_offset(x, y))
                 for slice_offsets in offsets.values():
-                    assert sorted(slice_offsets) == list(range(0, 64, 8)), (tiles_x, left, top)
+                    assert sorted(slice_offsets) == list(range(0, 64, 8)), (tiles_x, y)
 
 
 def test_pack_start_offset_and_exact_word():
-    tile = stream.TileStream(local=111)
+    tile = stream.TileStream(x=17, y=1)
     assert tile.fill == 24
     assert tile.append((1 << 40) - 1, 40, allocator([9])) == [(9, 0, 0xFFFFFFFFFF000000)]
     assert (tile.word, tile.fill, tile.partial) == (1, 0, 0)
@@ -174,7 +191,7 @@ def test_pack_start_offset_and_exact_word():
 
 
 def test_pack_40_bit_code_with_word_6_at_63_bits():
-    tile = stream.TileStream(local=0, blocks=[4], word=6)
+    tile = stream.TileStream(x=0, y=0, blocks=[4], word=6)
     tile.fill = 63
     tile.partial = 0x5555555555555555 >> 1
     assert tile.append(0xA5A5A5A5A5, 40, allocator([])) == [(4, 6, 0xAAAAAAAAAAAAAAAA)]
@@ -186,7 +203,7 @@ def test_pack_40_bit_code_with_word_6_at_63_bits():
 
 
 def test_pack_code_ending_at_word_7_bit_46():
-    tile = stream.TileStream(local=0, blocks=[6], word=7)
+    tile = stream.TileStream(x=0, y=0, blocks=[6], word=7)
     tile.fill = 30
     tile.partial = 0x3FFFFFFF
     assert tile.append(0xBEEF, 16, allocator([0x2ABCD])) == [(6, 7, 0xAAF36FBBFFFFFFFF)]
@@ -198,7 +215,7 @@ def test_pack_code_ending_at_word_7_bit_46():
 
 def test_block_capacity_and_link_position():
     assert stream.BLOCK_CODE_BITS == 494
-    tile = stream.TileStream(local=0)
+    tile = stream.TileStream(x=0, y=0)
     words = []
     blocks = allocator([0x3FFFE, 0x00001, 0x2AAAA])
     for _ in range(23):
@@ -361,8 +378,9 @@ def test_case_files_decode_to_directory_records():
 
 def code_positions(case):
     """(block, bit in block, code length) at the start of every code of every tile."""
-    for (slice_index, local), entries in case.model.sent.items():
-        position = stream.start_offset(local)
+    screen = tiles.tile_map(case.model.tiles_x, case.model.tiles_y)
+    for key, entries in case.model.sent.items():
+        position = stream.start_offset(*screen[key])
         previous = None
         for entry in entries:
             length = vlc.encode(entry, previous)[1]
