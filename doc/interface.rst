@@ -446,6 +446,11 @@ in a register and every output leaves from a register.
      - in
      - 10
      - Domain count.
+   * - ``entry_start``
+     - in
+     - 3
+     - Start byte of the tile's stream, ``((x >> 3) ^ y) mod 8``. Used by
+       the tile's first entry of a frame.
    * - ``entry_credit``
      - out
      - 1
@@ -627,7 +632,10 @@ APB writes while the core is busy
   cycle after ``CONFIG_LOADED`` is set again, so a read can return
   ``CONFIG_LOADED`` 1 with ``BUSY`` still 1. It is also high while a BIST
   run is in progress. ``STATUS`` reads ``FRAME_OPEN`` 0 and ``BUSY`` 0 by the time
-  ``IRQ_STATUS`` shows ``FLUSH_DONE``, so ``START`` may be written at once.
+  ``IRQ_STATUS`` shows ``FLUSH_DONE``, unless an ``ABORT`` was written after
+  the ``FLUSH``, so ``START`` may be written at once. An ``ABORT`` that meets
+  the end of a flush may or may not be preceded by ``FLUSH_DONE``, and the
+  ``ABORT``'s ``BUSY`` can show together with it.
 - A command is checked when it is written, against ``STATUS`` as a read
   would return it then:
 
@@ -664,8 +672,11 @@ TAP and APB access during BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - An ``MBIST_CTRL`` update with 1 starts a run only if the core takes it
-  while no frame is open and no command is running. Otherwise it is dropped and
-  ``MBIST_STATUS`` is unchanged. An update with 1 during a run is dropped and
+  while no frame is open and no command is running. An ``ABORT`` runs from
+  the cycle the core takes it, through its reset hold and the reload of the
+  configuration, until one ``clk`` cycle after ``CONFIG_LOADED`` is set
+  again. An update taken at any other time is dropped and ``MBIST_STATUS``
+  is unchanged. An update with 1 during a run is dropped and
   the run goes on.
 - From the start of a run until its end, ``MBIST_STATUS`` reads done 0 and
   every fail bit 0. Done is the AND of the eight slices' done. From the end of
