@@ -556,6 +556,7 @@ module graupel_pbc_tb;
         logic [31:0] value;
         source.check_timing = 1'b0;
         frame_state = FRAME_FLUSHING;
+        model.flush_issued = 1'b1;
         flush_waiting = 1'b1;
         apb.write(REG_CTRL, CTRL_FLUSH);
         fork
@@ -1744,6 +1745,7 @@ module graupel_pbc_tb;
             if (index == 2) begin
                 // A second FLUSH while the first runs is refused
                 frame_state = FRAME_FLUSHING;
+                model.flush_issued = 1'b1;
                 apb.write(REG_CTRL, CTRL_FLUSH);
                 apb.write(REG_CTRL, CTRL_FLUSH);
                 clk_cycles(COMMAND_CYCLES);

@@ -221,6 +221,7 @@ package pbc_bench_pkg;
         int          frame_epoch = 0;
         int          frame_patches = 0;
         int          frame_last_patch = -1;
+        bit          flush_issued = 1'b0;
 
         entry_t      expected [ALL_TILES][$];
         int          tile_column [ALL_TILES];
@@ -257,6 +258,7 @@ package pbc_bench_pkg;
             frame_epoch++;
             frame_patches = 0;
             frame_last_patch = -1;
+            flush_issued = 1'b0;
             for (int t = 0; t < ALL_TILES; t++) begin
                 expected[t].delete();
                 tile_column[t] = 0;
@@ -864,8 +866,10 @@ package pbc_bench_pkg;
             buffer_low = {frame_buffer_base, 6'd0};
             buffer_high = buffer_low + 32'(frame_limit) * 32'd64;
             directory_low = {frame_dir_base, 14'd0};
+            // A flush write already presented when rst_n or ABORT ends the frame is still taken
             if (address >= directory_low && address < directory_low + 32'h4000) begin
-                if (frame_state != FRAME_FLUSHING && !region_reported) begin
+                if (!(frame_state == FRAME_FLUSHING || (frame_state == FRAME_LOST && flush_issued)) &&
+                    !region_reported) begin
                     fail($sformatf("directory write to 0x%08h before the flush", address));
                     region_reported = 1'b1;
                 end
