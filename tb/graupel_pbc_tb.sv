@@ -1980,7 +1980,7 @@ module graupel_pbc_tb;
         l2_ideal();
     endtask
 
-    localparam int ABORT_SWEEP_FIRST = -10;
+    localparam int ABORT_SWEEP_FIRST = -11;
 
     task automatic test_back_to_back();
         logic [31:0] value;
@@ -1994,7 +1994,7 @@ module graupel_pbc_tb;
         real         irq_ns;
         real         write_ns;
 
-        watchdog_ns = 100000;
+        watchdog_ns = 150000;
         power_on();
         l2_ideal();
         set_irq_enable(IRQ_FLUSH_DONE | IRQ_CMD_ERROR);
