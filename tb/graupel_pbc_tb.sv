@@ -1863,7 +1863,7 @@ module graupel_pbc_tb;
         longint      release_cycle;
         longint      limit_cycle;
         int          held_max;
-        int          lead;
+        int          write_wait;
         int          others;
         bit          following;
         string       what;
@@ -1907,16 +1907,16 @@ module graupel_pbc_tb;
                 held_max = axi_outstanding[port];
         if (held_max == 0)
             fail($sformatf("%s: no response left to hold", what));
-        lead = (delay > held_max) ? 0 : (held_max - delay) / 5 + 1;
+        write_wait = (delay > held_max) ? 0 : (held_max - delay) / 5 + 1;
 
         // apb_irq shows whether and when FLUSH_DONE is set, seen on pclk edges
         @(posedge pclk);
-        release_cycle = cycle + 5 * lead + delay - held_max;
+        release_cycle = cycle + 5 * write_wait + delay - held_max;
         following = 1'b1;
         irq_ns = -1.0;
         fork
             begin
-                pclk_cycles(lead);
+                pclk_cycles(write_wait);
                 frame_state = FRAME_LOST;
                 apb.write(REG_CTRL, CTRL_ABORT);
                 write_ns = apb.last_done_ns;
@@ -1976,7 +1976,7 @@ module graupel_pbc_tb;
         else
             flush_done_note = "no FLUSH_DONE";
         $display("%s: %0d responses held, write started %0d pclk cycles after the edge, STATUS %s, %s", what,
-                 held_max, lead, states, flush_done_note);
+                 held_max, write_wait, states, flush_done_note);
         l2_ideal();
     endtask
 
@@ -2736,7 +2736,7 @@ module graupel_pbc_tb;
     localparam real BIST_ABORT_LAST_NS = 160.0;
     localparam real STATUS_AGE_MAX_NS = 20.0;
     localparam real STATUS_AGE_MIN_NS = 5.0;
-    localparam real SCAN_LEAD_NS = 126.0;
+    localparam real SCAN_AHEAD_NS = 126.0;
 
     realtime pclk_edge_ns = 0.0;
 
@@ -2857,11 +2857,11 @@ module graupel_pbc_tb;
 
             // The request rises on the seventh tck edge after t0, after a
             // stretched low phase. The ABORT write starts from a pclk edge about
-            // SCAN_LEAD_NS later and completes three pclk edges after that.
+            // SCAN_AHEAD_NS later and completes three pclk edges after that.
             tap.load_ir(IR_MBIST_CTRL);
             @(posedge tck);
             t0 = $realtime;
-            abort_edge = pclk_edge_ns + 5.0 * $ceil((t0 + SCAN_LEAD_NS - pclk_edge_ns) / 5.0);
+            abort_edge = pclk_edge_ns + 5.0 * $ceil((t0 + SCAN_AHEAD_NS - pclk_edge_ns) / 5.0);
             request_ns = abort_edge + 15.0 + delay;
             tck_stretch_ns = request_ns - t0 - 7.0 * TCK_PERIOD_NS;
             fork
