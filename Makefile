@@ -7,7 +7,7 @@ OUT := build/signoff
 .PHONY: ci test-model sweep bench slice-place top-synth early floorplan-check picture picture-routed picture-top clean layout signoff signoff-slice signoff-slice-run signoff-top-run scan-sim-slice scan-sim-top signoff-flat signoff-build signoff-judge view-compare-top flat-spef flat-timing level-figures handoff view-compare
 
 # CONTINUOUS INTEGRATION
-ci: bench test-model floorplan-check early
+ci: bench sweep test-model floorplan-check early
 
 bench:
 	$(SIGNOFF) run signoff/graupel_pbc.toml --only lock,design,bench,coverage,mutants -j 6 --out $(OUT)/ci_top
@@ -22,7 +22,8 @@ test-model:
 # The bench is built with Verilator as sign-off builds it, packages first,
 # with the project's clock gate models and the kit's tie cells.
 SWEEP := build/sweep
-KIT_SIMPLE_CELLS := /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+FLOW_HOME ?= /opt/orfs/flow
+KIT_SIMPLE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 sweep_sources = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/graupel_pbc.json")); f = d["files"] + d["bench"]["files"]; print(" ".join(sorted(f, key=lambda n: not n.endswith("_pkg.sv"))))')
 
 sweep:
@@ -32,7 +33,8 @@ sweep:
 	    --Mdir $(SWEEP)/obj --top-module graupel_pbc_tb -o bench \
 	    -Irtl/models -Itb -Irtl/common -Irtl/slice -Irtl/top \
 	    $(sweep_sources) rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv \
-	    tests/cases/icg_model.v -v $(KIT_SIMPLE_CELLS) > $(SWEEP)/build.log 2>&1
+	    tests/cases/icg_model.v -v $(KIT_SIMPLE_CELLS) > $(SWEEP)/build.log 2>&1 \
+	    || { tail -20 $(SWEEP)/build.log; exit 1; }
 	$(SWEEP)/obj/bench +test=width_sweep +period_ns=1 > $(SWEEP)/width_sweep.log 2>&1; \
 	grep -E "^width sweep|^BENCH" $(SWEEP)/width_sweep.log; \
 	grep -q "^BENCH PASS" $(SWEEP)/width_sweep.log
