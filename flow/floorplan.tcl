@@ -27,13 +27,12 @@ proc snap {value grid} {
     return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
 }
 
-# The slice is sized from its own area. The top is sized from the slice
-# outline: two rows of four slices, channels between them and the spine.
-# Widths snap to 0.432 um, where the site grid meets the M5 track grid.
+# The slice keeps its fixed core. The top is sized from the slice outline:
+# two rows of four slices, channels between them and the spine. Widths snap
+# to 0.432 um, where the site grid meets the M5 track grid.
 if {![llength $hard_blocks]} {
-    set core_area [expr {($cell_area + $macro_area) / $utilization}]
-    set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] [expr {2 * $row_height}]]
-    set core_width [snap [expr {$core_area / $core_height}] 0.432]
+    set core_width [snap [lindex $core_size 0] 0.432]
+    set core_height [snap [lindex $core_size 1] [expr {2 * $row_height}]]
 } else {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {

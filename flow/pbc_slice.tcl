@@ -5,10 +5,11 @@ set clock_gating 1
 set clock_gate_min_flops 8
 
 # FLOORPLAN
-# Core sized for 53% at first synthesis, scan flops counted, with the long
-# side facing the spine.
-set utilization 0.53
-set aspect_ratio 1.2
+# Core outline fixed at RTL freeze, where it was sized for 53% at first
+# synthesis (scan flops counted, 1.2:1, long side facing the spine). The
+# top's floorplan and the die area goal rest on it, so later RTL changes
+# fill it rather than move it.
+set core_size {101.52 85.32}
 set core_margin 1.08
 set macro_halo 2.0
 set macro_channel 9.72
