@@ -203,13 +203,14 @@ Review of the changed plan
        a head update every cycle (the head memory takes one every two), while
        the passes between carry none, and the slices stall.
      - medium
-     - A tile starts its stream at a start offset that mixes all eight bits
-       of its local index (specification, "Streams, blocks and directory").
-       On screens 8, 16, 32 and 64 tiles wide the eight tiles of a slice in
-       an aligned 8 x 8 box start at eight different bits, so a box visit
-       completes 3 to 6 words and fills at most 4 blocks per slice.
-     - ``test=rowsweep`` (even sweep of all tiles), the start offset check
-       in ``model/``
+     - A tile starts its stream at a start offset taken from its row and
+       column group (specification, "Streams, blocks and directory"). On
+       every screen width the tiles of a slice in an aligned box eight
+       tiles wide start at the eight offsets equally often, so a box visit
+       of eight rows completes 3 to 6 words and fills at most 4 blocks per
+       slice.
+     - ``test=rowsweep,even_sweep`` and ``test=width_sweep`` (even sweeps
+       on 8 to 64 columns), the start offset check in ``model/``
 
 Candidates that did not hold
 ----------------------------
