@@ -9,15 +9,15 @@ only. It has no pads, and
 its TAP is reached through the chip's own test access.
 
 Both levels are signed off with the release bars. These notes describe
-release 1.3 (commit b1f87f2, run record "Release 1.3"), whose build from an
+release 1.4 (commit 6c9eed7, run record "Release 1.4"), whose build from an
 empty folder gave SIGNOFF PASS at the slice and at the top with ``signoff
 run --release``. The releases are listed by commit in "Graupel-PBC
 releases". Release 1.0 (e60a643) had a top that was not signed off.
-Release 1.3 is a base change on release 1.2 (ca4b848), which added spare
-cells and metal-programmable revision bits to release 1.1: it mends the
-allocator's grants and the ``STATUS`` crossing, moves the streams' start
-offsets, and takes the supply from one 50 um bump array (specification,
-section "RTL freeze"). Figures below that name an earlier run are that
+Release 1.4 is a base change on release 1.3 (b1f87f2): the streams' start
+offsets come from each tile's row and column group, which the slice
+receives on the new pin ``entry_start``, a BIST start is dropped while an
+``ABORT`` runs, and the slice outline is fixed at the size set at RTL
+freeze (specification, section "RTL freeze"). Figures below that name an earlier run are that
 run's and were not measured again.
 
 Hand-off views
@@ -181,7 +181,7 @@ On release 1.1's views (run record "Release 1.1"):
      - one shift clock on three ports, so each arc took the loss of that
        clock's worst path, up to 43.5 ps
 
-On release 1.3's views (run record "Release 1.3") the slice passes in
+On release 1.4's views (run record "Release 1.4") the slice passes in
 every mode and corner. The top's misses are release 1.1's, with this
 build's figures:
 
@@ -193,11 +193,11 @@ build's figures:
      - Largest difference
    * - top, mission, BIST, TAP
      - 6, 6, 6 (of 2,308)
-     - 25.2 ps at SS, arcs into a clock that the SDC does not launch the
+     - 24.9 ps at SS, arcs into a clock that the SDC does not launch the
        port from
    * - top, shift
-     - 136, 137, 45 (of 380)
-     - 41.7 ps at SS, one shift clock on three ports
+     - 138, 135, 49 (of 380)
+     - 32.6 ps at FF (30.2 ps at SS), one shift clock on three ports
 
 A fix was written and tried on release 1.1's databases (in
 ``flow/model_sdc.tcl``). Each clock of a model in turn launches every input
@@ -206,7 +206,7 @@ from its own clock's paths, and the shift views get one clock on each of
 ``clk``, ``pclk`` and ``tck``. Every arc of both levels then passed in every
 mode and corner. The fix was held back from release 1.2, because it also
 moves the slice's mission views (by at most 0.0002 ps), and it never reached
-the repository, so it has to be written again; release 1.3 does not have
+the repository, so it has to be written again; release 1.4 does not have
 it. Flat timing covers the top's
 modes in the meantime.
 
@@ -276,7 +276,7 @@ shift the three clocks must be one tester clock. The lockup latches carry
 the skew between the three trees, and they hold for half a shift period.
 
 The block's own tree, flat across both levels, at SS in the mission mode
-(run record "Release 1.3", flat timing):
+(run record "Release 1.4", flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -285,26 +285,26 @@ The block's own tree, flat across both levels, at SS in the mission mode
      - Measured
      - Limit or budget
    * - insertion to the latest register
-     - 551.1 ps
+     - 531.6 ps
      - 595 ps
    * - earliest register
-     - 470.3 ps
+     - 457.7 ps
      -
-   * - skew over 40,541 clock pins
-     - 80.8 ps
+   * - skew over 40,853 clock pins
+     - 73.9 ps
      - 100 ps
    * - port to a slice pin
-     - 311.5 ps
+     - 288.4 ps
      - 350 ps
    * - inside a slice
-     - 233.5 ps
+     - 230.0 ps
      - 220 ps (budget, exceeded)
 
-The chip's tree should treat the ``clk`` pin as a sink with about 510 ps of
-insertion, the middle of the band from 470.3 to 551.1 ps. The top's
+The chip's tree should treat the ``clk`` pin as a sink with about 495 ps of
+insertion, the middle of the band from 457.7 to 531.6 ps. The top's
 sign-off gives these mean arrivals at the port registers at SS, with the
-slices read as their timing views: ``clk`` 488.8 ps, ``pclk`` 492.2 ps and
-``tck`` 335.7 ps.
+slices read as their timing views: ``clk`` 468.9 ps, ``pclk`` 497.5 ps and
+``tck`` 344.0 ps.
 
 Resets
 ------
@@ -366,15 +366,15 @@ drops add (specification, section "Power and IR drop"):
    * - slice, from its M6 pins
      - 0.6%
      - 0.47% (3.26 mV)
-     - Release 1.3
+     - Release 1.4
    * - top, from the bumps
      - 1.8%
-     - 1.34% (VSS, 9.40 mV), 1.22% (VDD, 8.51 mV)
-     - Release 1.3, on the bump array above
+     - 1.34% (VSS, 9.38 mV), 1.21% (VDD, 8.50 mV)
+     - Release 1.4, on the bump array above
 
-Both shares are met. The block draws 240.0 mW at TT in the sustained
-workload, the slices included, and a slice 27.9 mW (run record "Release
-1.3", estimates on the typical-only SRAM Liberty). Of a slice's
+Both shares are met. The block draws 239.9 mW at TT in the sustained
+workload, the slices included, and a slice 27.8 mW (run record "Release
+1.4", estimates on the typical-only SRAM Liberty). Of a slice's
 power, 22.2 mW is memory (run record "Slice sign-off").
 
 SRAM power is taken as 2.5 mW per two-port and 3.0 mW per single-port
@@ -405,20 +405,20 @@ Scan
      - 16
      - chain outputs, 4 ns external delay
 
-There are 16 chains of 2,548 to 2,549 flops, spread 0.04% (run record
-"Release 1.3", level figures). Chain c runs through a top
+There are 16 chains of 2,567 to 2,569 flops, spread 0.08% (run record
+"Release 1.4", level figures). Chain c runs through a top
 segment and then segment ``c mod 2`` of slice ``c / 2``, whose segments
-hold 2,008 flops each. The scan shift simulation passes through all 16
-chains on release 1.3's final netlists, 5,162 shift cycles with no error.
+hold 2,024 or 2,025 flops. The scan shift simulation passes through all 16
+chains on release 1.4's final netlists, 5,202 shift cycles with no error.
 The stitched order of each level is in its ``scan_chains.json`` beside the
 flow's databases. No pattern generator has been run, so no pattern count or
 fault coverage exists yet. The tester time for an assumed pattern count is
 worked out in the specification, section "Tester time".
 
 Capture uses ``clk`` as the tester drives it and is not a signed-off mode.
-Shift hold passes at every corner, +5.5 ps at FF in the top's sign-off
-and +5.5 ps in flat timing, with every register behind a clock gate timed
-(run record "Release 1.3").
+Shift hold passes at every corner, +3.1 ps at FF in the top's sign-off
+and +5.4 ps in flat timing, with every register behind a clock gate timed
+(run record "Release 1.4").
 
 Memory BIST and TAP
 -------------------
@@ -445,7 +445,7 @@ record "Slice gate simulation: random starts"), and the slice's gate
 simulation is part of its SIGNOFF PASS (run record "Slice sign-off"). At
 the top, the gate simulation passes every bench run on the synthesized and
 final netlists, the BIST through the TAP with planted faults among them
-(run record "Release 1.3").
+(run record "Release 1.4").
 
 Timing models
 -------------
@@ -557,7 +557,7 @@ The level figures count spares apart. Cell counts, the SLVT share and the
 slice's utilization are given without them, and spares never count toward
 size.
 
-.. list-table:: Spares in release 1.3 (level figures)
+.. list-table:: Spares in release 1.4 (level figures)
    :header-rows: 1
 
    * - Level
@@ -566,15 +566,15 @@ size.
      - Area
      - Farthest register
    * - ``pbc_slice``
-     - 19
-     - 361 and 19 tie cells
-     - 50.4 um2, 1.59% of the other cells
-     - 27.5 um
+     - 20
+     - 380 and 20 tie cells
+     - 53.1 um2, 1.67% of the other cells
+     - 25.4 um
    * - ``graupel_pbc``
-     - 39
-     - 741 and 39 tie cells
-     - 103.5 um2, 1.66% of the other cells
-     - 33.1 um
+     - 40
+     - 760 and 40 tie cells
+     - 106.1 um2, 1.69% of the other cells
+     - 34.7 um
 
 The revision that software and the tester read changes in metal too. The
 IDCODE version field (bits 31:28) and the version byte of the ``ID``
@@ -682,7 +682,7 @@ and some loads, or with two drivers.
 Open items
 ----------
 
-The figures are from release 1.3 (run record "Release 1.3").
+The figures are from release 1.4 (run record "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -691,9 +691,9 @@ The figures are from release 1.3 (run record "Release 1.3").
      - Figure
      - Limit
    * - view arcs over the comparison's tolerance
-     - top 6 a corner in mission, BIST and TAP (25.2 ps at SS), 136, 137
-       and 45 in shift (41.7 ps at SS); the slice passes (section
-       "Hand-off views")
+     - top 6 a corner in mission, BIST and TAP (24.9 ps at SS), 138, 135
+       and 49 in shift (30.2 ps at SS, 32.6 ps at FF); the slice passes
+       (section "Hand-off views")
      - 5 ps or 2%; flat timing covers the modes
    * - mutant survivors
      - top 0 and 105, slice 7, 18, 22 and 94, each proved equivalent under

@@ -89,6 +89,18 @@ line that the sign-off command prints for ``signoff/pbc_slice.toml`` and
        halves of ``make signoff`` with the top's views committed between
        them, as release 1.1.
      - "Release 1.3"
+   * - release 1.4
+     - 6c9eed7
+     - SIGNOFF PASS with ``--release``, 31 checks
+     - SIGNOFF PASS with ``--release``, 32 checks, all three planted faults
+       caught
+     - Stream start offsets from the tile's row and column group, sent to
+       the slice with each entry (pin ``entry_start``), a BIST start
+       dropped while an ``ABORT`` runs, ``a_flush_done_closed`` kept to a
+       flush that no ``ABORT`` followed, and the slice outline fixed at RTL
+       freeze. Built in the two halves of ``make signoff``, with both
+       levels' views committed between them.
+     - "Release 1.4"
 
 Release 1.0's top was not signed off. The ``--release`` verdicts of both its
 levels come from a second build of the same commit, whose databases have the
@@ -113,3 +125,12 @@ Release 1.3 was laid out once before its release run (run record "Release
 assertion arm and the touch-up's last step. The release run built 411af55
 from an empty folder and judged b1f87f2, which adds only the top's views
 that the run wrote.
+
+Release 1.4 was laid out twice before its release run, once on a slice
+outline computed from the new synthesis, which missed the die area goal,
+and once on the fixed outline beside the release run itself (run record
+"Release 1.4"). The release run built 371525f from an empty folder and
+judged 6c9eed7, which adds the views of both levels that the run wrote
+and the top's records. The slice's sign-off inside the build compared its
+new views with release 1.3's, so it was run again on the same databases
+once the views were committed.

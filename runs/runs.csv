@@ -82,3 +82,6 @@ release_1_3_trial,graupel_pbc,sign-off,17.9,0.0,6.0,,0,6342.7
 release_1_3_trial,graupel_pbc,touch-up split at 55 ps on a copy (clocks slack electrical routing),21.1,0.0,3.7,,0,
 release_1_3,pbc_slice,sign-off,49.1,0.0,10.8,,0,3223.8
 release_1_3,graupel_pbc,sign-off,4.9,0.0,5.5,,0,6356.2
+release_1_4_trial,pbc_slice,sign-off (computed outline 104.11 x 87.48 um; goals failed),67.5,0.0,12.4,,0,3226.0
+release_1_4,pbc_slice,sign-off,63.2,0.0,6.6,,0,3225.7
+release_1_4,graupel_pbc,sign-off,9.9,0.0,3.1,,0,6401.0
