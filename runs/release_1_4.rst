@@ -208,7 +208,11 @@ entries:
 
 The slice's ``record`` check compared its figures with the slice's rows of
 ``runs/signoff.csv`` from the release 1.3 trial, and the top's with the
-rows that the trial's ``--record`` run wrote on the same databases.
+rows that the trial's ``--record`` run wrote on the same databases. After
+the run, ``signoff run signoff/pbc_slice.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on the trial's slice (its own ``--out``) wrote this release's slice figures
+into ``runs/signoff.csv``.
 
 Figures
 -------
@@ -295,8 +299,6 @@ Misses and what was not run
 - Hold margins at the fast corner shrank: +3.1 ps at the top and +2.6 ps
   flat, against +5.5 ps in release 1.3. The paths were read only as the
   reports name them.
-- The slice's rows of ``runs/signoff.csv`` are still release 1.3's; this
-  run's slice figures lie within the record check's tolerance of them.
 - No pattern generator was run, so there is no pattern count or fault
   coverage.
 - The metal-only ECO trial was not run on this build; its change list
